@@ -6,7 +6,7 @@ SHELL := bash
 # SETTINGS
 DESIGN_JSON ?= design.json
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 CORDIC_ITERATIONS ?= 10
 TIMING_DRIVEN ?= 1
 ROUTABILITY_DRIVEN ?= 0
@@ -22,7 +22,7 @@ RTL_INC := $(shell jq -r '(.inc // [])[]' $(DESIGN_JSON))
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn global_place repair place timing check image ci clean FORCE
+.PHONY: all synth floorplan scan pdn global_place scan_stitch repair place timing check image scan_sim scan_sim_place power_ratio power_sources gap_report ci clean FORCE
 all: timing
 
 synth: $(OUT)/synth/creek.v
@@ -30,6 +30,7 @@ floorplan: $(OUT)/floorplan/creek.odb
 scan: $(OUT)/scan/creek.odb
 pdn: $(OUT)/pdn/creek.odb
 global_place: $(OUT)/global_place/creek.odb
+scan_stitch: $(OUT)/scan_stitch/creek.odb
 repair: $(OUT)/repair/creek.odb
 place: $(OUT)/place/creek.odb
 timing: $(OUT)/report/timing_func.summary $(OUT)/report/timing_shift.summary
@@ -46,7 +47,8 @@ INPUTS_scan = $(OUT)/floorplan/creek.odb flow/scan.tcl flow/settings.tcl constra
 INPUTS_pdn = $(OUT)/scan/creek.odb flow/pdn.tcl flow/settings.tcl
 INPUTS_global_place = $(OUT)/pdn/creek.odb flow/global_place.tcl flow/settings.tcl constraints/func.sdc
 PARAMS_global_place = TIMING_DRIVEN=$(TIMING_DRIVEN) ROUTABILITY_DRIVEN=$(ROUTABILITY_DRIVEN)
-INPUTS_repair = $(OUT)/global_place/creek.odb flow/repair_design.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_scan_stitch = $(OUT)/global_place/creek.odb flow/scan_stitch.tcl flow/settings.tcl
+INPUTS_repair = $(OUT)/scan_stitch/creek.odb flow/repair_design.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_place = $(OUT)/repair/creek.odb flow/detail_place.tcl flow/settings.tcl
 INPUTS_report = $(OUT)/place/creek.odb flow/report_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_check = $(OUT)/place/creek.odb scripts/check_floorplan.tcl flow/settings.tcl constraints/func.sdc
@@ -55,7 +57,8 @@ $(OUT)/floorplan/inputs.sha: $(OUT)/synth/creek.v
 $(OUT)/scan/inputs.sha: $(OUT)/floorplan/creek.odb
 $(OUT)/pdn/inputs.sha: $(OUT)/scan/creek.odb
 $(OUT)/global_place/inputs.sha: $(OUT)/pdn/creek.odb
-$(OUT)/repair/inputs.sha: $(OUT)/global_place/creek.odb
+$(OUT)/scan_stitch/inputs.sha: $(OUT)/global_place/creek.odb
+$(OUT)/repair/inputs.sha: $(OUT)/scan_stitch/creek.odb
 $(OUT)/place/inputs.sha: $(OUT)/repair/creek.odb
 $(OUT)/report/inputs.sha: $(OUT)/place/creek.odb
 $(OUT)/check/inputs.sha: $(OUT)/place/creek.odb
@@ -94,8 +97,13 @@ $(OUT)/pdn/creek.odb: $(OUT)/pdn/inputs.sha
 $(OUT)/global_place/creek.odb: $(OUT)/global_place/inputs.sha
 	$(call run,global_place,env STAGE_DIR=$(OUT)/global_place INPUT=$(OUT)/pdn/creek.odb $(OPENROAD) flow/global_place.tcl)
 
+$(OUT)/scan_stitch/creek.odb: $(OUT)/scan_stitch/inputs.sha
+	$(call run,scan_stitch,env STAGE_DIR=$(OUT)/scan_stitch INPUT=$(OUT)/global_place/creek.odb $(OPENROAD) flow/scan_stitch.tcl)
+
+$(OUT)/scan_stitch/chains.txt: $(OUT)/scan_stitch/creek.odb
+
 $(OUT)/repair/creek.odb: $(OUT)/repair/inputs.sha
-	$(call run,repair,env STAGE_DIR=$(OUT)/repair INPUT=$(OUT)/global_place/creek.odb $(OPENROAD) flow/repair_design.tcl)
+	$(call run,repair,env STAGE_DIR=$(OUT)/repair INPUT=$(OUT)/scan_stitch/creek.odb $(OPENROAD) flow/repair_design.tcl)
 
 $(OUT)/place/creek.odb: $(OUT)/place/inputs.sha
 	$(call run,place,env STAGE_DIR=$(OUT)/place INPUT=$(OUT)/repair/creek.odb $(OPENROAD) flow/detail_place.tcl)
@@ -110,6 +118,31 @@ $(OUT)/check/floorplan_check.txt: $(OUT)/check/inputs.sha
 # Clock tree, routing and the final views have their own rules, which reuse the stamps and run macro.
 -include flow/backend.mk
 -include flow/reset.mk
+-include flow/views.mk
+
+# SCAN SHIFT
+# Every chain is shifted on the placed netlist in CI and on the final netlist at sign-off. The
+# script's self-test first breaks a chain list and a netlist and expects both to fail.
+scan_sim: $(OUT)/final/creek.gds $(OUT)/scan_stitch/chains.txt
+	DESIGN_JSON=$(DESIGN_JSON) scripts/scan_shift.sh --self-test $(OUT)/final/creek.v $(OUT)/scan_stitch/chains.txt $(OUT)/scan_sim
+
+scan_sim_place: $(OUT)/place/creek.odb $(OUT)/scan_stitch/chains.txt
+	DESIGN_JSON=$(DESIGN_JSON) scripts/scan_shift.sh --self-test $(OUT)/place/creek.v $(OUT)/scan_stitch/chains.txt $(OUT)/scan_sim_place
+
+# POWER
+# Cell power with servo gate low against back-to-back wedges, on the final netlist at three corners.
+power_ratio: $(OUT)/final/creek.gds
+	scripts/power_ratio.sh $(OUT)/final/creek.odb $(OUT)/final/creek.v --out $(OUT)/power
+
+# The feed points of the static drop, written into the sign-off configuration from the final grid.
+power_sources: $(OUT)/final/creek.gds
+	env INPUT=$(OUT)/final/creek.odb OUTPUT=signoff/creek.power.toml $(OPENROAD) scripts/power_sources.tcl
+
+# NORTH GAP
+# Cell density and global-route overflow in the gap between the table pairs and in the channels.
+gap_report: $(OUT)/global_route/creek.odb
+	env INPUT=$(OUT)/global_route/creek.odb CONGESTION=$(OUT)/global_route/congestion.rpt OUTPUT=$(OUT)/report/gap.txt \
+	  $(OPENROAD) scripts/gap_report.tcl
 
 # PICTURE
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -130,7 +163,8 @@ CI_STEPS = \
   "$(MAKE) --no-print-directory place timing" \
   "$(MAKE) --no-print-directory place && signoff run signoff/creek.toml --early $(OUT)/place/creek.odb --out $(BUILD)/signoff-early" \
   "$(MAKE) --no-print-directory check" \
-  "$(MAKE) --no-print-directory reset_sim"
+  "$(MAKE) --no-print-directory reset_sim" \
+  "$(MAKE) --no-print-directory scan_sim_place"
 
 ci:
 	@passed=0; failed=0; \

@@ -55,3 +55,4 @@ foreach net {VDD VSS} {
 
 report_design_area
 write_db $out/creek.odb
+write_verilog $out/creek.v

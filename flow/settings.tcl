@@ -60,7 +60,7 @@ set pair_channel 80.0
 # The north-west pair stands off the west edge, so its channel opens at both ends, and the gap
 # between the table pairs is wide enough for the channels' nets to reach the logic below.
 set table_west_gap 80.0
-set north_pair_gap 150.0
+set north_pair_gap 180.0
 set capture_x 900.0
 set macro_halo 10.0
 set channel_density 50
@@ -149,33 +149,19 @@ proc read_constraints {mode} {
   }
 }
 
-# Scan inputs of flops that are not stitched yet have no driver, so they are listed as unconstrained
-# endpoints until the chains exist. Those alone are left out, and counted.
 proc check_constraints {report} {
   check_setup -verbose > $report
   set file [open $report]
   set lines [split [string trim [read $file]] \n]
   close $file
   set problems {}
-  set unstitched 0
   set section ""
   foreach line $lines {
     if {[string match "Warning:*" $line]} {
       set section $line
       continue
     }
-    set name [string trim $line]
-    if {[string match "*unconstrained endpoint*" $section] && [regexp {/(SCD|SCE)$} $name]} {
-      set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
-      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
-        incr unstitched
-        continue
-      }
-    }
-    lappend problems "$section $name"
-  }
-  if {$unstitched} {
-    puts "constraints: $unstitched scan inputs of unstitched flops left out of the unconstrained endpoints"
+    lappend problems "$section [string trim $line]"
   }
   if {[llength $problems]} {
     puts [join [lrange $problems 0 19] \n]
