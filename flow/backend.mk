@@ -1,9 +1,10 @@
 # BACKEND STAGES
 # Included by the main Makefile after its stage rules, whose stamp rule and run macro these reuse.
-.PHONY: cts global_route detail_route final clock_cts clock_route
+.PHONY: cts global_route detail_route eco final clock_cts clock_route
 cts: $(OUT)/cts/creek.odb
 global_route: $(OUT)/global_route/creek.odb
 detail_route: $(OUT)/detail_route/creek.odb
+eco: $(OUT)/eco/creek.odb
 final: $(OUT)/final/creek.gds
 clock_cts: $(OUT)/clock_cts/clock_slow.txt $(OUT)/clock_cts/clock_fast.txt
 clock_route: $(OUT)/clock_route/clock_slow.txt $(OUT)/clock_route/clock_fast.txt
@@ -12,18 +13,20 @@ clock_route: $(OUT)/clock_route/clock_slow.txt $(OUT)/clock_route/clock_fast.txt
 ROUTE_ITERATIONS ?=
 INPUTS_cts = $(OUT)/place/creek.odb flow/cts.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_global_route = $(OUT)/cts/creek.odb flow/global_route.tcl flow/settings.tcl constraints/func.sdc
-INPUTS_detail_route = $(OUT)/global_route/creek.odb flow/detail_route.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_detail_route = $(OUT)/global_route/creek.odb flow/detail_route.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
 PARAMS_detail_route = ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
-INPUTS_final = $(OUT)/detail_route/creek.odb flow/final.tcl flow/settings.tcl
+INPUTS_eco = $(OUT)/detail_route/creek.odb flow/eco.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_final = $(OUT)/eco/creek.odb flow/final.tcl flow/settings.tcl
 INPUTS_clock_cts = $(OUT)/cts/creek.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
-INPUTS_clock_route = $(OUT)/detail_route/creek.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_clock_route = $(OUT)/final/creek.odb scripts/clock_report.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
 
 $(OUT)/cts/inputs.sha: $(OUT)/place/creek.odb
 $(OUT)/global_route/inputs.sha: $(OUT)/cts/creek.odb
 $(OUT)/detail_route/inputs.sha: $(OUT)/global_route/creek.odb
-$(OUT)/final/inputs.sha: $(OUT)/detail_route/creek.odb
+$(OUT)/eco/inputs.sha: $(OUT)/detail_route/creek.odb
+$(OUT)/final/inputs.sha: $(OUT)/eco/creek.odb
 $(OUT)/clock_cts/inputs.sha: $(OUT)/cts/creek.odb
-$(OUT)/clock_route/inputs.sha: $(OUT)/detail_route/creek.odb
+$(OUT)/clock_route/inputs.sha: $(OUT)/final/creek.odb
 
 # STAGES
 $(OUT)/cts/creek.odb: $(OUT)/cts/inputs.sha
@@ -35,8 +38,11 @@ $(OUT)/global_route/creek.odb: $(OUT)/global_route/inputs.sha
 $(OUT)/detail_route/creek.odb: $(OUT)/detail_route/inputs.sha
 	$(call run,detail_route,env STAGE_DIR=$(OUT)/detail_route ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) INPUT=$(OUT)/global_route/creek.odb $(OPENROAD) flow/detail_route.tcl)
 
+$(OUT)/eco/creek.odb: $(OUT)/eco/inputs.sha
+	$(call run,eco,env STAGE_DIR=$(OUT)/eco INPUT=$(OUT)/detail_route/creek.odb $(OPENROAD) flow/eco.tcl)
+
 $(OUT)/final/creek.gds: $(OUT)/final/inputs.sha
-	$(call run,final,env STAGE_DIR=$(OUT)/final INPUT=$(OUT)/detail_route/creek.odb $(OPENROAD) flow/final.tcl)
+	$(call run,final,env STAGE_DIR=$(OUT)/final INPUT=$(OUT)/eco/creek.odb $(OPENROAD) flow/final.tcl)
 
 # CLOCK TREE REPORTS
 # After the tree with estimated wires, and on the routed tree with extracted parasitics.
@@ -44,5 +50,5 @@ $(OUT)/clock_cts/clock_%.txt: $(OUT)/clock_cts/inputs.sha
 	$(call run,clock_cts_$*,env STAGE_DIR=$(OUT)/clock_cts CORNER=$* INPUT=$(OUT)/cts/creek.odb $(OPENROAD) scripts/clock_report.tcl)
 
 $(OUT)/clock_route/clock_%.txt: $(OUT)/clock_route/inputs.sha
-	$(call run,clock_route_$*,env STAGE_DIR=$(OUT)/clock_route CORNER=$* RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  INPUT=$(OUT)/detail_route/creek.odb $(OPENROAD) scripts/clock_report.tcl)
+	$(call run,clock_route_$*,env STAGE_DIR=$(OUT)/clock_route CORNER=$* EXTRACT=1 \
+	  INPUT=$(OUT)/final/creek.odb $(OPENROAD) scripts/clock_report.tcl)

@@ -233,6 +233,77 @@ proc cluster {points count} {
   return [list $assignment $centres]
 }
 
+# A point's zone: the nearest macro above and below it that overlaps its x. Two points of one zone
+# see no macro between them.
+proc zone {x y} {
+  global macro_boxes
+  set above ""
+  set below ""
+  set index 0
+  foreach box $macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2} {
+      if {$y1 >= $y && ($above eq "" || $y1 < [lindex $macro_boxes $above 1])} {
+        set above $index
+      }
+      if {$y2 <= $y && ($below eq "" || $y2 > [lindex $macro_boxes $below 3])} {
+        set below $index
+      }
+    }
+    incr index
+  }
+  return "$above/$below"
+}
+
+# RIB PATHS
+# A rib runs along the spine, then north or south to its tap. Where that leg would cross a macro, which
+# blocks Metal2 to Metal4, the rib turns at the nearer side of the macro, runs up or down the gap beside
+# it and enters the channel from its mouth.
+proc rib_path {node_x node_y tap_x tap_y} {
+  global macro_boxes
+  set low [expr {min($node_y, $tap_y)}]
+  set high [expr {max($node_y, $tap_y)}]
+  set west ""
+  set east ""
+  foreach box $macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$tap_x > $x1 && $tap_x < $x2 && $y2 > $low && $y1 < $high} {
+      set west [expr {$west eq "" ? $x1 : min($west, $x1)}]
+      set east [expr {$east eq "" ? $x2 : max($east, $x2)}]
+    }
+  }
+  if {$west eq ""} {
+    return [list [list $node_x $node_y] [list $tap_x $node_y] [list $tap_x $tap_y]]
+  }
+  set side $west
+  if {abs($node_x - $east) + abs($tap_x - $east) < abs($node_x - $west) + abs($tap_x - $west)} {
+    set side $east
+  }
+  return [list [list $node_x $node_y] [list $side $node_y] [list $side $tap_y] [list $tap_x $tap_y]]
+}
+
+proc path_length {path} {
+  set length 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+proc path_point {path along} {
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set leg [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$along <= $leg} {
+      set fraction [expr {$leg > 0 ? $along / $leg : 0.0}]
+      return [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]]
+    }
+    set along [expr {$along - $leg}]
+  }
+  return [lindex $path end]
+}
+
 # TRUNKS
 # A spine of large buffers runs east from each branch head at the sclk height, one every trunk pitch.
 # A rib leaves the spine node west of its tap and runs east-west, then north-south, to the tap,
@@ -249,25 +320,31 @@ dict for {region branch} $branches {
   lappend trunk_nets $source $head
 
   # Each macro gets a tap of its own, so its clock pins are padded apart from the registers.
-  set registers {}
-  set points {}
+  # Registers are clustered apart on each side of a macro, so that no local tree has to cross one.
+  set zones {}
   set macro_pins {}
   foreach iterm $sinks {
     if {[[$iterm getInst] isBlock]} {
       dict lappend macro_pins [[$iterm getInst] getName] $iterm
     } else {
-      lappend registers $iterm
-      lappend points [location $iterm]
+      dict lappend zones [zone {*}[location $iterm]] $iterm
     }
   }
-  set count [expr {max(1, int(ceil([llength $registers] / double($tap_sinks))))}]
-  lassign [cluster $points $count] assignment centres
+  set centres {}
   set groups {}
-  foreach centre $centres {
-    lappend groups {}
-  }
-  foreach iterm $registers chosen $assignment {
-    lset groups $chosen [concat [lindex $groups $chosen] [list $iterm]]
+  dict for {key registers} $zones {
+    set points {}
+    foreach iterm $registers {
+      lappend points [location $iterm]
+    }
+    set count [expr {max(1, int(ceil([llength $registers] / double($tap_sinks))))}]
+    lassign [cluster $points $count] assignment zone_centres
+    set zone_groups [lrepeat [llength $zone_centres] {}]
+    foreach iterm $registers chosen $assignment {
+      lset zone_groups $chosen [concat [lindex $zone_groups $chosen] [list $iterm]]
+    }
+    lappend centres {*}$zone_centres
+    lappend groups {*}$zone_groups
   }
   dict for {macro pins} $macro_pins {
     set sx 0.0
@@ -315,19 +392,12 @@ dict for {region branch} $branches {
     }
     lset ribs $k [expr {[lindex $ribs $k] + 1}]
     set node_x [expr {$head_x + $k * $trunk_pitch}]
-    set across [expr {abs($tap_x - $node_x)}]
-    set length [expr {$across + abs($tap_y - $head_y)}]
+    set path [rib_path $node_x $head_y $tap_x $tap_y]
+    set length [path_length $path]
     set net [lindex $spine $k]
     set steps [expr {max(0, int(ceil($length / $trunk_pitch)) - 1)}]
     for {set step 1} {$step <= $steps} {incr step} {
-      set along [expr {$step * $length / ($steps + 1)}]
-      if {$along <= $across} {
-        set x [expr {$node_x + ($tap_x > $node_x ? $along : -$along)}]
-        set y $head_y
-      } else {
-        set x $tap_x
-        set y [expr {$head_y + ($tap_y > $head_y ? 1 : -1) * ($along - $across)}]
-      }
+      lassign [path_point $path [expr {$step * $length / ($steps + 1)}]] x y
       set net [add_buffer rib_${region}_${tap}_$step $trunk_cell $net $x $y]
       lappend trunk_nets $net
     }
@@ -336,7 +406,7 @@ dict for {region branch} $branches {
     move_loads $members $tap_net
     lappend tap_nets $tap_net
     dict set taps $tap_name [list $region $members]
-    puts [format "tap %-16s %4d sinks at %7.1f %7.1f, spine node %d, %d rib buffers" $tap_name [llength $members] $tap_x $tap_y $k $steps]
+    puts [format "tap %-16s %4d sinks at %7.1f %7.1f, spine node %d, %d rib buffers, %d path corners" $tap_name [llength $members] $tap_x $tap_y $k $steps [expr {[llength $path] - 2}]]
     incr tap
   }
 }
@@ -473,10 +543,11 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 3
 
 # TIMING REPAIR
-# The hold margin covers the change from estimated to extracted parasitics.
+# The margins cover the change from estimated to routed parasitics, which costs setup about 0.6 ns
+# on the deepest paths.
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.08 -repair_tns 100 -verbose
+repair_timing -setup -hold -setup_margin 0.5 -hold_margin 0.08 -repair_tns 100 -verbose
 detailed_placement -max_displacement {3000 600}
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/parasitics.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
@@ -59,12 +60,7 @@ if {$antenna_nets && ![llength $route_options]} {
 write_db $out/creek.odb
 
 # REPORTS
-# Timing from extracted parasitics, one extraction for both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/creek.spef
-read_spef -corner slow $out/creek.spef
-read_spef -corner fast $out/creek.spef
+extract_corners $out
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

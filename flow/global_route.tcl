@@ -25,29 +25,51 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# NON-DEFAULT RULES
-# While this floorplan leaves overflow, the router drops the rules one net at a time and repeats its
-# iterations after each, which does not end in reasonable time. The rules are cleared until the
-# channels route.
-set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr cleared
-  }
-}
-puts "non-default rules cleared on $cleared nets"
-
 # GLOBAL ROUTE
-# The table and capture channels open only through narrow gaps, and about 1,400 nets still cross
-# a macro after the extra iterations. The route is kept with its overflow, which is reported, so
-# the later stages can run on this floorplan.
-global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 5 -allow_congestion -verbose
+# The router writes its congestion report only where overflow remains, so an old report is removed
+# before each pass.
+proc step {name} {
+  puts "global_route: $name at [clock format [clock seconds] -format %T]"
+}
+
+proc route_moved_nets {} {
+  global out
+  file delete $out/congestion.rpt
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+  estimate_parasitics -global_routing
+}
+
+# Nets with pins on both sides of a macro must go round it through a channel mouth. The router finds
+# those detours only after some 20 rip-up rounds, so it gets 30.
+step "global_route"
+file delete $out/congestion.rpt
+global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# TIMING REPAIR
+# Routed wires read about 0.6 ns worse than the placement estimate on the correlator sums and the
+# scale multiply. Repair runs on the routes, and only the nets that legalization moved are routed again.
+# The margins cover the SRAM read and write paths, which read up to 0.1 ns worse once extracted.
+step "repair_design"
+repair_design -verbose
+route_moved_nets
+
+step "repair_timing"
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.1 -repair_tns 100 -verbose
+route_moved_nets
 
 # ANTENNAS
-# Antennas are repaired on the detailed routes. Repair here reroutes about 9,000 nets after each
-# round while the overflow remains, which takes longer than a detailed-route round.
+# Diodes go in on the global routes, so the detailed router routes them in its first pass. A margin
+# of 30% covers the difference between the guides and the final wires.
+step "repair_antennas"
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+route_moved_nets
+
+step "checks"
 check_placement -verbose
 
 # REPORTS
@@ -65,13 +87,15 @@ foreach corner {slow fast} {
 puts $summary [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 set overflow 0
-set file [open $out/congestion.rpt]
-foreach line [split [read $file] \n] {
-  if {[regexp {overflow:(\d+)} $line -> count]} {
-    incr overflow $count
+if {[file exists $out/congestion.rpt]} {
+  set file [open $out/congestion.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {overflow:(\d+)} $line -> count]} {
+      incr overflow $count
+    }
   }
+  close $file
 }
-close $file
 puts $summary "overflow $overflow"
 close $summary
 

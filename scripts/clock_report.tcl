@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/parasitics.tcl
 set out $::env(STAGE_DIR)
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
@@ -27,11 +28,8 @@ set ::clock_tree_built 1
 read_constraints func
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-if {[info exists ::env(RCX_RULES)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $out/creek_$corner.spef
-  read_spef $out/creek_$corner.spef
+if {[info exists ::env(EXTRACT)]} {
+  extract_corners $out $corner
   set parasitics extracted
 } else {
   estimate_parasitics -placement
