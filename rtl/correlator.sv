@@ -1,5 +1,7 @@
 // Quadrature correlator of one reader over the two chevron fields.
-module correlator (
+module correlator #(
+  parameter bit OFFSET_INPUT = 1'b1   // reader B is the phase reference and has no offset
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [23:0] samples,
@@ -161,8 +163,12 @@ module correlator (
   // half step added, so the wire from the table store stays out of the index path.
   logic [15:0] offset_q;
 
-  always_ff @(posedge clk) begin
-    offset_q <= phase_offset + 16'd512;
+  if (OFFSET_INPUT) begin : g_offset
+    always_ff @(posedge clk) begin
+      offset_q <= phase_offset + 16'd512;
+    end
+  end else begin : g_no_offset
+    assign offset_q = 16'd512;
   end
 
   // STROBE PIPELINE

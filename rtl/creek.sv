@@ -128,7 +128,6 @@ module creek #(
   logic [7:0]  delay_words;
   logic [3:0]  frac;
   logic [5:0]  tid_level;
-  logic [4:0]  tid_len;
   logic [2:0]  chevron_k;
   logic [15:0] cons_limit;
   logic        nco_start;
@@ -198,7 +197,6 @@ module creek #(
     .b_shift           (b_shift),
     .frac              (frac),
     .tid_level         (tid_level),
-    .tid_len           (tid_len),
     .chevron_k         (chevron_k),
     .cons_limit        (cons_limit),
     .nco_start         (nco_start),
@@ -255,7 +253,7 @@ module creek #(
   );
 
   // FRONT END B
-  correlator u_correlator_b (
+  correlator #(.OFFSET_INPUT(1'b0)) u_correlator_b (
     .clk          (gclk_fe_b),
     .rst_n        (srst_sync_n),
     .samples      (b_aligned),
@@ -309,7 +307,6 @@ module creek #(
     .tid_last    (tid_last),
     .frac        (frac),
     .level       (tid_level),
-    .tid_len     (tid_len),
     .track_valid (track_valid),
     .track       (track)
   );

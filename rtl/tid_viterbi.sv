@@ -9,7 +9,6 @@ module tid_viterbi (
   input  logic        tid_last,
   input  logic [3:0]  frac,
   input  logic [5:0]  level,
-  input  logic [4:0]  tid_len,
   output logic        track_valid,
   output logic [19:0] track
 );
@@ -101,7 +100,7 @@ module tid_viterbi (
   // PRODUCTS
   logic signed [12:0] product_s_a [2];
   logic signed [11:0] product_q_a [2];
-  logic signed [12:0] product_s_b [2];
+  logic signed [12:0] product_s_b;      // row 0 has WS[0] = 0
   logic signed [11:0] product_q_b [2];
   logic        [12:0] metric_k;      // K = 92 L
 
@@ -109,9 +108,9 @@ module tid_viterbi (
     for (int i = 0; i < 2; i++) begin
       product_s_a[i] <= difference_a[i] * weight(frac, i, 1'b0);
       product_q_a[i] <= difference_a[i] * weight(frac, i, 1'b1);
-      product_s_b[i] <= difference_b[i] * weight(4'd0, i, 1'b0);
       product_q_b[i] <= difference_b[i] * weight(4'd0, i, 1'b1);
     end
+    product_s_b <= difference_b[1] * weight(4'd0, 1, 1'b0);
     metric_k <= level * 7'd92;
   end
 
@@ -125,7 +124,7 @@ module tid_viterbi (
   assign sum_q = product_q_a[0] + product_q_a[1] + product_q_b[0] + product_q_b[1];
 
   always_ff @(posedge clk) begin
-    sum_p        <= product_s_a[0] + product_s_a[1] + product_s_b[0] + product_s_b[1];
+    sum_p        <= product_s_a[0] + product_s_a[1] + product_s_b;
     sum_q_less_k <= sum_q - $signed({1'b0, metric_k});
     sum_q_plus_k <= sum_q + $signed({1'b0, metric_k});
   end

@@ -45,7 +45,6 @@ module wedge_seq #(
   output logic [1:0]  b_shift,
   output logic [3:0]  frac,
   output logic [5:0]  tid_level,
-  output logic [4:0]  tid_len,
   output logic [2:0]  chevron_k,
   output logic [15:0] cons_limit,
 
@@ -180,6 +179,7 @@ module wedge_seq #(
   // The copy is confirmed only if the enable stays high for four more cycles,
   // so a copy taken while a ring reset was clearing the registers never starts a wedge.
   logic [7:0] tid_start_q;
+  logic [4:0] tid_len_q;
   logic [8:0] f1_start_q;
   logic [8:0] f2_start_q;
   logic [5:0] field_len_q;  // FIELD_LEN of 64 is held as 0
@@ -200,7 +200,7 @@ module wedge_seq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tid_start_q <= '0;
-      tid_len <= '0;
+      tid_len_q <= '0;
       tid_level <= '0;
       f1_start_q <= '0;
       f2_start_q <= '0;
@@ -209,7 +209,7 @@ module wedge_seq #(
       cons_limit <= '0;
     end else if (copy_take) begin
       tid_start_q <= ring_tid_start;
-      tid_len <= ring_tid_len;
+      tid_len_q <= ring_tid_len;
       tid_level <= ring_tid_level;
       f1_start_q <= ring_f1_start;
       f2_start_q <= ring_f2_start;
@@ -267,7 +267,7 @@ module wedge_seq #(
 
   always_comb begin
     if (tid_hit_q) begin
-      left_next = {1'b0, tid_len} - 1'b1;
+      left_next = {1'b0, tid_len_q} - 1'b1;
     end else if (field_start) begin
       left_next = field_len_q - 1'b1;
     end else begin
