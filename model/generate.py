@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import math
 import os
 import random
@@ -55,6 +56,8 @@ class Pulse:
     extra: int = 1
     gap: Optional[int] = None
     note: str = ""
+    tid_symbols: Optional[list] = None    # [(A samples, B samples)] per symbol, replacing the pattern
+    field_vectors: Optional[tuple] = None  # (I, Q) of fields A1, A2, B1, B2, replacing the pattern
 
     @property
     def reader_a_y(self):
@@ -129,7 +132,95 @@ def synthesize(config, entry, pulse, n_cycles, rng):
                 value = pattern.value(4 * cycle + i + shift, y) + pulse.noise * normal(rng)
                 samples.append(quantize(value))
             words[reader].append(model.pack_word(samples))
+
+    # Directed words need no alignment, so they go straight into reader A's and B's own words.
+    if pulse.tid_symbols is not None or pulse.field_vectors is not None:
+        if separation != 0:
+            raise ValueError("directed words need S_INT = 0")
+    if pulse.tid_symbols is not None:
+        if len(pulse.tid_symbols) != config.tid_len:
+            raise ValueError("%d symbols for TID_LEN %d" % (len(pulse.tid_symbols), config.tid_len))
+        for k, (a_samples, b_samples) in enumerate(pulse.tid_symbols):
+            words["a"][config.tid_start + k] = model.pack_word(a_samples)
+            words["b"][config.tid_start + k] = model.pack_word(b_samples)
+    if pulse.field_vectors is not None:
+        slots = (("a", config.f1_start, entry.offset_a), ("a", config.f2_start, entry.offset_a),
+                 ("b", config.f1_start, 0), ("b", config.f2_start, 0))
+        for (reader, start, offset), (i_value, q_value) in zip(slots, pulse.field_vectors):
+            phases = model.field_phases(config, entry, 0, start, offset)
+            samples = field_samples(phases, i_value, q_value, rng)
+            for word in range(config.field_len):
+                words[reader][start + word] = model.pack_word(samples[4 * word:4 * word + 4])
     return words["a"], words["b"]
+
+
+# DIRECTED FIELDS
+# Field samples whose correlator results round to a chosen (I, Q). Most samples follow the
+# table values, then single steps bring both sums within reach of four tuning samples (pure
+# I, pure Q and two mixed), whose moves cover every residue of the 127 step.
+TUNING_PAIRS = ((127, 0), (0, -127), (126, -12), (12, -126))
+
+
+def field_samples(phases, i_value, q_value, rng):
+    coefficients = []
+    for word_phases in phases:
+        for phase in word_phases:
+            index = model.table_index(phase)
+            coefficients.append((model.COS[index], -model.SIN[index]))
+    count = len(coefficients)
+    tuning = []
+    for pair in TUNING_PAIRS:
+        tuning.append(next(m for m in range(count) if coefficients[m] == pair and m not in tuning))
+    free = [m for m in range(count) if m not in tuning]
+
+    # bulk
+    target_i = 16 * i_value
+    target_q = 16 * q_value
+    norm_i = sum(coefficients[m][0] ** 2 for m in free)
+    norm_q = sum(coefficients[m][1] ** 2 for m in free)
+    scale_i = target_i / norm_i
+    scale_q = target_q / norm_q
+    samples = [0] * count
+    for _ in range(30):
+        for m in free:
+            c, d = coefficients[m]
+            samples[m] = model.saturate(round(scale_i * c + scale_q * d + rng.random() - 0.5), -32, 31)
+        scale_i += (target_i - sum(samples[m] * coefficients[m][0] for m in free)) / norm_i
+        scale_q += (target_q - sum(samples[m] * coefficients[m][1] for m in free)) / norm_q
+
+    # single steps
+    error_i = target_i - sum(samples[m] * coefficients[m][0] for m in free)
+    error_q = target_q - sum(samples[m] * coefficients[m][1] for m in free)
+    while abs(error_i) > 400 or abs(error_q) > 400:
+        best = None
+        for m in free:
+            c, d = coefficients[m]
+            for step in (-1, 1):
+                if -32 <= samples[m] + step <= 31:
+                    score = abs(error_i - step * c) + abs(error_q - step * d)
+                    if best is None or score < best[0]:
+                        best = (score, m, step)
+        if best is None or best[0] >= abs(error_i) + abs(error_q):
+            raise ValueError("(%d, %d) is out of reach of the field" % (i_value, q_value))
+        _, m, step = best
+        samples[m] += step
+        error_i -= step * coefficients[m][0]
+        error_q -= step * coefficients[m][1]
+
+    # tuning, so that 16 I - ACC_I and 16 Q - ACC_Q lie in [-7, 8]
+    pure_i, pure_q, mixed_i, mixed_q = tuning
+    for first in range(-32, 32):
+        for second in range(-32, 32):
+            rest_i = error_i - 126 * first - 12 * second
+            rest_q = error_q + 12 * first + 126 * second
+            step_i = (rest_i + 7) // 127
+            step_q = -((rest_q + 7) // 127)
+            fits = rest_i - 127 * step_i <= 8 and rest_q + 127 * step_q <= 8
+            if fits and -32 <= step_i <= 31 and -32 <= step_q <= 31:
+                samples[pure_i], samples[pure_q] = step_i, step_q
+                samples[mixed_i], samples[mixed_q] = first, second
+                return samples
+    raise ValueError("(%d, %d): no tuning samples fit" % (i_value, q_value))
 
 
 # CASE SETS
@@ -331,9 +422,275 @@ def aborts_set():
                    config, entries, pulses, seed=707, gap=None)
 
 
+# CORDIC ITERATIONS
+# A stuck or inverted node in an iteration's adder shows only for vectors whose carries cross
+# it and whose later iterations turn on the change, which few random vectors do. So every bit
+# of every X and Y sum and every carry into it, held at 0 and at 1, is tried on a pool of
+# random vectors at once (bit j of a slice holds that bit for every vector), and the set takes
+# vectors until each such fault that the pool can show turns some direction of the angle.
+CORDIC_POOL = 12288
+CORDIC_REPEATS = 3
+CORDIC_CHAIN_TRIES = 24
+CORDIC_REACH = 36000     # largest |(I, Q)| that a 64-word field can reach at any angle
+CORDIC_WIDTH = model.CORDIC_BITS
+
+
+def random_vector(rng):
+    magnitude = 2 ** (2 + 13 * rng.random())
+    angle = 2 * math.pi * rng.random()
+    return (model.saturate(round(magnitude * math.cos(angle)), -32768, 32767),
+            model.saturate(round(magnitude * math.sin(angle)), -32768, 32767))
+
+
+def to_slices(values, width):
+    slices = [0] * width
+    for number, value in enumerate(values):
+        value &= (1 << width) - 1
+        while value:
+            low = value & -value
+            slices[low.bit_length() - 1] |= 1 << number
+            value ^= low
+    return slices
+
+
+def sliced_add(a, b, subtract, width, fault=None):
+    """a + b, or a - b where subtract is set, with one sum or carry bit held if fault says so."""
+    kind, bit, value = fault if fault is not None else (None, -1, 0)
+    carry = subtract
+    total = []
+    for j in range(width):
+        if kind == "carry" and j == bit:
+            carry = value
+        operand = b[j] ^ subtract
+        propagate = a[j] ^ operand
+        total.append(value if kind == "sum" and j == bit else propagate ^ carry)
+        carry = (a[j] & operand) | (propagate & carry)
+    return total
+
+
+def shifted(value, amount):
+    return [value[min(j + amount, len(value) - 1)] for j in range(len(value))]
+
+
+def cordic_directions(i_slices, q_slices, ones, iterations, fault=None):
+    """Direction slices (1 where Y < 0) of every iteration, with fault = (adder, iteration, kind, bit, value)."""
+    def held(adder, iteration):
+        if fault is not None and fault[0] == adder and fault[1] == iteration:
+            return fault[2], fault[3], ones if fault[4] else 0
+        return None
+
+    negate = i_slices[15]
+    fold_x = sliced_add([0] * 16, i_slices, negate, 16, held("fold_x", -1))
+    fold_y = sliced_add([0] * 17, q_slices + [q_slices[15]], negate, 17, held("fold_y", -1))
+    x = [0, 0] + fold_x + [0] * 3
+    y = [0, 0] + fold_y + [fold_y[16]] * 2
+    directions = []
+    for i in range(iterations):
+        negative = y[CORDIC_WIDTH - 1]
+        directions.append(negative)
+        if i == iterations - 1:
+            break
+        x, y = (sliced_add(x, shifted(y, i), negative, CORDIC_WIDTH, held("x", i)),
+                sliced_add(y, shifted(x, i), ones ^ negative, CORDIC_WIDTH, held("y", i)))
+    return directions
+
+
+def cordic_faults(iterations):
+    faults = []
+    for adder, width in (("fold_x", 16), ("fold_y", 17)):
+        faults += [(adder, -1, kind, bit, value) for kind in ("sum", "carry") for bit in range(width)
+                   for value in (0, 1) if not (kind == "carry" and bit == 0)]
+    # The pipeline keeps no X update for the last two iterations, nor a Y update for the last.
+    for adder, count in (("x", iterations - 2), ("y", iterations - 1)):
+        faults += [(adder, i, kind, bit, value) for i in range(count) for kind in ("sum", "carry")
+                   for bit in range(CORDIC_WIDTH) for value in (0, 1) if not (kind == "carry" and bit == 0)]
+    return faults
+
+
+# A carry from the low bits reaches a high bit of X only when every bit between is 1, which
+# random vectors seldom give. So the pool also holds vectors whose X at iteration i should lie
+# a little below q 2^(k+1) + 2^k, using the gain of the first i iterations.
+def chain_vectors(rng, iterations):
+    vectors = []
+    gain = 1.0
+    for i in range(iterations - 2):
+        for top in range(5, CORDIC_WIDTH - 2):
+            for _ in range(CORDIC_CHAIN_TRIES):
+                magnitude = (1 << top) * (2 * int(8 * rng.random()) + 1) - 64 * rng.random()
+                radius = magnitude / (4 * gain)
+                if radius > CORDIC_REACH:
+                    continue
+                angle = 2 * math.pi * rng.random()
+                vectors.append((model.saturate(round(radius * math.cos(angle)), -32768, 32767),
+                                model.saturate(round(radius * math.sin(angle)), -32768, 32767)))
+        gain *= math.sqrt(1 + 4.0 ** -i)
+    return vectors
+
+
+def cordic_pool(rng, iterations):
+    return [random_vector(rng) for _ in range(CORDIC_POOL)] + chain_vectors(rng, iterations)
+
+
+def angle_changes(vectors, iterations, faults):
+    """Per fault, the change of each vector's angle in 2^-16 turn."""
+    ones = (1 << len(vectors)) - 1
+    i_slices = to_slices([i for i, _ in vectors], 16)
+    q_slices = to_slices([q for _, q in vectors], 16)
+    good = cordic_directions(i_slices, q_slices, ones, iterations)
+    changes = {}
+    for fault in faults:
+        faulty = cordic_directions(i_slices, q_slices, ones, iterations, fault)
+        changes[fault] = [sum(2 * model.ATAN[i] * ((good[i] >> number & 1) - (faulty[i] >> number & 1))
+                              for i in range(iterations)) % model.PHASE_MODULUS
+                          for number in range(len(vectors))]
+    return changes
+
+
+@functools.lru_cache(maxsize=None)
+def cordic_vectors(seed=808, iterations=model.DEFAULT_ITERATIONS):
+    rng = random.Random(seed)
+    pool = cordic_pool(rng, iterations)
+    ones = (1 << len(pool)) - 1
+    i_slices = to_slices([i for i, _ in pool], 16)
+    q_slices = to_slices([q for _, q in pool], 16)
+    good = cordic_directions(i_slices, q_slices, ones, iterations)
+    shown = []
+    for fault in cordic_faults(iterations):
+        changed = 0
+        for good_direction, direction in zip(good, cordic_directions(i_slices, q_slices, ones, iterations, fault)):
+            changed |= good_direction ^ direction
+        if changed:
+            shown.append((changed, fault))
+
+    # Rarest faults first, each taking the vector that it has in common with the most others
+    # among a few of its own.
+    shown.sort(key=lambda item: bin(item[0]).count("1"))
+    chosen = []
+    taken = 0
+    for mask, _ in shown:
+        while bin(mask & taken).count("1") < CORDIC_REPEATS and mask & ~taken:
+            options = []
+            rest = mask & ~taken
+            while rest and len(options) < 8:
+                low = rest & -rest
+                options.append(low)
+                rest ^= low
+            best = max(options, key=lambda option: sum(1 for other, _ in shown if other & option))
+            taken |= best
+            chosen.append(pool[best.bit_length() - 1])
+    while len(chosen) % 4:
+        chosen.append(random_vector(rng))
+
+    # A wedge shows a fault only if its two angle differences do not cancel: the same change on
+    # both fields of one reader, or opposite changes on the two readers, leave sv_pos as it is.
+    # A fault that no wedge shows gets a wedge of its own, its vector beside three unchanged ones.
+    changes = angle_changes(chosen, iterations, [fault for _, fault in shown])
+    order = list(range(len(chosen)))
+    for _, fault in shown:
+        change = changes[fault]
+
+        def moved(slots):
+            return (change[slots[0]] - change[slots[1]] + change[slots[2]] - change[slots[3]]) % model.PHASE_MODULUS
+
+        if not any(change) or any(moved(order[k:k + 4]) for k in range(0, len(order), 4)):
+            continue
+        turned = [number for number in range(len(chosen)) if change[number]]
+        still = [number for number in range(len(chosen)) if not change[number]]
+        if len(still) >= 3:
+            order += [turned[0]] + still[:3]
+    return tuple(chosen[number] for number in order)
+
+
+def cordic_set():
+    config = model.Config(tid_start=16, tid_len=10, tid_level=20, f1_start=26, f2_start=90,
+                          field_len=64, chevron_k=7, cons_limit=4000)
+    entries = {(5, 20): zone_entry(0, slope=0x4000, offset=0, step=0x0400)}
+    vectors = cordic_vectors()
+    pulses = []
+    for number in range(len(vectors) // 4):
+        pulses.append(Pulse(5, 20, y_b=1000.3 + 0.77 * number, noise=0.5,
+                            field_vectors=tuple(vectors[4 * number:4 * number + 4])))
+    return CaseSet("cordic", "CORDIC vectors that show every held sum or carry bit of the X and Y adders "
+                   "that a pool of random vectors shows, three times where it can", config, entries, pulses,
+                   seed=808, gap=6,
+                   notes=["Field words are solved for the listed results of readers A and B, fields 1 and 2."])
+
+
+# TRACK-ID WEIGHTS
+# With TID_LEVEL = 0 the branch penalty is zero, so each decided bit c_k depends on P_k + Q_k+1
+# alone. Each tie puts that sum at exactly 0, which decides 1, with one weight's product in it:
+# a smaller product turns the bit to 0, so every weight is tried with both signs of its sample
+# difference. The first symbol is a firm 0, which keeps the track below 2^19.
+def tid_weight(frac, reader, index, kind):
+    symbol, isi = model.TID_WEIGHTS[frac if reader == "a" else 0]
+    return (symbol if kind == "S" else isi)[index]
+
+
+def tie_symbols(frac, target, sign, rng):
+    reader, index, kind = target
+    balance = next(pair for pair in (("b", 1), ("a", 1)) if kind == "Q" or pair != (reader, index))
+    other = next(pair for pair in (("b", 0), ("b", 1), ("a", 0)) if kind == "S" or pair != (reader, index))
+    balance_weight = tid_weight(frac, *balance, "S")
+    other_weight = tid_weight(frac, *other, "Q")
+    target_weight = tid_weight(frac, reader, index, kind)
+    first = second = None
+    while second is None:
+        difference = sign * (4 + int(27 * rng.random()))
+        for first in sorted(range(-60, 61), key=lambda _: rng.random()):
+            rest = -(difference * target_weight + first * balance_weight)
+            if rest % other_weight == 0 and abs(rest // other_weight) <= 60:
+                second = rest // other_weight
+                break
+    p_symbol = {balance: first}
+    q_symbol = {other: second}
+    (p_symbol if kind == "S" else q_symbol)[(reader, index)] = difference
+    return [symbol_samples(p_symbol), symbol_samples(q_symbol)]
+
+
+def symbol_samples(differences):
+    samples = {"a": [0] * 4, "b": [0] * 4}
+    for (reader, index), difference in differences.items():
+        samples[reader][index] = difference // 2
+        samples[reader][index + 2] = difference // 2 - difference
+    return samples["a"], samples["b"]
+
+
+def weight_symbols(frac, b_tie, rng):
+    ties = [(("a", index, kind), sign) for index in (0, 1) for kind in ("S", "Q") for sign in (1, -1)]
+    ties.append(b_tie)
+    ties.sort(key=lambda _: rng.random())
+    symbols = [symbol_samples({("b", 1): -63})]
+    for target, sign in ties:
+        symbols += tie_symbols(frac, target, sign, rng)
+    symbols.append(symbol_samples({("b", 1): 20}))
+    names = ["%s%s%d%s" % (reader.upper(), kind, index, "+" if sign > 0 else "-")
+             for (reader, index, kind), sign in ties]
+    return symbols, "ties " + " ".join(names)
+
+
+def weights_set():
+    config = model.Config(tid_start=18, tid_len=20, tid_level=0, f1_start=38, f2_start=50,
+                          field_len=12, chevron_k=0, cons_limit=300)
+    rng = random.Random(909)
+    b_ties = [(("b", index, kind), sign) for index in (0, 1) for kind in ("S", "Q") for sign in (1, -1)]
+    entries = {}
+    pulses = []
+    for frac in range(16):
+        entry = zone_entry(frac / 16, slope=0x4000, offset=30 * frac, step=0x1C03 + 0x52 * frac)
+        entries[(2, 8 + frac)] = entry
+        symbols, note = weight_symbols(frac, b_ties[frac % len(b_ties)], rng)
+        gray = model.detect_gray([a for a, _ in symbols], [b for _, b in symbols], frac, config.tid_level)
+        track = model.gray_to_binary(gray)
+        pulses.append(Pulse(2, 8 + frac, y_b=track + 0.2, track=track, noise=0.5, tid_symbols=symbols,
+                            note=note))
+    return CaseSet("weights", "track-ID weights, each product of each fraction at a tie with both signs",
+                   config, entries, pulses, seed=909, gap=5,
+                   notes=["Track-ID words are directed ties with TID_LEVEL = 0; the track is the decoded one."])
+
+
 def case_sets():
     sets = [basic_set(), separations_set(), fraction_set(), workload_set(), ends_set(),
-            capture_set(), aborts_set()]
+            capture_set(), aborts_set(), cordic_set(), weights_set()]
     sets += [basic_set(iterations) for iterations in (11, 12, 13, 14)]
     return sets
 

@@ -34,7 +34,8 @@ def decoded_track(words_a, words_b, frac, level, follow_fraction=True):
     return model.gray_to_binary(model.detect_gray(words_a, words_b, frac, level, follow_fraction))
 
 
-BENCH_SETS = ("basic", "separations", "fraction", "workload", "ends", "capture", "aborts")
+BENCH_SETS = ("basic", "separations", "fraction", "workload", "ends", "capture", "aborts", "cordic",
+              "weights")
 
 
 def read_case_file(path):
@@ -328,6 +329,111 @@ class WedgeTest(unittest.TestCase):
         self.assertEqual(len(broken.violations()), 1)
         broken = model.Config(**{**self.config.__dict__, "f1_start": 31})
         self.assertEqual(len(broken.violations()), 1)
+
+
+# DIRECTED SETS
+def sliced_angle(directions, vector, number):
+    angle = 0x8000 if vector[0] < 0 else 0
+    for i, direction in enumerate(directions):
+        angle += -model.ATAN[i] if direction >> number & 1 else model.ATAN[i]
+    return angle % model.PHASE_MODULUS
+
+
+def weights_with(row, index, kind, value):
+    symbol, isi = list(row[0]), list(row[1])
+    weights = symbol if kind == "S" else isi
+    weights[index] = value
+    weights[index + 2] = -value
+    return symbol, isi
+
+
+class DirectedSetTest(unittest.TestCase):
+    def test_sliced_cordic_matches_model(self):
+        rng = random.Random(12)
+        vectors = list(generate.cordic_vectors()) + [generate.random_vector(rng) for _ in range(300)]
+        vectors += [(-32768, -32768), (-32768, 32767), (32767, -32768), (0, 0), (-1, 0)]
+        ones = (1 << len(vectors)) - 1
+        i_slices = generate.to_slices([i for i, _ in vectors], 16)
+        q_slices = generate.to_slices([q for _, q in vectors], 16)
+        for iterations in range(model.MIN_ITERATIONS, model.MAX_ITERATIONS + 1):
+            directions = generate.cordic_directions(i_slices, q_slices, ones, iterations)
+            for number, vector in enumerate(vectors):
+                self.assertEqual(sliced_angle(directions, vector, number), model.cordic_angle(*vector, iterations),
+                                 "N = %d, vector %s" % (iterations, vector))
+
+    # Each fault that turns a direction for some vector of the pool must move the position of
+    # some wedge of the set, so that the four angles of a wedge do not cancel.
+    def test_cordic_set_shows_every_fault_of_its_pool(self):
+        iterations = model.DEFAULT_ITERATIONS
+        pool = generate.cordic_pool(random.Random(808), iterations)
+        ones = (1 << len(pool)) - 1
+        i_slices = generate.to_slices([i for i, _ in pool], 16)
+        q_slices = generate.to_slices([q for _, q in pool], 16)
+        good = generate.cordic_directions(i_slices, q_slices, ones, iterations)
+        faults = [fault for fault in generate.cordic_faults(iterations)
+                  if generate.cordic_directions(i_slices, q_slices, ones, iterations, fault) != good]
+        self.assertGreater(len(faults), len(generate.cordic_faults(iterations)) // 2)
+
+        vectors = generate.cordic_vectors()
+        self.assertEqual(len(vectors) % 4, 0)
+        changes = generate.angle_changes(vectors, iterations, faults)
+        hidden = []
+        for fault in faults:
+            change = changes[fault]
+            if not any((change[k] - change[k + 1] + change[k + 2] - change[k + 3]) % model.PHASE_MODULUS
+                       for k in range(0, len(vectors), 4)):
+                hidden.append(fault)
+        self.assertEqual(hidden, [])
+
+    def test_cordic_fields_reach_their_results(self):
+        case_set = generate.cordic_set()
+        for wedge in generate.build_wedges(case_set):
+            a = wedge.result.reader_a
+            b = wedge.result.reader_b
+            self.assertEqual(((a.i1, a.q1), (a.i2, a.q2), (b.i1, b.q1), (b.i2, b.q2)), wedge.pulse.field_vectors)
+
+    # Every bit of every weight constant, inverted, must move the position of some wedge.
+    def test_every_weight_bit_moves_a_position(self):
+        case_set = generate.weights_set()
+        config = case_set.config
+        wedges = generate.build_wedges(case_set)
+        original = model.TID_WEIGHTS
+        rows = [("a", frac) for frac in range(16)] + [("b", 0)]
+        missed = []
+        for reader, frac in rows:
+            for index, kind, bit in itertools.product((0, 1), ("S", "Q"), range(8)):
+                weight = generate.tid_weight(frac, reader, index, kind)
+                inverted = model.to_signed((weight & 0xFF) ^ (1 << bit), 8)
+                moved = False
+                for wedge in wedges:
+                    if reader == "a" and wedge.entry.s_frac != frac:
+                        continue
+                    # Row 16 stands for reader A's row, so row 0 can change for reader B alone.
+                    table = list(original) + [original[wedge.entry.s_frac]]
+                    if reader == "a":
+                        table[16] = weights_with(table[16], index, kind, inverted)
+                    else:
+                        table[0] = weights_with(table[0], index, kind, inverted)
+                    model.TID_WEIGHTS = table
+                    try:
+                        symbols = wedge.pulse.tid_symbols
+                        gray = model.detect_gray([a for a, _ in symbols], [b for _, b in symbols], 16,
+                                                 config.tid_level)
+                    finally:
+                        model.TID_WEIGHTS = original
+                    track = model.gray_to_binary(gray)
+                    if track == wedge.result.track:
+                        continue
+                    value_a, value_b = (
+                        model.add_offset(model.scale(model.unwrap(track, reader.difference, config.chevron_k),
+                                                     wedge.entry.slope, config.chevron_k), wedge.entry.offset)
+                        for reader in (wedge.result.reader_a, wedge.result.reader_b))
+                    if model.position_word(model.merge(value_a, value_b)) != wedge.result.sv_pos:
+                        moved = True
+                        break
+                if not moved:
+                    missed.append((reader, frac, index, kind, bit))
+        self.assertEqual(missed, [])
 
 
 # CASE FILES

@@ -104,6 +104,16 @@ task automatic test_separations();
   end
   drain();
   check_counters("separations six");
+
+  // Field results chosen so that each held sum or carry bit of the CORDIC turns an angle
+  begin_section("cordic_iterations");
+  disable_servo();
+  configure("cordic");
+  clear_counters(1'b0);
+  enable_servo();
+  send_set();
+  drain();
+  check_counters("cordic");
 endtask
 
 // FRACTIONAL OFFSETS
@@ -116,6 +126,16 @@ task automatic test_fraction();
   drain();
   check_counters("fraction");
   check_captures(0, capture_next);
+
+  // Track-ID ties that one weight decides, for every fraction and both signs
+  begin_section("tid_weight_ties");
+  disable_servo();
+  configure("weights");
+  clear_counters(1'b0);
+  enable_servo();
+  send_set();
+  drain();
+  check_counters("weights");
 endtask
 
 // CLOCK GATING
@@ -944,14 +964,19 @@ task automatic test_review();
   drain();
   check_counters("after the copy sweep");
 
-  // Scan shift opens every gate; the functional state must survive it.
+  // Scan shift opens every gate. In the netlist every flop shifts meanwhile, so both domains are
+  // held in reset around the pulse and the design is set up again after it.
   begin_section("scan_gates_open");
   disable_servo();
+  srst_assert();
+  rrst_n = 1'b0;
   @(negedge sclk);
   scan_en = 1'b1;
   sclk_cycles(12);
   scan_en = 1'b0;
   sclk_cycles(4);
+  reset_both();
+  configure(u_wedges.set_name);
   enable_servo();
   send_wedge(2);
   drain();
