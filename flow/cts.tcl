@@ -32,6 +32,9 @@ set trunk_pitch 400.0
 set tap_sinks 80
 set macro_margin 14.0
 set insertion_target 2.45
+# The tables' read data has 0.9 ns to its registers, so the macro taps are padded this much short of
+# the target. Their input hold gains the same.
+set macro_advance 0.2
 set pad_tolerance 0.04
 
 # SHARED STEPS
@@ -433,9 +436,43 @@ foreach net $tap_nets {
 }
 lappend build_nets rclk
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $build_nets -root_buf $tap_cell -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# Leaves are driven by buf_8 at least, which keeps the clock pins' slew under 150 ps at typical.
+clock_tree_synthesis -clk_nets $build_nets -root_buf $tap_cell -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -dont_use_dummy_load
+
+# FANOUT
+# The tree builder can leave a level with more than eight branches. Its loads are split, by position,
+# into groups of eight behind new buffers.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set net_loads [loads $net]
+  if {[llength $net_loads] <= 8} continue
+  set driver [[$net getFirstOutput] getInst]
+  set ordered {}
+  foreach iterm $net_loads {
+    lappend ordered [list {*}[location $iterm] $iterm]
+  }
+  set ordered [lsort -real -index 0 $ordered]
+  set groups [expr {int(ceil([llength $ordered] / 8.0))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * 8}] [expr {$group * 8 + 7}]]
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach member $members {
+      set sx [expr {$sx + [lindex $member 0]}]
+      set sy [expr {$sy + [lindex $member 1]}]
+      lappend pins [lindex $member 2]
+    }
+    set size [llength $members]
+    set branch [add_buffer split_[$net getName]_$group $tap_cell $net [expr {$sx / $size}] [expr {$sy / $size}]]
+    move_loads $pins $branch
+  }
+  incr split
+}
+puts "clock nets split for fanout: $split"
 
 set ::clock_tree_built 1
 read_constraints func
@@ -485,7 +522,7 @@ proc remove_pads {name count} {
 }
 
 proc balance_taps {rounds} {
-  global taps chains steps insertion_target pad_tolerance
+  global taps chains steps targets pad_tolerance
   set before {}
   dict for {name tap} $taps {
     dict set before $name [tap_latency $name]
@@ -495,9 +532,10 @@ proc balance_taps {rounds} {
     dict for {name tap} $taps {
       set latency [dict get $before $name]
       set step [dict get $steps $name]
-      set count [expr {int(round(($insertion_target - $latency) / $step))}]
+      set target [dict get $targets $name]
+      set count [expr {int(round(($target - $latency) / $step))}]
       set count [expr {max($count, -[dict size [dict get $chains $name]])}]
-      if {abs($insertion_target - $latency) < $pad_tolerance || $count == 0} continue
+      if {abs($target - $latency) < $pad_tolerance || $count == 0} continue
       if {$count > 0} {
         add_pads $name $count
       } else {
@@ -525,9 +563,14 @@ proc balance_taps {rounds} {
 
 set chains {}
 set steps {}
+set targets {}
 dict for {name tap} $taps {
   dict set chains $name {}
   dict set steps $name 0.11
+  dict set targets $name $insertion_target
+  if {[[[lindex $tap 1 0] getInst] isBlock]} {
+    dict set targets $name [expr {$insertion_target - $macro_advance}]
+  }
   puts [format "tap %-16s unpadded latest sink %.3f ns" $name [tap_latency $name]]
 }
 balance_taps 4

@@ -19,8 +19,11 @@ read_constraints func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
-# Extracted parasitics at both corners. New wires are estimated with the platform's layer values.
-extract_corners $out
+# Extracted parasitics at both corners, from a child session, since extraction drops the router's
+# patches and the router then cannot read its own pin jogs back (DRT-1010). New wires are estimated
+# with the platform's layer values.
+exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+read_corner_spefs $out
 source $platform_dir/setRC.tcl
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -39,6 +42,7 @@ foreach inst [$block getInsts] {
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -hold -setup_margin 0.03 -hold_margin 0.03 -repair_tns 100 -verbose
 
 set locked {}

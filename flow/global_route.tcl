@@ -63,11 +63,8 @@ repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.1 -repair_tns 100 -v
 route_moved_nets
 
 # ANTENNAS
-# Diodes go in on the global routes, so the detailed router routes them in its first pass. A margin
-# of 30% covers the difference between the guides and the final wires.
-step "repair_antennas"
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-route_moved_nets
+# Diodes go in after detailed routing. Repair on the global routes took 50 minutes here, one pass
+# of incremental routing per round, and still left 16 nets for the detailed routes.
 
 step "checks"
 check_placement -verbose

@@ -3,8 +3,7 @@
 # capacitance 12% up and the fast corner 12% down, the spread of the kit's other rule sets. Cut
 # resistances go back to the technology LEF's first, since the platform's setRC.tcl lowers them in
 # the database for the placement estimate.
-# With one corner named, the session has that corner alone and its file is read without -corner.
-proc extract_corners {out {only ""}} {
+proc write_corner_spefs {out} {
   global platform_dir tech_lef
   set tech [ord::get_db_tech]
   set file [open $tech_lef]
@@ -29,10 +28,23 @@ proc extract_corners {out {only ""}} {
   set text [read $file]
   close $file
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    if {$only ne "" && $corner ne $only} continue
     set file [open $out/creek_$corner.spef w]
     puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     close $file
+  }
+}
+
+# With one corner named, the session has that corner alone and its file is read without -corner.
+# Extraction drops the router's patches, so a session that routes again extracts in a child session
+# instead (flow/extract.tcl).
+proc extract_corners {out {only ""}} {
+  write_corner_spefs $out
+  read_corner_spefs $out $only
+}
+
+proc read_corner_spefs {out {only ""}} {
+  foreach corner {slow fast} {
+    if {$only ne "" && $corner ne $only} continue
     if {$only ne ""} {
       read_spef $out/creek_$corner.spef
     } else {

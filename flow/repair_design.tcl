@@ -18,8 +18,12 @@ foreach port {scan_en scan_mode} {
 }
 
 # SLEW, CAPACITANCE AND FANOUT
-# The margins leave room for detailed placement, which moves cells after the repair.
+# The margins leave room for detailed placement, which moves cells after the repair. The test
+# controls are constant under case analysis, which repair would skip, so it is lifted meanwhile and
+# scan_en gets a buffer tree to its 2,573 pins.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Tie cells are shared by up to eight nearby loads, mostly the macros' test and mask pins.
 repair_tie_fanout -max_fanout 8 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
 repair_tie_fanout -max_fanout 8 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]

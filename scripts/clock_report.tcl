@@ -82,6 +82,11 @@ proc walk {net region} {
       walk [[$inst findITerm GCLK] getNet] $gated
     } elseif {[is_buffer $inst]} {
       walk [[$inst findITerm X] getNet] $region
+    } elseif {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      # Antenna diodes on the tree's wires load it but are no sinks.
+      continue
+    } elseif {![[$inst getMaster] isSequential] && ![$inst isBlock]} {
+      error "clock report: [$inst getName] ([[$inst getMaster] getName]) on the sclk tree is neither a buffer, a gate nor a sink"
     } else {
       set pin [db_pin $iterm]
       dict lappend sinks $region [list $pin [arrival $pin max] [arrival $pin min]]
