@@ -1,4 +1,4 @@
-include = "signoff/creek.limits.toml"
+include = ["signoff/creek.limits.toml", "signoff/creek.power.toml"]
 design = "design.json"
 
 [files]
