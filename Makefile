@@ -22,7 +22,7 @@ RTL_INC := $(shell jq -r '(.inc // [])[]' $(DESIGN_JSON))
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn global_place scan_stitch repair place timing check image scan_sim scan_sim_place power_ratio power_sources gap_report ci clean FORCE
+.PHONY: all synth floorplan scan pdn global_place scan_stitch repair place timing check image scan_sim scan_sim_place power_ratio power_sources gap_report image_final ci clean FORCE
 all: timing
 
 synth: $(OUT)/synth/creek.v
@@ -36,6 +36,7 @@ place: $(OUT)/place/creek.odb
 timing: $(OUT)/report/timing_func.summary $(OUT)/report/timing_shift.summary
 check: $(OUT)/check/floorplan_check.txt
 image: $(OUT)/report/place.png
+image_final: $(OUT)/report/final.png
 
 # INPUT STAMPS
 # A stage reruns when the hash of its inputs changes. The stamp is rewritten only then, so new dates
@@ -153,6 +154,11 @@ $(OUT)/report/place.png: $(OUT)/place/creek.odb flow/image.tcl flow/image.py
 	@mkdir -p $(@D)
 	$(call run,image,env STAGE_DIR=$(OUT)/report INPUT=$(OUT)/place/creek.odb $(OPENROAD) flow/image.tcl)
 	env LEFS="$(LAYOUT_LEFS)" DEF=$(OUT)/report/image.def PNG=$@ klayout -zz -r flow/image.py
+
+$(OUT)/report/final.png: $(OUT)/final/creek.gds flow/image.tcl flow/image.py
+	@mkdir -p $(OUT)/report/final_image
+	$(call run,image_final,env STAGE_DIR=$(OUT)/report/final_image INPUT=$(OUT)/final/creek.odb $(OPENROAD) flow/image.tcl)
+	env LEFS="$(LAYOUT_LEFS)" DEF=$(OUT)/report/final_image/image.def PNG=$@ klayout -zz -r flow/image.py
 
 # CONTINUOUS INTEGRATION
 # Every step runs, a failed one fails the whole run, and the last line counts them. The early sign-off

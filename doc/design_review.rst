@@ -9,9 +9,8 @@ second review of the changed plan found four more cases (R2-1 to R2-4), which
 were fixed in the same way.
 
 Each finding is covered by a testbench run and section, a model test or a
-flow run. DR-9 and R2-3 have been run only on the tree with estimated wires
-(run records First clock tree and routing, Routable floorplan), and DR-10's
-global route still overflows 54 times. Runs marked pending have not been made.
+flow run. DR-9, DR-10 and R2-3 were run on the routed layout of run 009 (run
+record First routed layout). Runs marked pending have not been made.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -67,15 +66,19 @@ global route still overflows 54 times. Runs marked pending have not been made.
    ends at 1.67 ns gave 0.78 ns of skew against 0.6 ns, and the west and east port registers
    arrived 0.37 ns early and 0.41 ns late against their 300 ps window.", "Serious", "All
    five branches are padded to one target of about 2.45 ns with hand-built trunks, and sclk
-   sinks stay within about 1,800 um of the pin.", "``scripts/clock_report.tcl`` after
-   the tree, estimated wires: insertion 2.343 to 2.531 ns, skew 0.189 ns at slow, all limits
-   met (run 004); on the routed trunk pending"
+   sinks stay within about 1,800 um of the pin.", "``scripts/clock_report.tcl`` on the
+   routed trunk, extracted: insertion 2.160 to 2.588 ns, skew 0.428 ns at slow (0.187 ns
+   at fast), gates at 0.149 ns, port registers within -66 and +129 ps of their mean, all
+   limits met (run 009). Sign-off clocks: 17 clock pins at 176 ps of slew at typical
+   against 150 ps (run 009, fixed in the flow since)"
    "DR-10", "Stacks at x = 300 and 1,160 um left a 174.5 um gap (90,650 um2) for
    ``ring_node`` (48,400 um2), 20 pins, the rclk entry and four port-A buses, 99% dense with
    halos.", "Serious", "The stacks were moved flush with the corners. Since R2-3 the north
    pair stands beside the north-west pair and ``ring_node`` holds the north-east corner, so
    no north gap is left.", "global-route overflow: 28,783 in run 004, 54 in run 005
-   once the channels got open exits; ``ring_node`` is not yet held in its corner (open)"
+   once the channels got open exits, 0 in run 009 with 30 router rounds; cell density 11.9%
+   in the gap between the table pairs at 180 um (run 008, ``make gap_report``); ``ring_node`` is not
+   yet held in its corner (open)"
    "L-1", "An enable-stability check on the gate's enable pin fails at every wake, since a
    latch-based gate's enable may change while the clock is high.", "Lesser", "The check in
    ``gate_monitor`` watches the latch output and the gated pulse width.", "``gate_monitor``
@@ -99,14 +102,15 @@ global route still overflows 54 times. Runs marked pending have not been made.
    "L-6", "The unit estimates add up to about 30,000 cells at 12 iterations and 31,000 at
    14.", "Lesser", "The first synthesis sets the parameter.", "first synthesis (pending)"
    "L-7", "The gates are clocked about 0.4 ns after the pin, so the enable path loses 2.0 to
-   2.5 ns.", "Lesser", "None needed, about 5 ns of slack remains.", "sign-off setup
-   (pending)"
+   2.5 ns.", "Lesser", "None needed, about 5 ns of slack remains.", "sign-off setup,
+   run 009: the enable paths meet setup"
    "L-8", "Latency is 22 stages plus the mid-width register, 23 at 14 iterations, and two
    iterations per cycle must close at slow.", "Lesser", "Parallel-prefix adders in the
-   CORDIC.", "latency check in every run, sign-off setup (pending)"
+   CORDIC.", "latency check in every run; sign-off setup, run 009: the CORDIC
+   meets setup, and the two misses are table reads"
    "L-9", "SRAM input hold at slow (0.85 ns ADDR, 1.03 ns DIN) needs delay cells on about
-   400 macro pins.", "Lesser", "The pin channels keep room for them.", "sign-off hold
-   (pending)"
+   400 macro pins.", "Lesser", "The pin channels keep room for them.", "sign-off hold,
+   run 009: met in both modes at every corner"
    "L-10", "An asynchronous ``rrst_n`` during a table write can break ``MEN`` and ``WEN``
    timing.", "Lesser", "Port-A enables are cleared synchronously by the synchronized reset.
    Address and data have no reset.", "``test=resets``, ``rrst_table_write``"
@@ -127,8 +131,9 @@ global route still overflows 54 times. Runs marked pending have not been made.
    "R2-3", "The north-east table pair's pin channel was 1,860 to 2,550 um of route from the
    sclk pin, beyond the 1,800 um reach that the insertion limit allows.", "Serious", "The
    pair moved west beside the north-west pair. The freed north-east corner holds
-   ``ring_node`` and the ring pins.", "run 003 (farthest sclk sink 1,786 um) and
-   run 004 (insertion 2.531 ns at slow with estimated wires); routed trunk pending"
+   ``ring_node`` and the ring pins.", "run 003 (farthest sclk sink 1,786 um),
+   run 004 (insertion 2.531 ns at slow with estimated wires) and run 009 (2.588 ns on the
+   routed trunk, extracted)"
    "R2-4", "With servo disabled no wedge arrived, so ``STATUS_CLEAR`` and ``CAPTURE_ARM``
    never completed and firmware waiting for them hung.", "Serious", "Commands act at once
    when no wedge is open, servo enabled or not, and otherwise at the end of the open

@@ -417,6 +417,16 @@ no generated clocks, so the clock limits cover all registers. rclk enters on
 the north edge above ``ring_node`` and clocks the ring node and the tables'
 port A. It never drives sclk logic.
 
+The trunk is built by ``flow/cts.tcl``. A rib runs along its spine and then
+north or south to its tap. Where that leg would cross a macro, which blocks
+Metal2 to Metal4, the rib turns at the nearer side of the macro and enters the
+pin channel from its mouth. Registers are clustered into taps of up to 80
+sinks on each side of a macro separately, so no local tree crosses one. A tree
+level with more than eight branches is split behind new buffers, and leaves
+use ``sg13g2_buf_8`` or larger, for the 150 ps clock-pin slew at typical. The
+macro taps are padded 0.2 ns short of the target: the 512x32 read leaves only
+about 0.9 ns to the DOUT register, and the macro inputs gain the same in hold.
+
 Wake and sleep
 --------------
 
@@ -601,9 +611,9 @@ place              x (um)           contents
 =================  ===============  ========================================
 north-west         80 to 765.5      ALIGN table (lower, MX) and NCO table
                                     (upper), flush with the north edge
-north              915.5 to 1,601   SLOPE table (lower, MX) and OFFSET table
-                                    (upper), 150 um east of the NW pair
-north-east corner  1,601 to W       ``ring_node`` from y = H - 520 to H,
+north              945.5 to 1,631   SLOPE table (lower, MX) and OFFSET table
+                                    (upper), 180 um east of the NW pair
+north-east corner  1,631 to W       ``ring_node`` from y = H - 520 to H,
                                     ring pins, ``rclk`` and ``rrst_n`` above
 south-west corner  0 to 702.83      alignment buffer 256x32, MX, pins north
 south gap          702.83 to 900    scan pins
@@ -618,10 +628,14 @@ alignment buffer is 136.97 um high and the capture macros 118.78 um.
 Every pin channel must open at both ends toward logic, because no signal can
 cross a macro below Metal5 and little can cross on Metal5. The north-west pair
 therefore stands 80 um off the west edge, the gap between the table pairs is
-150 um, and the capture pair leaves a 197 um exit to its west. The three exits
+180 um, and the capture pair leaves a 197 um exit to its west. The three exits
 carry 20% density blockages so that the placer leaves room for the channels'
 wires. With exits of 10, 40 and 97 um, global route overflowed 4,773 times at
-N = 10; with these it overflows 54 times (run record Routable floorplan).
+N = 10, and 54 times once the exits were opened (run record Routable
+floorplan). The remaining overflow came from nets with pins on both sides of
+a macro, which must go round it through a channel mouth. The global router
+finds those detours only after some 20 rip-up rounds, so it gets 30, and
+global route has no overflow since run 009 (run record First routed layout).
 
 Placement guides are regions, not fences:
 
@@ -683,6 +697,31 @@ Metal1 to Metal5. The specification's static IR-drop limit is 3% per rail
 (36 mV at 1.2 V). The block is one flat level, so the whole limit applies from
 its supply pins.
 
+The SoC's TopMetal2 straps are not known yet. The drop is therefore computed
+with each TopMetal1 stripe fed only at its two ends, at the north and south
+edges of the die, which gives the longest path to the cells that any strap
+pattern across the block can give. ``scripts/power_sources.tcl`` writes these
+106 feed points into ``signoff/creek.power.toml``.
+
+Routing
+=======
+
+Signals use Metal2 to Metal5. Global route reduces Metal2 by 65%, Metal3 by
+50% and Metal4 and Metal5 by 15%, which keeps the detailed router out of the
+crowded lower layers. Timing is repaired on the global routes with 0.1 ns of
+setup and hold margin, since the SRAM read and write paths read up to 0.1 ns
+worse once extracted. Fill cells are placed before detailed routing (no decap
+cells, which break the kit's Metal1 spacing rule). Antenna diodes are inserted
+after detailed routing and the changed nets routed again.
+
+The last violations are repaired by ``flow/eco.tcl`` on the routed database.
+It reads parasitics extracted in a child session, because extraction drops
+the router's patches and the router then cannot read its own pin jogs back.
+It repairs slew, capacitance, setup and hold with 0.03 ns of margin, legalizes
+only the new and resized cells, routes their nets again and fills. Timing in
+the flow uses the sign-off corners: the nominal extraction with capacitance
+12% up at slow and 12% down at fast.
+
 Scan
 ====
 
@@ -693,7 +732,17 @@ ends on a synchronizer's first stage. The gated branches are all open in
 shift, since ``scan_en`` drives ``SCE`` of each clock gate, and ``scan_mode``
 bypasses both reset synchronizers so that the resets come straight from the
 pins. Shift runs at 25 MHz on both clock ports. ``scan_out`` is tied low in
-the RTL until the chains are stitched.
+the RTL, and the chains replace the ties.
+
+The chains are stitched by ``flow/scan_stitch.tcl`` right after global
+placement. The 2,236 sclk flops are cut into eight groups of equal count
+across the longer side of each box, and each group is walked in serpentine
+order and shortened by 2-opt, which gives chains of 279 and 280 flops. The
+333 rclk flops form chain 8. A synchronizer's first stage is always followed
+by its second stage, and the flop that ends a chain has a real reset, so
+``scan_out`` stays low in reset as the tie did. The scan wiring adds about
+77 mm. ``scan_en`` and ``scan_mode`` are constant under case analysis in both
+modes, so timing repair lifts that while it buffers them.
 
 Budgets
 =======

@@ -70,3 +70,71 @@ Default draw:
 The CORDIC adder and Viterbi weight survivors need directed inputs that reach
 those bits; the others need exact synchronizer timing or are equivalent in
 every reachable state. They are open.
+
+Second pass
+===========
+
+We added two case sets, each run inside an existing bench run. ``cordic``
+solves field samples for chosen correlator results at CHEVRON_K = 7. Its
+vectors hold every sum and carry bit of the iterations' adders at 0 and at 1
+and turn an angle in some wedge. ``weights`` puts track-ID decisions at exact
+ties that one weight decides, for every fraction and both signs. The bench
+takes 2.49 s, against 2.42 s before, and coverage stays at 100% of lines and
+branches.
+
+.. csv-table::
+   :header: "Draw", "All, before", "All, after", "Control, before", "Control, after"
+   :widths: 14, 14, 22, 14, 14
+
+   "default (CI)", "29 of 30", "29 of 30 (pass)", "16 of 20", "16 of 20 (pass)"
+   "``--seed 2``", "25 of 30", "28 of 30 (pass)", "17 of 20", "17 of 20 (pass)"
+   "``--seed 3``", "25 of 30", "25 of 30; 27 of 30 when the prover decides two", "20 of 20", "20 of 20 (pass)"
+
+The ``--seed 3`` draw misses the bar when the prover leaves ``chevron_k`` and
+``a_men_q`` undecided, which it did in three runs of four. It is a listed miss.
+The CORDIC set is chosen against a model of the iterations, not of the RTL's
+prefix tree, so a later draw can still land on a node that no vector reaches.
+No survivor below changes a port or a register value that the specification
+fixes.
+
+Default draw:
+
+- ``read_ack`` never reset: after an sclk reset the stale acknowledge wakes the
+  capture region for a few cycles and delays the first capture read by up to
+  one rclk cycle. The read data is unchanged.
+- ``snap_ack`` and the ring's ``u_sync_snap_ack.stage1_q`` never reset: each
+  moves the free-running snapshot loop by one cycle, which stays within the
+  specified snapshot age.
+- ``decide`` stuck at 1: the track register reloads every cycle, but the
+  metrics are frozen once the track-ID window ends, well before the wedge
+  closes.
+- ``field_two`` never reset: it clears at the first sclk edge in reset, before
+  any front-end clock runs.
+
+``--seed 2``:
+
+- ``in_tag_q`` never reset: the tag is used only with ``in_valid_q``, which is
+  reset and loads on the same edge.
+- The ring's ``arm_req`` inverted in the pending clear: the pending bit falls
+  one rclk cycle later after the acknowledge. A CAPTURE_ARM written in that
+  cycle still reads as pending and is merged, as the rule for a pending
+  command says. The specification sets no acknowledge latency.
+- ``b_shift`` with ``entry_valid`` stuck at 1: it follows the ALIGN output,
+  which changes only at the next lookup, after the wedge's last aligned word.
+- ``read_ack`` hold inverted: while the request stays high, the store re-reads
+  the same word and the acknowledge toggles. The ring still returns the word's
+  content from a cycle inside the read. This breaks the held-data rule that
+  the crossing check relies on, but a zero-delay simulation cannot see it.
+
+``--seed 3``:
+
+- ``chevron_k`` and ``frac`` never reset: the configuration copy and each
+  wedge's ``entry_valid`` load them before any use.
+- ``difference_a`` outside the track-ID window (0 becomes 4): the metrics
+  change only under the delayed window strobe, so the value never reaches
+  them.
+- Alignment-buffer read enable stuck at 1: the macro is also read while the
+  register path is in use (W = 0 to 2), and that output is never selected.
+- ``a_men_q`` reset value with the NCO bit set: port A reads the NCO table
+  during the ring reset and once after it. The resulting done pulse arrives
+  while the ring node is idle, and the next real read reloads the data.

@@ -2,7 +2,7 @@
 Creek-PSD runs
 ==============
 
-Runs 001, 002 and 004 are at ``CORDIC_ITERATIONS`` = 12, runs 003 and 005 at 10. Timing is at the
+Runs 001, 002 and 004 are at ``CORDIC_ITERATIONS`` = 12, runs 003 to 009 at 10. Timing is at the
 slow corner (1.08 V, 125 C) with placement parasitics and ideal clocks at the
 planned insertion, before the clock tree and before any timing repair. Hold is
 therefore not meaningful yet. Overflow is the global placer's final density
@@ -18,8 +18,14 @@ is the placed standard-cell area without the macros.
    "003_placement_n10", "detailed placement", "-0.119 / +1.350", "-0.332 / 0.000", "-0.702", "not measured", "not routed", "462,792"
    "004_first_clock_tree", "first detailed-route pass (stopped)", "-1.619 at global route (+0.065 after the tree)", "-32.2 at global route", "-0.280 slow, -0.199 fast", "28,783 (global route)", "83,902 after one pass", "505,409"
    "005_routable_floorplan", "global route", "-0.220 placed, -0.625 at global route", "-1.053 placed, -21.47 at global route", "+0.076 after the tree, -0.062 at global route", "54 (global route)", "not routed", "not measured"
+   "007 (trial)", "global route", "-0.068 at global route", "-0.163 at global route", "+0.056 fast", "18 (global route)", "not routed", "not measured"
+   "008 (trial)", "global route", "-0.104 at global route", "-0.214 at global route", "+0.050 fast", "125 (global route)", "not routed", "not measured"
+   "009_first_routed_layout", "GDS, whole sign-off", "-0.169 extracted (shift met)", "-0.254 extracted", "+0.003 fast, extracted", "0 (global route)", "0 (router and sign-off)", "see record"
 
 Runs 001 and 002 are described in the record First placement, run 003 in the
 record Placement at ten CORDIC iterations, run 004 in First clock tree and
-routing, run 005 in Routable floorplan, all in this folder. The testbench's
+routing, run 005 in Routable floorplan, and runs 007 to 009 in First routed
+layout, all in this folder. From run 007 on, timing at global route is with
+the global routes' parasitics and a propagated tree, and timing after routing
+is extracted at the sign-off corners. The testbench's
 mutant and coverage runs are in Mutants and coverage.
