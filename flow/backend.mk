@@ -1,9 +1,10 @@
 # BACKEND STAGES
 # Included by the main Makefile after its stage rules, whose stamp rule and run macro these reuse.
-.PHONY: cts global_route detail_route eco final clock_cts clock_route
+.PHONY: cts global_route detail_route antenna eco final clock_cts clock_route
 cts: $(OUT)/cts/creek.odb
 global_route: $(OUT)/global_route/creek.odb
 detail_route: $(OUT)/detail_route/creek.odb
+antenna: $(OUT)/antenna/creek.odb
 eco: $(OUT)/eco/creek.odb
 final: $(OUT)/final/creek.gds
 clock_cts: $(OUT)/clock_cts/clock_slow.txt $(OUT)/clock_cts/clock_fast.txt
@@ -15,7 +16,8 @@ INPUTS_cts = $(OUT)/place/creek.odb flow/cts.tcl flow/settings.tcl constraints/f
 INPUTS_global_route = $(OUT)/cts/creek.odb flow/global_route.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_detail_route = $(OUT)/global_route/creek.odb flow/detail_route.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
 PARAMS_detail_route = ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
-INPUTS_eco = $(OUT)/detail_route/creek.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_antenna = $(OUT)/detail_route/creek.odb flow/antenna.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_eco = $(OUT)/antenna/creek.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_final = $(OUT)/eco/creek.odb flow/final.tcl flow/settings.tcl
 INPUTS_clock_cts = $(OUT)/cts/creek.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_clock_route = $(OUT)/final/creek.odb scripts/clock_report.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
@@ -23,7 +25,8 @@ INPUTS_clock_route = $(OUT)/final/creek.odb scripts/clock_report.tcl flow/parasi
 $(OUT)/cts/inputs.sha: $(OUT)/place/creek.odb
 $(OUT)/global_route/inputs.sha: $(OUT)/cts/creek.odb
 $(OUT)/detail_route/inputs.sha: $(OUT)/global_route/creek.odb
-$(OUT)/eco/inputs.sha: $(OUT)/detail_route/creek.odb
+$(OUT)/antenna/inputs.sha: $(OUT)/detail_route/creek.odb
+$(OUT)/eco/inputs.sha: $(OUT)/antenna/creek.odb
 $(OUT)/final/inputs.sha: $(OUT)/eco/creek.odb
 $(OUT)/clock_cts/inputs.sha: $(OUT)/cts/creek.odb
 $(OUT)/clock_route/inputs.sha: $(OUT)/final/creek.odb
@@ -38,8 +41,11 @@ $(OUT)/global_route/creek.odb: $(OUT)/global_route/inputs.sha
 $(OUT)/detail_route/creek.odb: $(OUT)/detail_route/inputs.sha
 	$(call run,detail_route,env STAGE_DIR=$(OUT)/detail_route ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) INPUT=$(OUT)/global_route/creek.odb $(OPENROAD) flow/detail_route.tcl)
 
+$(OUT)/antenna/creek.odb: $(OUT)/antenna/inputs.sha
+	$(call run,antenna,env STAGE_DIR=$(OUT)/antenna INPUT=$(OUT)/detail_route/creek.odb $(OPENROAD) flow/antenna.tcl)
+
 $(OUT)/eco/creek.odb: $(OUT)/eco/inputs.sha
-	$(call run,eco,env STAGE_DIR=$(OUT)/eco INPUT=$(OUT)/detail_route/creek.odb $(OPENROAD) flow/eco.tcl)
+	$(call run,eco,env STAGE_DIR=$(OUT)/eco INPUT=$(OUT)/antenna/creek.odb $(OPENROAD) flow/eco.tcl)
 
 $(OUT)/final/creek.gds: $(OUT)/final/inputs.sha
 	$(call run,final,env STAGE_DIR=$(OUT)/final INPUT=$(OUT)/eco/creek.odb $(OPENROAD) flow/final.tcl)

@@ -33,28 +33,13 @@ set route_options {}
 if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
   lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)
 }
-proc route {report} {
-  global out route_options
-  detailed_route -output_drc $report -output_maze $out/maze.log -verbose 1 {*}$route_options
-}
-route $out/route_drc.rpt
-write_db $out/routed.odb
+detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log -verbose 1 {*}$route_options
 
-# ANTENNAS
-# One round frees the fill, places diodes, fills again and routes the changed nets. Each round costs
-# the router's first passes again.
-# A run with capped router iterations reports the antennas and leaves them.
+# Diodes go in at the next stage, in a session of its own. Here, right after routing, the incremental
+# global route inside repair_antennas stopped with GRT-0232 on 94 nets; from the written database it
+# repaired them.
 set antenna_nets [check_antennas -report_file $out/antenna_routed.rpt]
 puts "antenna nets after routing: $antenna_nets"
-if {$antenna_nets && ![llength $route_options]} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  route $out/route_drc.rpt
-  set antenna_nets [check_antennas -report_file $out/antenna.rpt]
-}
 
 # The router's patches are lost in extraction, so the database is written first.
 write_db $out/creek.odb

@@ -104,9 +104,15 @@ repository at 745b150 with the sign-off configuration of 64647bb:
    :header: "Result", "Checks"
    :widths: 12, 70
 
-   "PASS", "lock, design, size, structure, placement, parasitics, equiv, bench, corners, crossings, grid, constrained, exceptions, sdc, antenna, routing, gatesim, macros, coverage, power, mutants, ir, lvs"
+   "PASS", "lock, design, size, structure, placement, parasitics, equiv, bench, corners, crossings, grid, constrained, exceptions, sdc, antenna, routing, gatesim, macros, coverage, power, mutants, ir, lvs, drc, goals"
    "FAIL", "electrical, slack, clocks, rtl"
-   "N/A", "rebuilt, frozen"
+   "N/A", "rebuilt, frozen, levels, faults, record (figures written to ``runs/signoff.csv``)"
+
+The verdict line was ``SIGNOFF FAIL creek (not signed off): 25 passed;
+failed: rtl, slack, clocks, electrical``. The run took 54 minutes, most of it
+in DRC (the kit's main and extra rules, no marker; density was not checked).
+Power on the workload at typical is 37.79 mW, and the placed cell area
+500,689 um2 in a die of 2,603,030 um2.
 
 - electrical: ``scan_en`` reached its 2,573 pins unbuffered (slew up to 51 ns),
   because it is constant under case analysis in both modes and repair skips
