@@ -714,8 +714,8 @@ worse once extracted. Fill cells are placed before detailed routing (no decap
 cells, which break the kit's Metal1 spacing rule). Antenna diodes are inserted
 after detailed routing, in a stage of its own (``flow/antenna.tcl``), and the
 changed nets routed again. Right after routing, in the router's session, the
-incremental global route inside the diode repair stopped on congestion; from
-the written database it repaired all 94 nets of run 012.
+incremental global route inside the diode repair stopped on congestion, and
+from the written database it runs.
 
 The last violations are repaired by ``flow/eco.tcl`` on the routed database.
 It reads parasitics extracted in a child session, because extraction drops

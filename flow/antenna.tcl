@@ -30,7 +30,9 @@ set found [check_antennas -report_file $out/antenna_before.rpt]
 puts "antenna nets before repair: $found"
 if {$found} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  # Diodes only. In run 012 a repair that also inserted jumpers left the sclk port net with its
+  # wires but without its port or load in the extraction, and jumpers are the likely cause.
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
@@ -40,6 +42,17 @@ if {$found} {
 }
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 puts "antenna nets after repair: $antenna_nets"
+
+# Every routed net keeps a terminal.
+set orphans {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    lappend orphans [$net getName]
+  }
+}
+if {[llength $orphans]} {
+  error "antenna: [llength $orphans] routed nets without a terminal, first [lrange $orphans 0 9]"
+}
 write_db $out/creek.odb
 
 # REPORTS

@@ -36,8 +36,8 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log -verbose 1 {*}$route_options
 
 # Diodes go in at the next stage, in a session of its own. Here, right after routing, the incremental
-# global route inside repair_antennas stopped with GRT-0232 on 94 nets; from the written database it
-# repaired them.
+# global route inside repair_antennas stopped with GRT-0232 on 94 nets, and from the written database
+# it ran.
 set antenna_nets [check_antennas -report_file $out/antenna_routed.rpt]
 puts "antenna nets after routing: $antenna_nets"
 

@@ -81,9 +81,8 @@ dict for {name net} $touched {
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
 
 # ROUTE AND FILL
-# A database with nothing to repair keeps its routes untouched. On run 009 the router, started again
-# on the routes read back from the file, reported 1,424 Metal1 and Metal2 spacing markers where the
-# first route had left none.
+# A database with nothing to repair keeps its routes untouched: started again on the routes of run
+# 009 for six nets, the router took 18 minutes, through 1,424 spacing markers in its first passes.
 if {$changed} {
   global_route -end_incremental -congestion_report_file $out/congestion.rpt
   detailed_route -output_drc $out/route_drc.rpt -verbose 1

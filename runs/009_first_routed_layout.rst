@@ -137,7 +137,11 @@ Own checks on the same database:
   load power at slow, typical and fast (3.355 / 25.311 mW at slow), 11.2%
   with the SRAMs.
 
-Not done on this run: the ECO stage (its first version could not route on the
-extracted database, DRT-1010), the views, and ``make signoff`` as one command.
-The fixes for the failing classes are in commit 5d0539a and are measured in
-the next run.
+Not done on this run: the ECO stage, the views, and ``make signoff`` as one
+command. The first version of the ECO could not route after extracting in its
+own session (DRT-1010, the router's pin jogs). Run by hand afterwards with the
+extraction in a child session, it resized two cells and added one hold buffer,
+and the router took 18 minutes for the six changed nets: setup then read
++0.159 ns and hold -0.008 ns in the flow's own extraction. That database was
+not signed off. The fixes for the failing classes are in commits 5d0539a and
+4c0d976 and are measured in run 012.
