@@ -21,11 +21,13 @@ is the placed standard-cell area without the macros.
    "007 (trial)", "global route", "-0.068 at global route", "-0.163 at global route", "+0.056 fast", "18 (global route)", "not routed", "not measured"
    "008 (trial)", "global route", "-0.104 at global route", "-0.214 at global route", "+0.050 fast", "125 (global route)", "not routed", "not measured"
    "009_first_routed_layout", "GDS, whole sign-off", "-0.169 extracted (shift met)", "-0.254 extracted", "+0.003 fast, extracted", "0 (global route)", "0 (router and sign-off)", "see record"
+   "010, 011 (stopped)", "global route", "not kept", "not kept", "not kept", "0 (global route)", "not routed", "not measured"
+   "012_closure_fixes", "detailed route, antenna stage failed", "+0.024 at global route", "0 at global route", "+0.083 fast, at global route", "0 (global route)", "0 (router)", "not measured"
 
 Runs 001 and 002 are described in the record First placement, run 003 in the
 record Placement at ten CORDIC iterations, run 004 in First clock tree and
-routing, run 005 in Routable floorplan, and runs 007 to 009 in First routed
-layout, all in this folder. From run 007 on, timing at global route is with
+routing, run 005 in Routable floorplan, runs 007 to 009 in First routed
+layout, and runs 010 to 012 in Closure fixes, all in this folder. From run 007 on, timing at global route is with
 the global routes' parasitics and a propagated tree, and timing after routing
 is extracted at the sign-off corners. The testbench's
 mutant and coverage runs are in Mutants and coverage.

@@ -75,12 +75,14 @@ Open:
   `scan_en` had no buffer tree, five clock buffers drove 16 loads, 17 clock
   pins had 176 ps of slew at typical, two table reads miss setup by up to
   0.169 ns, and two constant registers of the RTL failed the RTL comparison.
-  The fixes are in the flow and RTL since commits 5d0539a and c6ea891 and have
-  not yet been through a whole sign-off run.
+  signoff/pending lists each with its figure. The fixes are in the RTL since
+  c6ea891 and in the flow since 5d0539a.
+- Run 012, with those fixes, routed without violation, but its antenna stage
+  failed twice at extraction: the `sclk` port net's parasitics came out
+  without its port and load (run record Closure fixes). No GDS of the fixed
+  design exists yet, so the fixes are not signed off.
 - `make signoff` has not been run as one command from a clean checkout; its
   stages have each been run.
-- The hand-off views (`make views`) have been built and read back only on an
-  older test route, not on a signed-off layout.
 - The keep-out beyond 1,990 um of the mid-west sclk pin empties the east strip,
   and the ring node sits in the centre, not in its north-east corner: a fence
   there made global placement diverge.
@@ -116,7 +118,7 @@ netlist.
 `signoff run signoff/creek.toml` and then the own checks (reset simulation,
 floorplan check, clock report on the routed trunk, scan shift on the final
 netlist, power ratio). Other targets: the stages `make synth floorplan scan
-pdn global_place scan_stitch repair place cts global_route detail_route eco
+pdn global_place scan_stitch repair place cts global_route detail_route antenna eco
 final`, `make views`, `make timing`, `make check`, `make clock_cts`,
 `make clock_route`, `make scan_sim`, `make power_ratio`, `make power_sources`,
 `make gap_report`, `make reset_sim`, `make image` and `make image_final`.
