@@ -137,8 +137,12 @@ Own checks on the same database:
   load power at slow, typical and fast (3.355 / 25.311 mW at slow), 11.2%
   with the SRAMs.
 
-Not done on this run: the ECO stage, the views, and ``make signoff`` as one
-command. The first version of the ECO could not route after extracting in its
+- ``make views``: the LEF abstract, the Liberty models at slow, typical and
+  fast (one corner a session), SPEF at the three corners, SDC for both modes,
+  both netlists and the pin order per edge were written and each read back
+  clean, in 4 minutes.
+
+Not done on this run: the ECO stage and ``make signoff`` as one command. The first version of the ECO could not route after extracting in its
 own session (DRT-1010, the router's pin jogs). Run by hand afterwards with the
 extraction in a child session, it resized two cells and added one hold buffer,
 and the router took 18 minutes for the six changed nets: setup then read

@@ -56,7 +56,9 @@ stage's extraction:
 In both SPEF files the ``sclk`` port net has its wire segments and coupling
 capacitance but an empty ``*CONN`` section: the extractor found neither the
 port nor the root buffer's input on its wire. ``sclk`` was not among the 94
-antenna nets. The cause is not found yet. Make's ``.DELETE_ON_ERROR`` removed
+antenna nets. Extracted from the detailed route before the antenna stage, the
+same net has its port and the root buffer's input, so the stage's repair,
+legalization or routing breaks it. The cause is not found yet. Make's ``.DELETE_ON_ERROR`` removed
 the stage's database with the failure, so only the SPEF files could be read.
 
 Not done

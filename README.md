@@ -65,6 +65,9 @@ Closed:
 - Constraints for both modes (constraints/) and the flow from synthesis to GDS
   (Makefile, flow/): scan chains stitched by placement, the planned sclk trunk,
   global and detailed route, an ECO stage and the hand-off views.
+- Hand-off views of run 009 (`make views`): LEF abstract, Liberty models at
+  three corners, SPEF, SDC for both modes, netlists and pin order per edge,
+  each read back clean.
 - Own checks: scan shift through every chain (scripts/scan_shift.sh), the
   four-state reset simulation (scripts/reset_sim.sh), the floorplan check, the
   per-region clock report and the idle-to-load power ratio.
