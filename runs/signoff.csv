@@ -1,0 +1,25 @@
+name,figure,value
+creek,bench_clock_share_be_pct,40.79
+creek,bench_clock_share_cap_pct,41.27
+creek,bench_clock_share_fe_a_pct,40.68
+creek,bench_clock_share_fe_b_pct,40.68
+creek,bench_cycles,5601
+creek,bench_idle_end_ns,99567
+creek,bench_idle_start_ns,74037
+creek,bench_load_end_ns,73424.3
+creek,bench_load_start_ns,25759.8
+creek,bench_position_latency_cycles,21
+creek,bench_position_rate_pct,100
+creek,cell_area_um2,500689
+creek,core_area_um2,2.53158e+06
+creek,die_area_um2,2.60303e+06
+creek,excepted_endpoints,3446
+creek,exceptions,16
+creek,hold_slack_ns,0.00312
+creek,max_delays_ns,8.51
+creek,period_ns,8.51
+creek,power_mw,37.7931
+creek,setup_slack_ns,-0.16871
+creek,synth_cells,32530
+creek,timed_endpoints,13605
+creek,wire_length_um,1.92594e+06
