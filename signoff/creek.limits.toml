@@ -66,3 +66,8 @@ max = 24
 figure = "bench_position_rate_pct"
 min = 100
 max = 100
+
+[[goal]]
+figure = "die_area_um2"
+min = 2615000
+max = 2616300
