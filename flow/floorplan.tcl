@@ -41,11 +41,13 @@ foreach lib [[$block getDb] getLibs] {
   }
 }
 
-set core_area [expr {($cell_area * $scan_area_estimate + $macro_area) / $target_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+foreach {name size pitch} [list core_width $core_width $site_width core_height $core_height $row_height] {
+  if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+    error "floorplan: $name $size is off the $pitch um grid"
+  }
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -60,6 +62,7 @@ puts $summary [format "macro_area_um2 %.1f" $macro_area]
 puts $summary [format "core_um %.2f x %.2f" $core_width $core_height]
 puts $summary [format "die_um %.2f x %.2f" $die_width $die_height]
 puts $summary [format "utilization_pct %.1f" [expr {100 * ($cell_area * $scan_area_estimate + $macro_area) / ($core_width * $core_height)}]]
+puts $summary [format "die_area_um2 %.0f" [expr {$die_width * $die_height}]]
 close $summary
 
 # TRACKS
@@ -309,19 +312,25 @@ guide capture $capture_x $capture_top [expr {$capture_x + $capture_width}] [expr
   {u_capture_store.*}
 
 # CLOCK REACH
-# Core area beyond the planned sclk reach is a hard keep-out. That covers most of the north-east
-# corner, so the ring node, which runs on rclk, starts in the part of the corner that stays open.
+# Core area beyond the planned sclk reach is a hard keep-out, except the ring node's corner.
+set ring_x [expr {$north_x + $table_width + $macro_halo}]
+set ring_y [expr {$core_height - $ring_box_height}]
 set step [expr {4 * $row_height}]
 for {set y 0.0} {$y < $core_height} {set y [expr {$y + $step}]} {
   set top [expr {min($y + $step, $core_height)}]
   set offset [expr {max(abs($y - $middle), abs($top - $middle))}]
-  block_box [expr {$sclk_reach - $offset}] $y $core_width $top
+  set east_end [expr {$top > $ring_y ? $ring_x : $core_width}]
+  block_box [expr {$sclk_reach - $offset}] $y $east_end $top
 }
 
-set ring_x [expr {$north_x + $table_width + $macro_halo}]
-set ring_y [expr {$lower_y - $macro_halo}]
-set ring_top [expr {$middle + $sclk_reach - $ring_x}]
-guide ring $ring_x $ring_y [expr {$sclk_reach - ($ring_y - $middle)}] $ring_top {u_ring_node.* u_rrst_sync.*}
+# RING NODE
+# The ring node's corner is held empty through global placement by a blockage of its own. Then the
+# ring node and its reset synchronizer move into it (global_place.tcl), and the blockage goes. A fence
+# does not serve here: the placer charges a region with every blockage of the core.
+block_box $ring_x $ring_y $core_width $core_height
+odb::dbStringProperty_create $block "ring box" [list [expr {$margin_x + $ring_x}] [expr {$margin_y + $ring_y}] \
+  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+guide ring $ring_x $ring_y $core_width $core_height {u_ring_node.* u_rrst_sync.*}
 
 # CHECKS
 proc check_macros {} {

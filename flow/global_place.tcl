@@ -99,4 +99,44 @@ if {$::env(ROUTABILITY_DRIVEN)} {
 }
 global_placement -skip_initial_place -density $place_density {*}$modes
 
+# RING NODE
+# The ring node's cells move into their corner in the order that the placer gave them, by rank in x
+# and in y, so that the spread is even and neighbours stay neighbours. The corner's blockage then goes.
+lassign [[odb::dbStringProperty_find $block "ring box"] getValue] ring_x1 ring_y1 ring_x2 ring_y2
+set ring_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_ring_node.* [$inst getName]] || [string match u_rrst_sync.* [$inst getName]]} {
+    lappend ring_cells $inst
+  }
+}
+set count [llength $ring_cells]
+set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $ring_cells]
+set by_y [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $ring_cells]
+set rank 0
+foreach inst $by_x {
+  set new_x($inst) [expr {round(($ring_x1 + 2.0 + ($ring_x2 - $ring_x1 - 12.0) * ($rank + 0.5) / $count) * $dbu)}]
+  incr rank
+}
+set rank 0
+foreach inst $by_y {
+  set new_y($inst) [expr {round(($ring_y1 + 2.0 + ($ring_y2 - $ring_y1 - 8.0) * ($rank + 0.5) / $count) * $dbu)}]
+  incr rank
+}
+foreach inst $ring_cells {
+  $inst setLocation $new_x($inst) $new_y($inst)
+}
+set removed 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == round($ring_x1 * $dbu) && [$box yMin] == round($ring_y1 * $dbu) &&
+      [$box xMax] == round($ring_x2 * $dbu) && [$box yMax] == round($ring_y2 * $dbu)} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+if {$removed != 1} {
+  error "global_place: found $removed blockages over the ring node's corner"
+}
+puts "moved $count ring node cells into the north-east corner"
+
 write_db $out/creek.odb

@@ -44,10 +44,11 @@ set units {
 }
 
 # FLOORPLAN
-set target_utilization 0.52
-set scan_area_estimate 1.12
-set aspect_ratio 1.6
+# Outline fixed at RTL freeze from 52% utilization at 1.6:1 (see the plan's Utilization and outline).
+set core_width 2015.04
+set core_height 1262.52
 set core_margin 10.0
+set scan_area_estimate 1.12
 
 # Tracks on the cell grid: 0.48 um across, 0.42 um up, on every signal layer.
 set track_pitch_x 0.48
@@ -93,6 +94,9 @@ set output_reach 400.0
 set sclk_reach 1990.0
 set sclk_reach_limit 2000.0
 set east_keep 340.0
+# The ring node and its reset synchronizer carry only rclk flops. They are fenced through global
+# placement into the north-east corner below the ring pins, beyond the sclk reach.
+set ring_box_height 200.0
 
 # POWER GRID
 set rail_width 0.44

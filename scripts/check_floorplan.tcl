@@ -35,6 +35,8 @@ proc near {a b tolerance} {
 }
 
 # OUTLINE AND UTILIZATION
+set core_width_fixed $core_width
+set core_height_fixed $core_height
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set core_area [expr {$core_width * $core_height}]
@@ -53,8 +55,21 @@ set ratio [expr {$core_width / $core_height}]
 note [format "core %.2f x %.2f um, aspect %.2f" $core_width $core_height $ratio]
 note [format "placed utilization %.1f%% (cells %.0f um2, macros %.0f um2)" \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area]
-if {$target_utilization != 0.52} {
-  fail "flow starts at $target_utilization utilization instead of 0.52"
+set logic_area 0.0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+  if {[regexp {^sg13g2_(buf|dlygate|antennanp|fill|decap)} $name] || [string match clock_* [$inst getName]]} continue
+  set logic_area [expr {$logic_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+}
+set start_utilization [expr {($logic_area + $macro_area) / $core_area}]
+note [format "utilization without buffers %.1f%% (logic %.0f um2)" [expr {100 * $start_utilization}] $logic_area]
+if {abs($start_utilization - 0.52) > 0.03} {
+  fail [format "utilization without buffers %.1f%%, planned 52%%" [expr {100 * $start_utilization}]]
+}
+if {![near $core_width $::core_width_fixed 0.001] || ![near $core_height $::core_height_fixed 0.001]} {
+  fail [format "core %.2f x %.2f um differs from the frozen %.2f x %.2f um" $core_width $core_height \
+    $::core_width_fixed $::core_height_fixed]
 }
 if {$ratio < 1.5 || $ratio > 1.7} {
   fail [format "core aspect %.2f is not about 1.6 with the long side east-west" $ratio]
@@ -334,6 +349,25 @@ foreach pin [all_registers -clock sclk -clock_pins] {
 note [format "farthest sclk sink %.0f um from the sclk pin (%s)" $farthest $farthest_pin]
 if {$beyond} {
   fail [format "%d sclk sinks lie beyond %.0f um of the sclk pin" $beyond $sclk_reach_limit]
+}
+
+# RING NODE
+# The ring node and its reset synchronizer stay in the north-east corner under the ring pins.
+set ring_x1 [expr {[$core xMin] + round(($table_west_gap + 2 * $table_width + $north_pair_gap + $macro_halo - 20.0) * $dbu)}]
+set ring_y1 [expr {[$core yMax] - round(($ring_box_height + 20.0) * $dbu)}]
+set ring_total 0
+set ring_outside 0
+foreach inst [$block getInsts] {
+  if {![string match u_ring_node.* [$inst getName]] && ![string match u_rrst_sync.* [$inst getName]]} continue
+  incr ring_total
+  lassign [$inst getLocation] ix iy
+  if {$ix < $ring_x1 || $iy < $ring_y1} {
+    incr ring_outside
+  }
+}
+note "ring node cells: $ring_total, outside the north-east corner: $ring_outside"
+if {$ring_total == 0 || $ring_outside} {
+  fail "$ring_outside of $ring_total ring node cells lie outside the north-east corner"
 }
 
 # CLOCK GATES
