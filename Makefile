@@ -164,7 +164,7 @@ $(OUT)/report/final.png: $(OUT)/final/creek.gds flow/image.tcl flow/image.py
 # Every step runs, a failed one fails the whole run, and the last line counts them. The early sign-off
 # asks make for the placed database first, so that it never judges a stale one.
 CI_STEPS = \
-  "signoff run signoff/creek.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci" \
+  "signoff run signoff/creek.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci" \
   "$(PYTHON) -m unittest discover -s model -p 'test_*.py'" \
   "$(MAKE) --no-print-directory place timing" \
   "$(MAKE) --no-print-directory place && signoff run signoff/creek.toml --early $(OUT)/place/creek.odb --out $(BUILD)/signoff-early" \

@@ -598,9 +598,10 @@ Floorplan
 =========
 
 The core is about 1.6:1 with the long side east-west. Its size follows from
-52% utilization (see `Utilization and outline`_) and is fixed at RTL freeze.
-The planning figure is 2,140 x 1,340 um, and coordinates below use it, with
-the sclk pin at (0, H/2) = (0, 670).
+52% utilization (see `Utilization and outline`_) and is fixed at RTL freeze at
+2,015.04 x 1,262.52 um. Coordinates below are in the core, with the sclk pin
+at (0, H/2) = (0, 631.3). Some distances were planned on the first planning
+outline of 2,140 x 1,340 um, and those say so.
 
 Macros are placed R0 or MX only. In R0 their pins are on the bottom edge. A
 face-to-face pair has the lower macro MX and the upper R0 with an 80 um pin
@@ -613,7 +614,8 @@ north-west         80 to 765.5      ALIGN table (lower, MX) and NCO table
                                     (upper), flush with the north edge
 north              945.5 to 1,631   SLOPE table (lower, MX) and OFFSET table
                                     (upper), 180 um east of the NW pair
-north-east corner  1,631 to W       ``ring_node`` from y = H - 520 to H,
+north-east corner  1,641 to W       ``ring_node`` and the rclk reset
+                                    synchronizer from y = H - 200 to H,
                                     ring pins, ``rclk`` and ``rrst_n`` above
 south-west corner  0 to 702.83      alignment buffer 256x32, MX, pins north
 south gap          702.83 to 900    scan pins
@@ -665,7 +667,8 @@ pair's blockage edge at 810 um. On the east edge ``sv_pos[31:0]``,
 pins, ``rclk`` and ``rrst_n`` sit on the north edge over the north-east corner.
 The 20 scan pins span 76 um and fit the south gap.
 
-Clock reach from the sclk pin, in Manhattan distance at the planning outline:
+Clock reach from the sclk pin, in Manhattan distance at the first planning
+outline:
 
 =================================================  ===============
 sink                                               distance (um)
@@ -684,7 +687,18 @@ insertion limit allows (see `Insertion`_). It was moved west, and the freed
 corner is meant for ``ring_node``. The flow keeps every cell within 1,990 um
 of the sclk pin; the trunk reaches its farthest tap there at 2.16 ns before
 padding to 2.45 ns (run record Routable floorplan), so the reach of the first
-plan, 1,800 um, was lengthened. ``ring_node`` is not yet held in its corner.
+plan, 1,800 um, was lengthened.
+
+``ring_node`` and ``u_rrst_sync`` hold only rclk flops, so the sclk reach does
+not bind them, and they sit in the north-east corner beyond it, under the ring
+pins. The corner (x from 1,641 to W, the top 200 um) is held empty by a
+blockage of its own through global placement. The ring cells then move into
+it in the order that the placer gave them, by rank in x and in y, which
+spreads their 30,000 um2 evenly at about 40%, and the blockage is removed, so
+that later buffers on the ring's nets can sit beside their cells. A placement
+region served no purpose here, because the placer charged the region with the
+area of every blockage in the core and set its target density to -0.05, and
+the region's cells never spread.
 
 Power grid
 ==========
@@ -808,12 +822,18 @@ macro                                size (um)         count  area (um2)
 ``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78   2      186,361
 ===================================  ================  =====  ===========
 
-The core area is ``(A_cells + 885,229) / 0.52`` with ``A_cells`` the measured
-synthesized cell area, plus 12% for scan until scan exists, and
-``H = sqrt(area / 1.6)``, ``W = 1.6 * H``. With the planning estimate of
-0.6 mm2 of cells this gives 2,856,000 um2, or 2,138 x 1,336 um, which we round
-to 2,140 x 1,340 um (51.8%). The outline is recomputed from the measured area
-and then fixed at RTL freeze.
+The core area is ``(A_cells + 885,229) / 0.52`` with ``A_cells`` the
+synthesized cell area without buffers plus 12% for scan, and
+``H = sqrt(area / 1.6)``, ``W = 1.6 * H``. The planning estimate of 0.6 mm2 of
+cells gave 2,140 x 1,340 um. At RTL freeze ``A_cells`` is 387,836 um2, or
+434,376 um2 with the scan allowance, so the core takes 2,537,700 um2, and
+``W`` = 2,015.0 and ``H`` = 1,259.4 um. ``W`` is rounded up to the 0.48 um
+site (2,015.04 um) and ``H`` to the 3.78 um row (1,262.52 um, 334 rows), for
+51.9%. A margin of 10.08 um (21 sites) on the east and west sides and
+11.34 um (three rows) on the north and south gives a die of 2,035.20 x
+1,285.20 um, or 2,615,639 um2. These numbers are fixed in the flow's settings,
+so no synthesis setting moves the outline, and the floorplan check holds the
+placed logic without buffers to 52% within three points.
 
 Idle-to-load power
 ------------------
