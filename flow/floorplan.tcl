@@ -314,7 +314,9 @@ guide capture $capture_x $capture_top [expr {$capture_x + $capture_width}] [expr
 # CLOCK REACH
 # Core area beyond the planned sclk reach is a hard keep-out, except the ring node's corner.
 set ring_x [expr {$north_x + $table_width + $macro_halo}]
-set ring_y [expr {$core_height - $ring_box_height}]
+# The corner runs down the north pair's east side, so the ring's nets to the south leave it without
+# crossing a macro. With only its top 200 um, global route overflowed over the north pair.
+set ring_y [expr {$lower_y - $macro_halo}]
 set step [expr {4 * $row_height}]
 for {set y 0.0} {$y < $core_height} {set y [expr {$y + $step}]} {
   set top [expr {min($y + $step, $core_height)}]

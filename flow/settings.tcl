@@ -94,9 +94,6 @@ set output_reach 400.0
 set sclk_reach 1990.0
 set sclk_reach_limit 2000.0
 set east_keep 340.0
-# The ring node and its reset synchronizer carry only rclk flops. They are fenced through global
-# placement into the north-east corner below the ring pins, beyond the sclk reach.
-set ring_box_height 200.0
 
 # POWER GRID
 set rail_width 0.44

@@ -354,7 +354,7 @@ if {$beyond} {
 # RING NODE
 # The ring node and its reset synchronizer stay in the north-east corner under the ring pins.
 set ring_x1 [expr {[$core xMin] + round(($table_west_gap + 2 * $table_width + $north_pair_gap + $macro_halo - 20.0) * $dbu)}]
-set ring_y1 [expr {[$core yMax] - round(($ring_box_height + 20.0) * $dbu)}]
+set ring_y1 [expr {[$core yMin] + round(($core_height - 2 * $table_height - $pair_channel - $macro_halo - 20.0) * $dbu)}]
 set ring_total 0
 set ring_outside 0
 foreach inst [$block getInsts] {
