@@ -615,8 +615,8 @@ north-west         80 to 765.5      ALIGN table (lower, MX) and NCO table
 north              945.5 to 1,631   SLOPE table (lower, MX) and OFFSET table
                                     (upper), 180 um east of the NW pair
 north-east corner  1,641 to W       ``ring_node`` and the rclk reset
-                                    synchronizer from y = H - 200 to H,
-                                    ring pins, ``rclk`` and ``rrst_n`` above
+                                    synchronizer from y = 733 to H, ring
+                                    pins, ``rclk`` and ``rrst_n`` above
 south-west corner  0 to 702.83      alignment buffer 256x32, MX, pins north
 south gap          702.83 to 900    scan pins
 south edge         900 to 1,684.48  capture pair (reader A lower MX, reader
@@ -691,14 +691,17 @@ plan, 1,800 um, was lengthened.
 
 ``ring_node`` and ``u_rrst_sync`` hold only rclk flops, so the sclk reach does
 not bind them, and they sit in the north-east corner beyond it, under the ring
-pins. The corner (x from 1,641 to W, the top 200 um) is held empty by a
-blockage of its own through global placement. The ring cells then move into
-it in the order that the placer gave them, by rank in x and in y, which
-spreads their 30,000 um2 evenly at about 40%, and the blockage is removed, so
-that later buffers on the ring's nets can sit beside their cells. A placement
-region served no purpose here, because the placer charged the region with the
-area of every blockage in the core and set its target density to -0.05, and
-the region's cells never spread.
+pins. The corner runs from x = 1,641 to W and from the north pair's lower
+edge (y = 733) to H, so the ring's nets to the south leave it without
+crossing a macro. It is held empty by a blockage of its own through global
+placement. The ring cells then move into it in the order that the placer gave
+them, by rank in x and in y, which spreads their 30,000 um2 evenly at about
+15%, and the blockage is removed, so that later buffers on the ring's nets can
+sit beside their cells. A placement region did not serve, because the placer
+charged the region with the area of every blockage in the core, set its target
+density to -0.05, and the region's cells never spread. A corner of only the
+top 200 um overflowed global route over the slope table (run record Closure
+runs).
 
 Power grid
 ==========
@@ -791,6 +794,21 @@ then arrive within 300 ps of their mean, which leaves the rest of the 0.6 ns
 for the derates along the long trunks. The port budgets are counted from the
 mean clock arrival at the port registers (``at_mean_arrival`` in the SDC), so
 the insertion itself takes nothing from the input or output budgets.
+
+Macro clock pins
+----------------
+
+The macro taps are padded to 2.25 ns at slow, 0.2 ns short of the flops'
+target of 2.45 ns. This skew is intended. The 512x32 read takes 6.56 ns from
+the clock at slow, or 6.89 ns with the late derate, and the period less the
+setup uncertainty leaves 8.25 ns, so about 0.9 ns remains for the wire and the
+setup of the DOUT register. Clocking the macro 0.2 ns early gives that path
+0.2 ns more. The paths into the macro lose the same 0.2 ns of setup, out of
+about 5 ns of slack on the address and more on the data, and gain 0.2 ns of
+hold against the macro's input hold of up to 1.03 ns at slow, which saves
+delay cells. The early macro pins count into the 0.6 ns skew over all sclk
+sinks. ``scripts/clock_report.tcl`` lists every macro clock pin apart from the
+flops, with its region and its late and early arrival.
 
 Gate arrival
 ------------

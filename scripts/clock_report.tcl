@@ -89,7 +89,7 @@ proc walk {net region} {
       error "clock report: [$inst getName] ([[$inst getMaster] getName]) on the sclk tree is neither a buffer, a gate nor a sink"
     } else {
       set pin [db_pin $iterm]
-      dict lappend sinks $region [list $pin [arrival $pin max] [arrival $pin min]]
+      dict lappend sinks $region [list $pin [arrival $pin max] [arrival $pin min] [expr {[$inst isBlock] ? "macro" : "flop"}]]
     }
   }
 }
@@ -142,28 +142,47 @@ set misses {}
 set report [open $out/clock_$corner.txt w]
 puts $report "sclk tree at the $corner corner, derates from the constraints, $parasitics parasitics"
 puts $report ""
-puts $report [format "%-10s %6s %10s %10s %9s %9s" region sinks "min (ns)" "max (ns)" "skew (ns)" "ocv (ns)"]
+puts $report [format "%-10s %6s %6s %10s %10s %9s %9s" region flops macros "min (ns)" "max (ns)" "skew (ns)" "ocv (ns)"]
 set all_late {}
 set all_early {}
+set macro_pins {}
 foreach region [lsort [dict keys $sinks]] {
   set late {}
   set early {}
+  set flops 0
   foreach sink [dict get $sinks $region] {
-    lappend late [lindex $sink 1]
-    lappend early [lindex $sink 2]
+    lassign $sink pin sink_late sink_early kind
+    lappend late $sink_late
+    lappend early $sink_early
+    if {$kind eq "macro"} {
+      lappend macro_pins [list [get_full_name $pin] $region $sink_late $sink_early]
+    } else {
+      incr flops
+    }
   }
   set all_late [concat $all_late $late]
   set all_early [concat $all_early $early]
   set low [tcl::mathfunc::min {*}$late]
   set high [tcl::mathfunc::max {*}$late]
-  puts $report [format "%-10s %6d %10.3f %10.3f %9.3f %9.3f" $region [llength $late] $low $high \
-    [expr {$high - $low}] [expr {$high - [tcl::mathfunc::min {*}$early]}]]
+  puts $report [format "%-10s %6d %6d %10.3f %10.3f %9.3f %9.3f" $region $flops [expr {[llength $late] - $flops}] \
+    $low $high [expr {$high - $low}] [expr {$high - [tcl::mathfunc::min {*}$early]}]]
 }
 set low [tcl::mathfunc::min {*}$all_late]
 set high [tcl::mathfunc::max {*}$all_late]
 set skew [expr {$high - $low}]
-puts $report [format "%-10s %6d %10.3f %10.3f %9.3f %9.3f" all [llength $all_late] $low $high $skew \
+puts $report [format "%-10s %13d %10.3f %10.3f %9.3f %9.3f" all [llength $all_late] $low $high $skew \
   [expr {$high - [tcl::mathfunc::min {*}$all_early]}]]
+
+# The macro taps are padded short of the flops' target on purpose, so they are listed apart.
+puts $report ""
+puts $report [format "%-52s %-10s %10s %10s" "macro clock pin" region "late (ns)" "early (ns)"]
+foreach entry [lsort -index 0 $macro_pins] {
+  lassign $entry name region late early
+  puts $report [format "%-52s %-10s %10.3f %10.3f" $name $region $late $early]
+}
+if {![llength $macro_pins]} {
+  lappend misses "no macro clock pins found on the sclk tree"
+}
 if {$high > $insertion_limit} {
   lappend misses [format "insertion %.3f ns over %.3f ns" $high $insertion_limit]
 }
