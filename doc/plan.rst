@@ -407,11 +407,11 @@ BE         ``gclk_be``     tables' port B, ``tid_viterbi``, ``cordic``,
 CAP        ``gclk_cap``    ``capture_store`` and its two macros
 =========  ==============  ====================================================
 
-Each gate drives a hand-placed trunk of large buffers about every 400 um on
-Metal4 and Metal5, with a wide double-spaced rule, ending in several tap points
-per region. A local tree (fanout 8 or less, three levels where the taps allow)
-finishes each region. All five branches are padded to one insertion target of
-about 2.45 ns at slow. The SDC of each mode creates only ``sclk`` and ``rclk``
+Each gate drives a hand-placed trunk of large buffers about every 400 um, with
+a wide double-spaced rule, ending in several tap points per region. A local
+tree (fanout 8 or less, three levels where the taps allow) finishes each
+region. All five branches are padded to one insertion target of 2.35 ns at
+slow. The SDC of each mode creates only ``sclk`` and ``rclk``
 on their ports. The gated branches are sclk propagated through the gates, with
 no generated clocks, so the clock limits cover all registers. rclk enters on
 the north edge above ``ring_node`` and clocks the ring node and the tables'
@@ -426,6 +426,102 @@ level with more than eight branches is split behind new buffers, and leaves
 use ``sg13g2_buf_8`` or larger, for the 150 ps clock-pin slew at typical. The
 macro taps are padded 0.2 ns short of the target: the 512x32 read leaves only
 about 0.9 ns to the DOUT register, and the macro inputs gain the same in hold.
+
+Trunk budget
+------------
+
+The budget below follows sclk to a sink in a far corner of the core, about
+2,650 um of routed length from the pin. That path takes the BE spine to its
+fifth node at x = 1,656 um, then a rib of about 1,000 um east and north or
+south with two repeaters, a tap and a local tree. Delays are at slow with the
+5% late derate, on the placement estimate that the tree is built and padded on.
+That estimate takes every clock wire at the platform's clock values of
+2.49 ohm/um and 0.145 fF/um, close to Metal2's resistance. The global router
+is free to use Metal2 to Metal5 for the trunk, and the wide rule is its only
+constraint there. Each row is measured on the BE branch of the named run's
+tree. The spine row adds nodes 1 to 4 and the rib row is the two-repeater rib
+of ``tap_be_17``.
+
+===============================  ====================  ==============  ==============
+stage                            cells                 run 012 (ns)    run 015 (ns)
+===============================  ====================  ==============  ==============
+pin wire and root buffer         ``sg13g2_buf_16``     0.15            0.15
+clock gate                       ``sg13g2_slgcp_1``    0.22            0.22
+branch head                      ``sg13g2_buf_16``     0.22            0.22
+spine, 4 repeaters at 400 um     ``sg13g2_buf_16``     0.89            0.90
+rib, 2 repeaters                 ``sg13g2_buf_16``     0.32            0.32
+tap                              ``sg13g2_buf_8``      0.12            0.11
+local tree                       2 or 3 levels         0.39 to 0.66    0.30 to 0.42
+far corner, before padding                             2.31 to 2.57    2.22 to 2.34
+===============================  ====================  ==============  ==============
+
+The time goes to three places:
+
+- Before the spine, 0.58 ns is spent within 60 um of the pin. The gate has
+  a single-strength output (the kit has the cell in one size), and the head
+  buffer it drives switches slowly.
+- A spine stage costs 0.19 to 0.25 ns. A lone 400 um stage costs 0.18 ns, of
+  which about 0.13 ns is the buffer's own delay, and a node that drives seven
+  ribs adds up to 0.07 ns. With the Metal2 wire model, longer spacing gains
+  little: a chain of ``sg13g2_buf_16`` takes 0.45 ns/mm at 400 um and
+  0.41 ns/mm at 600 to 800 um. A chain of ``sg13g2_inv_16`` takes 0.33 ns/mm
+  at 400 um (chains added to run 012's database). A first tree of run 014
+  with inverters in the spine and ribs saved 0.09 ns on each pair of spine
+  nodes, but ``scripts/clock_report.tcl`` follows buffer outputs (pin ``X``)
+  only and stopped on it, so the trunk stays on buffers.
+- In run 012's tree, the tree builder's obstruction handling moved the local
+  trees of the central taps to x = 900 um or to the core's east edge, up to
+  590 um from their sinks, so those trees took up to 0.66 ns. The builder
+  now runs without it, and with repeaters every 200 um instead of 100.
+
+With these changes, the far corners reach 2.22 to 2.34 ns before padding on
+run 015's tree, and up to 2.41 ns with the more heavily loaded spine nodes of
+run 014's placement. That is within 0.06 ns of the 2.35 ns target and 0.29 ns
+under the limit, so the budget allows the whole core. Run 013 removed the
+reach keep-out (a reach of 2,660 um, beyond the core's farthest corner at
+2,656 um). Its tree met every limit, with sinks out to 2,252 um:
+
+=================================  ==================  ==================
+figure                             run 014             run 015
+=================================  ==================  ==================
+sclk insertion at slow (ns)        2.083 to 2.389      2.072 to 2.400
+skew at slow (ns)                  0.306               0.328
+sclk insertion at fast (ns)        0.931 to 1.167      0.929 to 1.120
+skew at fast (ns)                  0.237               0.191
+gate arrival at slow (ns)          0.147               0.147
+setup after the tree (ns)          -0.493              +0.454
+setup at global route (ns)         -1.046              +0.057
+hold at global route, fast (ns)    +0.088              +0.100
+global route overflow              0                   0
+=================================  ==================  ==================
+
+The keep-out nevertheless stays. Without it, global placement spread the
+design east over the freed strip: the median x moved from 1,610 to 1,844 um
+for ``position_calc``, from 1,040 to 1,392 um for ``cordic`` and from 468 to
+749 um for ``nco``. The worst paths, correlator A's accumulator sums, then read
+-0.88 ns before repair after the tree, against -0.40 ns (correlator B) in run
+012. Repair strung 26 ``sg13g2_buf_1`` on one of them, and global route ended
+at -1.046 ns (TNS -4.706 ns). The tree of run 012's flow, built on run 014's
+placement, read -0.90 ns before repair, so the loss comes from the placement
+and not from the tree. The reach can open once the placement keeps its density
+without the keep-out.
+
+Run 014 keeps the keep-out, and its placed database is identical to run 012's.
+Only the tree changed: no obstruction handling, repeaters every 200 um and the
+2.35 ns target. The farthest tap arrives at 2.11 ns before padding, against
+2.28 ns in run 012's tree. Compared with run 012, the largest insertion at
+slow falls from 2.559 to 2.400 ns and the skew from 0.386 to 0.328 ns (0.209 to
+0.191 ns at fast). Setup and hold at global route are +0.057 and +0.100 ns,
+against +0.024 and +0.083 ns in run 012. Run 012's figures after the tree come
+from its flow, built again with an identical placed database.
+
+On run 015's global routes the sclk tree reads 2.167 to 2.564 ns at slow (skew
+0.398 ns) and 0.986 to 1.159 ns at fast (skew 0.173 ns). These figures come
+from the clock report with global-route parasitics, after routing the stage's
+database again. On run 014's routes one CAP tap reached 2.845 ns at slow,
+because its local tree crossed the upper capture macro to a register that lay
+within 14 um of the macro's top edge, where the tap zones do not separate it.
+Neither tree has been measured after extraction.
 
 Wake and sleep
 --------------
@@ -479,7 +575,7 @@ counter marks the open window that ends at E + 3.
 Gate-enable path
 ----------------
 
-The enable registers are always-on sinks at full insertion, about 2.45 ns,
+The enable registers are always-on sinks at full insertion, about 2.35 ns,
 while the gates are clocked about 0.4 ns after the pin. The enable path
 therefore loses 2.0 to 2.5 ns of the 8.51 ns period and keeps about 5 ns of
 setup slack. The same offset gives hold about 2 ns of margin at the gate. Each
@@ -687,7 +783,9 @@ insertion limit allows (see `Insertion`_). It was moved west, and the freed
 corner is meant for ``ring_node``. The flow keeps every cell within 1,990 um
 of the sclk pin; the trunk reaches its farthest tap there at 2.16 ns before
 padding to 2.45 ns (run record Routable floorplan), so the reach of the first
-plan, 1,800 um, was lengthened.
+plan, 1,800 um, was lengthened. In run 015 the farthest tap arrives at 2.11 ns
+before padding to 2.35 ns. The trunk would now reach the whole core, but the
+keep-out stays for the placement's sake (see `Trunk budget`_).
 
 ``ring_node`` and ``u_rrst_sync`` hold only rclk flops, so the sclk reach does
 not bind them, and they sit in the north-east corner beyond it, under the ring
@@ -798,8 +896,8 @@ the insertion itself takes nothing from the input or output budgets.
 Macro clock pins
 ----------------
 
-The macro taps are padded to 2.25 ns at slow, 0.2 ns short of the flops'
-target of 2.45 ns. This skew is intended. The 512x32 read takes 6.56 ns from
+The macro taps are padded to 2.15 ns at slow, 0.2 ns short of the flops'
+target of 2.35 ns. This skew is intended. The 512x32 read takes 6.56 ns from
 the clock at slow, or 6.89 ns with the late derate, and the period less the
 setup uncertainty leaves 8.25 ns, so about 0.9 ns remains for the wire and the
 setup of the DOUT register. Clocking the macro 0.2 ns early gives that path

@@ -31,7 +31,9 @@ set pad_cell sg13g2_buf_2
 set trunk_pitch 400.0
 set tap_sinks 80
 set macro_margin 14.0
-set insertion_target 2.45
+# The taps are padded 0.1 ns under the planned insertion in the settings, which stays the ideal
+# latency before the tree. The farthest tap arrives 0.24 ns under this target before padding.
+set insertion_target 2.35
 # The tables' read data has 0.9 ns to its registers, so the macro taps are padded this much short of
 # the target. Their input hold gains the same.
 set macro_advance 0.2
@@ -437,9 +439,13 @@ foreach net $tap_nets {
 lappend build_nets rclk
 estimate_parasitics -placement
 # Leaves are driven by buf_8 at least, which keeps the clock pins' slew under 150 ps at typical.
+# Obstruction awareness is off. With the reach keep-out in the floorplan it moved whole local trees
+# of the central taps to the capture pair's west end or the core's east edge, up to 590 um from
+# their sinks. Buffers that land on a macro are legalized beside it below. Repeaters every 200 um
+# rather than 100 drop the in-segment repeaters of the wider local trees.
 clock_tree_synthesis -clk_nets $build_nets -root_buf $tap_cell -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -dont_use_dummy_load
+  -distance_between_buffers 200 -dont_use_dummy_load -no_obstruction_aware
 
 # FANOUT
 # The tree builder can leave a level with more than eight branches. Its loads are split, by position,
