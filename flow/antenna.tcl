@@ -1,11 +1,18 @@
 source flow/settings.tcl
 source flow/parasitics.tcl
+source flow/reroute.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
+# ANTENNAS
+# Diodes go in beside the gates and the changed nets are routed again, in rounds of their own until
+# none is left.
+close [open $out/route_drc.rpt w]
+set result [antenna_rounds $out $::env(INPUT) $out/antenna.rpt]
+
 # DESIGN AND CORNERS
 define_corners slow fast
-read_db $::env(INPUT)
+read_db $result
 read_liberty -corner slow $slow_lib
 foreach lib $macro_slow_libs {
   read_liberty -corner slow $lib
@@ -16,30 +23,6 @@ foreach lib $macro_fast_libs {
 }
 set ::clock_tree_built 1
 read_constraints func
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# ANTENNAS
-# The fill is freed, diodes go in beside the gates, the fill comes back and the changed nets are
-# routed again. That costs the router's first passes once more.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set found [check_antennas -report_file $out/antenna_before.rpt]
-puts "antenna nets before repair: $found"
-if {$found} {
-  remove_fillers
-  # Diodes only. In run 012 a repair that also inserted jumpers left the sclk port net with its
-  # wires but without its port or load in the extraction, and jumpers are the likely cause.
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  detailed_route -output_drc $out/route_drc.rpt -verbose 1
-} else {
-  close [open $out/route_drc.rpt w]
-}
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 puts "antenna nets after repair: $antenna_nets"
 
@@ -50,10 +33,12 @@ foreach net [[ord::get_db_block] getNets] {
     lappend orphans [$net getName]
   }
 }
+# The database is written ahead of the checks and the extraction, under a name that make does not
+# delete when the stage fails, and copied to the stage's result only once every check has passed.
+write_db $out/repaired.odb
 if {[llength $orphans]} {
   error "antenna: [llength $orphans] routed nets without a terminal, first [lrange $orphans 0 9]"
 }
-write_db $out/creek.odb
 
 # REPORTS
 extract_corners $out
@@ -83,3 +68,7 @@ puts $summary [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_
 puts $summary "router_violations $markers"
 puts $summary "antenna_nets $antenna_nets"
 close $summary
+if {$markers} {
+  error "antenna: $markers router violations, see $out/route_drc.rpt"
+}
+file copy -force $out/repaired.odb $out/creek.odb

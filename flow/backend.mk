@@ -16,8 +16,8 @@ INPUTS_cts = $(OUT)/place/creek.odb flow/cts.tcl flow/settings.tcl constraints/f
 INPUTS_global_route = $(OUT)/cts/creek.odb flow/global_route.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_detail_route = $(OUT)/global_route/creek.odb flow/detail_route.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
 PARAMS_detail_route = ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
-INPUTS_antenna = $(OUT)/detail_route/creek.odb flow/antenna.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
-INPUTS_eco = $(OUT)/antenna/creek.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_antenna = $(OUT)/detail_route/creek.odb flow/antenna.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc flow/reroute.tcl flow/antenna_round.tcl
+INPUTS_eco = $(OUT)/antenna/creek.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl
 INPUTS_final = $(OUT)/eco/creek.odb flow/final.tcl flow/settings.tcl
 INPUTS_clock_cts = $(OUT)/cts/creek.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_clock_route = $(OUT)/final/creek.odb scripts/clock_report.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/parasitics.tcl
+source flow/reroute.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
@@ -58,7 +59,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets on a new, resized or moved cell lose their wires and are routed again.
+# Nets on a new, resized or moved cell are routed again.
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
@@ -72,36 +73,34 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 
 # ROUTE AND FILL
-# A database with nothing to repair keeps its routes untouched: started again on the routes of run
-# 009 for six nets, the router took 18 minutes, through 1,424 spacing markers in its first passes.
+# A database with nothing to repair keeps its routes untouched. Otherwise the changed nets are routed
+# again, and antennas that the new routes make are repaired in rounds as in the antenna stage.
+close [open $out/route_drc.rpt w]
 if {$changed} {
   global_route -end_incremental -congestion_report_file $out/congestion.rpt
-  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  reroute $out [dict values $touched]
 } else {
-  close [open $out/route_drc.rpt w]
+  filler_placement $fill_cells
+  global_connect
 }
-set antenna_nets [check_antennas -report_file $out/antenna.rpt]
-filler_placement $fill_cells
-global_connect
 check_placement -verbose
-write_db $out/creek.odb
+write_db $out/eco_routed.odb
+set result [antenna_rounds $out $out/eco_routed.odb $out/antenna.rpt]
+set antenna_nets [check_antenna_file $result $out/antenna.rpt]
+# The result is kept under a name that make does not delete when the stage fails, and copied to the
+# stage's result at the end.
+file copy -force $result $out/routed.odb
 
 # REPORTS
-extract_corners $out
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_checks -path_delay max -group_path_count 10 -format end -corner slow
-report_checks -path_delay min -group_path_count 10 -format end -corner fast
+# Both modes at both corners, each mode in a child session on one extraction of the result.
+exec env INPUT=$out/routed.odb openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+foreach mode {func shift} {
+  exec env MODE=$mode INPUT=$out/routed.odb openroad -exit -no_init -threads $::env(THREADS) flow/eco_check.tcl \
+    >@ stdout 2>@ stderr
+}
 
 set markers 0
 set file [open $out/route_drc.rpt]
@@ -113,16 +112,31 @@ foreach line [split [read $file] \n] {
 close $file
 
 set summary [open $out/eco.summary w]
-foreach corner {slow fast} {
-  foreach {name side} {setup max hold min} {
-    puts $summary [format "%s_%s_wns_ns %.3f" $name $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
+set misses {}
+foreach mode {func shift} {
+  set file [open $out/timing_$mode.summary]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line name slack
+    puts $summary $line
+    if {$slack < 0} {
+      lappend misses "$name $slack"
+    }
   }
+  close $file
 }
-puts $summary [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 puts $summary "cells_changed $changed"
 puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "router_violations $markers"
 puts $summary "antenna_nets $antenna_nets"
+foreach miss $misses {
+  puts $summary "MISS $miss"
+}
 close $summary
+puts "eco: [llength $misses] slack misses after the repair"
+
+# Router violations stop the flow. A slack miss is left to sign-off, which judges it on its own
+# extraction, and stands in the summary.
+if {$markers} {
+  error "eco: $markers router violations, see $out/route_drc.rpt"
+}
+file copy -force $out/routed.odb $out/creek.odb

@@ -564,6 +564,42 @@ if {[llength $problems]} {
   error "scan_stitch: [llength $problems] problems"
 }
 
+# LONG HOPS
+# A hop longer than 100 um loads the launching flop's Q with its wire in functional mode, and a hop
+# across a macro runs round it once routed: one went from a position register below the slope table
+# to a table read register in the pin channel, 281 fF on the register's Q and 0.68 ns of setup at slow
+# in run 013. Such a hop gets a buffer beside the launching flop, so that Q sees only its input.
+set hop_limit 100.0
+set hop_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set isolated 0
+foreach chain $chains {
+  lassign $chain index clock order
+  set previous ""
+  foreach name $order {
+    set inst [$block findInst $name]
+    set scan_data [$inst findITerm SCD]
+    if {$previous ne ""} {
+      set q [$previous findITerm Q]
+      lassign [pin_point $q] x y
+      lassign [pin_point $scan_data] next_x next_y
+      if {abs($next_x - $x) + abs($next_y - $y) > $hop_limit} {
+        set buffer [odb::dbInst_create $block $hop_buffer "scan_hop_$isolated"]
+        set hop_net [odb::dbNet_create $block "scan_hop_${isolated}_net"]
+        lassign [$previous getLocation] px py
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        $scan_data disconnect
+        [$buffer findITerm A] connect [$q getNet]
+        [$buffer findITerm X] connect $hop_net
+        $scan_data connect $hop_net
+        incr isolated
+      }
+    }
+    set previous $inst
+  }
+}
+puts "scan hops over $hop_limit um given a buffer: $isolated"
+
 # CHAIN LIST
 # One line per chain: index, clock, length, then the flops from scan_in to scan_out.
 set file [open $out/chains.txt w]

@@ -72,7 +72,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory final" \
   "$(MAKE) --no-print-directory views" \
   "if [ ! $(BUILD) -ef build ]; then echo 'signoff/creek.toml reads build/, not $(BUILD)'; exit 1; fi; \
-    signoff run signoff/creek.toml --out $(BUILD)/signoff" \
+    signoff run signoff/creek.toml --record --out $(BUILD)/signoff" \
   $(foreach target,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory $(target)")
 
 signoff:
