@@ -2,8 +2,9 @@
 # The router keeps part of the old wiring. In run 012 it then ran the sclk port net from the pin's
 # access point on Metal2 without the via up to the Metal3 pin, so the port was cut from its net; it
 # did the same with the net's non-default rule taken off. With the port net's wire dropped first,
-# the net routed whole. Every net on a block port is therefore routed afresh, with the nets whose
-# cells changed.
+# the net routed whole. A second antenna round in run 013, started on the first round's routes, left
+# 13 trunk and rib nets with unvisited pins (DRT-0206). Every net on a block port and every net with
+# a non-default rule is therefore routed afresh, with the nets whose cells changed.
 proc drop_wires {nets} {
   set dropped 0
   foreach net $nets {
@@ -26,12 +27,22 @@ proc port_nets {} {
   return $nets
 }
 
+proc rule_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc reroute {out nets} {
   set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  puts "reroute: wires of [drop_wires [concat $nets [port_nets]]] nets dropped"
+  puts "reroute: wires of [drop_wires [concat $nets [port_nets] [rule_nets]]] nets dropped"
   detailed_route -output_drc $out/route_drc.rpt -verbose 1
 }
 
