@@ -3,7 +3,7 @@
 # access point on Metal2 without the via up to the Metal3 pin, so the port was cut from its net; it
 # did the same with the net's non-default rule taken off. With the port net's wire dropped first,
 # the net routed whole. A second antenna round in run 013, started on the first round's routes, left
-# 13 trunk and rib nets with unvisited pins (DRT-0206). Every net on a block port and every net with
+# 28 trunk and rib nets with unvisited pins (DRT-0206). Every net on a block port and every net with
 # a non-default rule is therefore routed afresh, with the nets whose cells changed.
 proc drop_wires {nets} {
   set dropped 0
