@@ -581,6 +581,26 @@ dict for {name tap} $taps {
 }
 balance_taps 4
 
+# ANTENNA DIODES
+# Trunk and rib wires run hundreds of microns at double width into one buffer input, so whichever of
+# them the router lays on one layer breaks the antenna ratio, and each repair round's routes break
+# others: in run 013 three ribs into padding buffers were still at ratios of 200 to 338 after two
+# rounds. Every load on a trunk net therefore gets a diode beside it before routing.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach net [lsort -unique $trunk_nets] {
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    set diode [odb::dbInst_create $block $diode_master "trunk_diode_$diodes"]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+puts "antenna diodes on trunk loads: $diodes"
+
 # LEGALIZATION
 # Tree buffers can land inside a macro, farther from a free row than the default search reaches.
 # Legalization moves the stacked padding buffers apart, so the taps are balanced once more after it.
