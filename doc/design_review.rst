@@ -77,8 +77,9 @@ record First routed layout). Runs marked pending have not been made.
    pair stands beside the north-west pair and ``ring_node`` holds the north-east corner, so
    no north gap is left.", "global-route overflow: 28,783 in run 004, 54 in run 005
    once the channels got open exits, 0 in run 009 with 30 router rounds; cell density 11.9%
-   in the gap between the table pairs at 180 um (run 008, ``make gap_report``); ``ring_node`` is not
-   yet held in its corner (open)"
+   in the gap between the table pairs at 180 um (run 008, ``make gap_report``); ``ring_node``
+   held in the north-east corner since run 013, all 1,571 cells there by the floorplan check,
+   global route with no overflow"
    "L-1", "An enable-stability check on the gate's enable pin fails at every wake, since a
    latch-based gate's enable may change while the clock is high.", "Lesser", "The check in
    ``gate_monitor`` watches the latch output and the gated pulse width.", "``gate_monitor``

@@ -826,19 +826,28 @@ Signals use Metal2 to Metal5. Global route reduces Metal2 by 65%, Metal3 by
 crowded lower layers. Timing is repaired on the global routes with 0.1 ns of
 setup and hold margin, since the SRAM read and write paths read up to 0.1 ns
 worse once extracted. Fill cells are placed before detailed routing (no decap
-cells, which break the kit's Metal1 spacing rule). Antenna diodes are inserted
-after detailed routing, in a stage of its own (``flow/antenna.tcl``), and the
-changed nets routed again. Right after routing, in the router's session, the
-incremental global route inside the diode repair stopped on congestion, and
-from the written database it runs.
+cells, which break the kit's Metal1 spacing rule).
+
+Every load on a trunk or rib net has an antenna diode beside it from the tree
+on, because those nets run hundreds of microns at double width into one
+buffer input. Other antenna violations are repaired after detailed routing, in
+a stage of its own (``flow/antenna.tcl``): diodes go in with a ratio margin of
+30, and the changed nets are routed again, in rounds until none is left, three
+at most, each round in a session of its own. On a routed database the router
+keeps part of the old wiring, and it cut the sclk port from its net once and
+left trunk nets with unvisited pins once, so every net on a block port and
+every net with a non-default rule is routed afresh in each round, with the
+changed nets.
 
 The last violations are repaired by ``flow/eco.tcl`` on the routed database.
 It reads parasitics extracted in a child session, because extraction drops
 the router's patches and the router then cannot read its own pin jogs back.
 It repairs slew, capacitance, setup and hold with 0.03 ns of margin, legalizes
-only the new and resized cells, routes their nets again and fills. Timing in
-the flow uses the sign-off corners: the nominal extraction with capacitance
-12% up at slow and 12% down at fast.
+only the new and resized cells, routes their nets again as above, repairs the
+antennas that the new routes make, and reports both modes at slow and fast on
+its own extraction. Router violations stop the flow there. Timing in the flow
+uses the sign-off corners: the nominal extraction with capacitance 12% up at
+slow and 12% down at fast.
 
 Scan
 ====
@@ -859,7 +868,11 @@ order and shortened by 2-opt, which gives chains of 279 and 280 flops. The
 333 rclk flops form chain 8. A synchronizer's first stage is always followed
 by its second stage, and the flop that ends a chain has a real reset, so
 ``scan_out`` stays low in reset as the tie did. The scan wiring adds about
-77 mm. ``scan_en`` and ``scan_mode`` are constant under case analysis in both
+77 mm. A hop longer than 100 um gets a ``sg13g2_buf_1`` beside the launching
+flop, so that its Q never carries a long scan wire in functional mode: one hop
+from a position register below the slope table into the pin channel had to
+run round the macro, and its 281 fF cost 0.68 ns of setup at slow in run 013.
+``scan_en`` and ``scan_mode`` are constant under case analysis in both
 modes, so timing repair lifts that while it buffers them.
 
 Budgets
