@@ -85,6 +85,29 @@ each ending with a detailed route, until no antenna net is left (three rounds
 at most). A second repair in the router's own session had stopped with
 GRT-0232 in run 012, which is why every round has a session of its own.
 
+On run 013 the rounds went as follows (six threads, beside other runs):
+
+.. csv-table::
+   :header: "Round", "Antenna nets before", "After", "Router", "Note"
+   :widths: 10, 16, 10, 24, 40
+
+   "1", "244", "11", "0 violations", "changed nets and port nets routed again"
+   "2", "11", "stopped", "DRT-0206", "28 trunk and rib nets kept from round 1 had unvisited pins"
+   "2, again", "11", "3", "0 violations", "nets with a non-default rule routed afresh too"
+
+::
+
+   Error: rib_be_13_1_out 2 pin not visited #guides = 21
+   Error: trunk_fe_a_1_out 4 pin not visited #guides = 52
+   [ERROR DRT-0206] checkConnectivity error.
+
+The three nets left after the second round were ribs into padding buffers, at
+ratios of 200.4, 281 and 338: once they are routed afresh, every round lays
+some rib on one layer for hundreds of microns at double width. The tree stage
+therefore puts an antenna diode beside every load of a trunk or rib net
+before any routing (125 diodes on run 013's placement, setup +0.437 ns and
+hold +0.071 ns after the tree, all clock limits met).
+
 A failed stage now keeps its database under its own name
 (``antenna/repaired.odb``, ``eco/routed.odb``), which make does not delete, and
 copies it to the stage's result only once its checks pass.
