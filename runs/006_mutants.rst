@@ -138,3 +138,129 @@ Default draw:
 - ``a_men_q`` reset value with the NCO bit set: port A reads the NCO table
   during the ring reset and once after it. The resulting done pulse arrives
   while the ring node is idle, and the next real read reloads the data.
+
+Third pass
+==========
+
+We reran the three draws and answered each survivor with a test where one
+could tell the mutant apart. The testbench gained two checks and one test
+section, and no case file or generator changed.
+
+- The ring agent checks the response time of every access against the table
+  in *Creek-PSD interface*, section Forwarding and execution: 2 rclk cycles
+  for a register access, 5 for a table write, 6 for a table read and 6 to 7
+  for a capture read. A refused table write answers in 2 cycles, and a capture
+  read that ends with ``ERROR`` in 2 to 7.
+- The position scoreboard requires ``sv_pos_valid`` in exactly cycle
+  E + 16 + ceil(N/2), 21 at N = 10, in place of the old limit of 24.
+- ``test=capture`` gains ``capture_read_same_word``. Sixteen capture reads
+  each meet the capture write of the same word, moved by one sclk cycle from
+  step to step against rclk. The ring takes the read data at least two rclk
+  edges after the acknowledge, which follows the macro read. A write with at
+  most two rclk edges left before the response must therefore leave the old
+  word in the response, and any other read returns the old or the new word.
+
+The capture reads of the same word kill the ``read_ack`` hold mutant of the
+``--seed 2`` draw. While the request is held and the capture region is awake,
+that mutant drops the acknowledge and reads the macro again, so the write
+shows in the response. In its run of ``test=capture`` in the ``--seed 2``
+draw after the change, seven of the sixteen reads return the new word and one
+more answers 8 rclk cycles after the check byte::
+
+    capture read of word 1, step 0: 0d620e79, written 2 rclk edges before the response, expected the old ed09fa26
+    same word, step 13: response 8 rclk cycles after the check byte, expected 6 to 7
+
+.. csv-table::
+   :header: "Draw", "All, before", "All, after", "Control, before", "Control, after"
+   :widths: 16, 14, 14, 16, 16
+
+   "default (CI)", "29 of 30", "29 of 30 (pass)", "16 of 20", "16 of 20 (pass)"
+   "``--seed 2``", "28 of 30", "28 of 30 (pass)", "17 of 20", "18 of 20 (pass)"
+   "``--seed 3``", "26 of 30", "26 of 30 (pass, at the bar)", "20 of 20", "20 of 20 (pass)"
+
+The figures come from ``signoff run signoff/creek.toml --only mutants`` with
+the default seed, ``--seed 2`` and ``--seed 3``, before and after the change,
+each on three cores (``-j 3``). In both ``--seed 3`` runs the ``a_men_q`` mutant was set aside, so that draw
+meets the bar of 26 exactly. It stays sensitive to how far the prover gets.
+
+``signoff run signoff/creek.toml --only design,bench,coverage`` passes after
+the change, with coverage at 100% of lines (863) and branches (435). Its nine
+bench runs took 2.46 s of CPU, against 2.06 s for the same runs without a
+mutant in the ``--seed 3`` draw before the change, both on a machine shared
+with layout runs. Only ``test=capture`` has more to do (0.59 s against
+0.49 s), and the rest of the difference is load.
+
+Remaining survivors
+-------------------
+
+Each survivor below was run by itself against the new testbench and passes
+every run. For ``read_ack`` and the snapshot pair we also tried two tests
+outside the bench, which passed with and without the mutant and were not kept.
+One applied 24 short ``srst_n`` pulses, each between two rclk edges so that the
+ring never sees the flag, while a capture read was held. The other read
+``COUNT_POS`` as the first frame after ``rrst_n``. No survivor changes a port or
+a register value that the specification fixes, for the reasons given.
+
+Default draw:
+
+- ``read_ack`` never reset. The capture region's clock stops in sclk reset,
+  so a stale acknowledge outlives it. It is 1 only for the read that raised it,
+  and the read data register has no reset, so the ring gets the same word. On
+  release the stale level wakes the region and falls within three sclk
+  cycles, before the ``SCLK_RESET`` flag can fall and let a new read in. Under
+  a pulse that the ring never sees, the held request is answered from the same
+  register, with the same word.
+- ``snap_ack`` never reset, and ``u_sync_snap_ack.stage1_q`` in the ring
+  node never reset. The first clears at the first sclk edge in reset, so it
+  can only let the ring copy the snapshot taken before the reset a second
+  time. The second raises the first snapshot request after ``rrst_n`` one
+  rclk cycle early. Both only shift the free-running snapshot loop by a cycle.
+  The first counter read that can execute after ``rrst_n`` (11 rclk edges
+  after release) already sees the kept counts in both versions, and the
+  specification gives only an approximate snapshot age.
+- ``decide`` stuck at 1. The track register then reloads every cycle, but
+  ``track_valid`` is unused and the position calculation takes the track only
+  at wedge close. The window rules put wedge close at least eight cycles after
+  the last track-ID symbol, when the metrics are final, and the next wedge
+  clears them only after its own start.
+- ``field_two`` never reset. It loads 0 at the first sclk edge in reset,
+  because ``running_q`` is held at 0, and the correlators that read it are
+  themselves in reset behind a stopped clock.
+
+``--seed 2``:
+
+- ``in_tag_q`` never reset. Every use of it, directly or along the reader
+  tags behind it, is qualified by ``in_valid_q`` or the valid bits it feeds,
+  and ``in_valid_q`` is reset and loads on the same edge.
+- The ring's ``arm_req`` inverted in the pending clear. The pending bit
+  clears one rclk edge later than it should, so ``CONTROL`` shows
+  ``CAPTURE_ARM`` for one more cycle, and a second arm that executes in the
+  cycle of the acknowledge or the one after it merges with the first. The
+  specification gives the status lag (2 to 3 rclk edges) but no acknowledge
+  latency, and in both cycles the bit reads 1 when the second write executes,
+  so the merge is what the rule for a pending command requires. The mutant
+  therefore behaves as the design would with an acknowledge one edge slower.
+- ``b_shift`` with ``entry_valid`` stuck at 1. It then follows the ALIGN
+  entry register every cycle. That register changes on the edge that raises
+  ``entry_valid``, and after an sclk reset also on the first back-end edges of
+  the next wedge, before its own entry arrives. Reader B's aligned samples are
+  used from TID_START (16 or more) on, when both versions hold the new entry.
+- ``decide`` stuck at 1, as in the default draw.
+
+``--seed 3``:
+
+- ``chevron_k`` and ``frac`` never reset. Each wedge needs a confirmed
+  configuration copy after reset, which loads ``chevron_k``, and its lookup
+  loads ``frac`` before the track-ID window. Outside the window the sample
+  differences are 0, so ``frac`` reaches no product.
+- ``difference_a`` outside the track-ID window (0 becomes 4). The products,
+  sums and branch metrics are three stages deep, and the path metrics load
+  only under ``active_3``, the window delayed by the same three stages, and
+  are cleared by ``first_2`` before the first of them. The nonzero values never
+  reach a metric.
+- Alignment-buffer read enable stuck at 1. The macro is then also read while
+  the register path is used (W = 0 to 2), and that output is never selected.
+  With the macro path the two versions differ only in the first three cycles
+  after the path turns to the macro (about cycles 6 to 9 of a wedge), while the
+  old design still shows the last word read before. No window starts before
+  cycle TID_START + W, which is at least 19 with the macro path.

@@ -763,6 +763,56 @@ task automatic test_capture();
   check_capture_word(0, "word 0 after a new CAPTURE_ARM");
   check_capture_word(1, "word 1 kept from the first capture");
   check_counters("capture full");
+
+  // Capture reads of the word that the running wedge writes at the end of cycle E + 6. The ring
+  // takes the read data at least two rclk edges after the acknowledge, and the acknowledge follows
+  // the macro read. A write with at most two rclk edges left before the response therefore comes
+  // after the read and must not show in the returned word.
+  begin_section("capture_read_same_word");
+  for (int step = 0; step < 16; step++) begin
+    int          word = capture_next;
+    int          high;
+    longint      start;
+    longint      write_edges;
+    logic [31:0] old_half;
+    logic [31:0] new_half;
+    bit          error;
+
+    number = (word + 1) % u_wedges.n_wedges;
+    high = u_wedges.wedges[number].last + 1;
+    old_half = capture_a[word][31:0];
+    new_half = u_wedges.wedges[number].capture_a[31:0];
+    @(negedge rclk);
+    sclk_cycles(step);
+    fork
+      begin
+        u_wedges.begin_wedge(number, start);
+        judge_wedge(number, start, high);
+        fork
+          u_wedges.end_wedge(high, 40);
+          begin
+            #((u_wedges.wedges[number].last + 6.5) * sclk_period_ns + 0.001);
+            write_edges = u_ring.cycle;
+          end
+        join
+      end
+      begin
+        rclk_cycles(4);
+        u_ring.access(OP_READ, capture_address(0, word, 0), 32'h0, data, error, $sformatf("same word, step %0d", step));
+      end
+    join
+    if (error) begin
+      fail($sformatf("capture read of word %0d beside its write, step %0d: ERROR in the response", word, step));
+    end else if (u_ring.response_start - write_edges <= 2 && data != old_half) begin
+      fail($sformatf("capture read of word %0d, step %0d: %08x, written %0d rclk edges before the response, expected the old %08x",
+                     word, step, data, u_ring.response_start - write_edges, old_half));
+    end else if (data != old_half && data != new_half) begin
+      fail($sformatf("capture read of word %0d, step %0d: %08x, neither the old %08x nor the new %08x", word, step, data,
+                     old_half, new_half));
+    end
+  end
+  drain();
+  check_captures(1, 16);
 endtask
 
 // CONSISTENCY LIMIT

@@ -26,6 +26,15 @@ module position_scoreboard
   int     largest_latency = 0;
   real    last_valid_ns = 0.0;
 
+  // sv_pos_valid comes in cycle E + 16 + ceil(N/2), N = CORDIC_ITERATIONS.
+  int iterations = 10;
+  int position_latency;
+
+  initial begin
+    void'($value$plusargs("cordic_iterations=%d", iterations));
+    position_latency = 16 + (iterations + 1) / 2;
+  end
+
   logic [31:0] held_position = '0;
   logic        held_consistent = 1'b0;
   bit          armed = 1'b0;
@@ -73,8 +82,8 @@ module position_scoreboard
     end
     entry = pending.pop_front();
     latency = cycle - entry.last_cycle;
-    if (latency <= 0 || latency > LATENCY_LIMIT) begin
-      fail($sformatf("%s: sv_pos_valid %0d cycles after E, the limit is %0d", entry.label, latency, LATENCY_LIMIT));
+    if (latency != position_latency) begin
+      fail($sformatf("%s: sv_pos_valid %0d cycles after E, expected %0d", entry.label, latency, position_latency));
     end
     if (sv_pos != entry.position || sv_pos_consistent != entry.consistent) begin
       fail($sformatf("%s: sv_pos %08x consistent %0d, expected %08x consistent %0d", entry.label, sv_pos,

@@ -13,6 +13,7 @@ module ring_agent
   int     timeout_cycles = 600;
   longint cycle = 0;
   longint last_byte_cycle = 0;   // cycle in which the last sent byte was on the pins
+  longint response_start = 0;    // cycle in which the first byte of the last access's response was on the pins
   bit     armed = 1'b0;          // outputs are judged only after the first reset
 
   frame_t responses[$];
@@ -145,6 +146,26 @@ module ring_agent
     return good;
   endfunction
 
+  // RESPONSE TIMING
+  // rclk cycles from the check byte of the request to the first response byte. A refused
+  // table write has no table access, and an error ends a capture read early.
+  function automatic void check_latency(logic [1:0] op, logic [15:0] address, bit error, longint latency,
+                                        string label);
+    int shortest = 2;
+    int longest = 2;
+    if (address[15:10] == 6'b001000 && op == OP_READ) begin
+      shortest = error ? 2 : 6;
+      longest = 7;
+    end else if (address[15:11] == 5'b00010) begin
+      shortest = (op == OP_WRITE) ? (error ? 2 : 5) : 6;
+      longest = (op == OP_WRITE) ? 5 : 6;
+    end
+    if (latency < shortest || latency > longest) begin
+      fail($sformatf("%s: response %0d rclk cycles after the check byte, expected %0d to %0d", label, latency,
+                     shortest, longest));
+    end
+  endfunction
+
   // ACCESS
   task automatic access(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit error, input string label = "");
@@ -162,6 +183,7 @@ module ring_agent
     end
     send_bytes(request);
     wait_frame(response, start, found);
+    response_start = start;
     read_data = 32'h0;
     error = 1'b1;
     if (!found) begin
@@ -169,6 +191,7 @@ module ring_agent
     end else if (response_ok(request, response, label)) begin
       read_data = frame_data(response);
       error = response[0][2];
+      check_latency(op, address, error, start - last_byte_cycle, label);
       if (op == OP_WRITE && read_data != data) begin
         fail($sformatf("%s: write data echoed as %08x, sent %08x", label, read_data, data));
       end
