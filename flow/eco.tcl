@@ -43,8 +43,13 @@ foreach inst [$block getInsts] {
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
 global_route -start_incremental
+# With scan_mode free, the func constraints also time the reset ports through the synchronizers'
+# bypass to every flop, the shift mode's 8.51 ns bound, which no earlier stage repairs. In run 013
+# the rrst_n tree to the ring node read 10.37 ns through six sg13g2_buf_1 (shift setup -2.141 ns).
+unset_case_analysis [get_ports scan_mode]
 repair_design
 repair_timing -setup -hold -setup_margin 0.03 -hold_margin 0.03 -repair_tns 100 -verbose
+set_case_analysis 0 [get_ports scan_mode]
 
 set locked {}
 foreach inst [$block getInsts] {
