@@ -46,8 +46,32 @@ global_route -start_incremental
 # With scan_mode free, the func constraints also time the reset ports through the synchronizers'
 # bypass to every flop, the shift mode's 8.51 ns bound, which no earlier stage repairs. In run 013
 # the rrst_n tree to the ring node read 10.37 ns through six sg13g2_buf_1 (shift setup -2.141 ns).
+report_check_types -max_slew -max_capacitance -violators -digits 3
 unset_case_analysis [get_ports scan_mode]
-repair_design
+
+# Slew and capacitance are repaired with a 25% margin, because the repair reads the changed nets on
+# global routes: in run 016 it left 25 nets over 300 fF at slow, up to 366 fF once extracted, and
+# macro read data over the 64 fF limit of the SRAM's outputs.
+repair_design -slew_margin 25 -cap_margin 25
+
+# Clock pins get their slew limit of 150 ps at the typical corner, which the flow does not load. A
+# clock buffer whose sink reads more than 180 ps at slow, about 130 ps at typical, takes the next
+# drive strength: in run 016 an rclk buffer gave 251 ps at slow and 184 ps at typical.
+set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set upsized {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.18} continue
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $upsized [$inst getName]] || ![dict exists $stronger $master]} continue
+  $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+  dict set upsized [$inst getName] 1
+  puts "eco: [$inst getName] $master to [dict get $stronger $master] for [get_full_name $pin]"
+}
+puts "eco: clock buffers upsized for clock-pin slew: [dict size $upsized]"
+
 repair_timing -setup -hold -setup_margin 0.03 -hold_margin 0.03 -repair_tns 100 -verbose
 set_case_analysis 0 [get_ports scan_mode]
 
