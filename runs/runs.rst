@@ -26,11 +26,12 @@ is the placed standard-cell area without the macros.
    "013_closure_runs", "antenna stage (second round)", "-0.001 at global route, -0.681 extracted after detailed route", "-0.001 at global route, -13.732 extracted", "+0.079 fast at global route, +0.026 extracted", "0 (global route)", "0 (router)", "not measured"
    "014 (trial)", "global route", "-1.046 at global route", "-4.706 at global route", "+0.088 fast", "0 (global route)", "not routed", "not measured"
    "015 (trial)", "global route", "+0.057 at global route", "0 at global route", "+0.100 fast", "0 (global route)", "not routed", "not measured"
+   "016_closing_run", "GDS, whole sign-off (electrical and clocks fail)", "+0.190 / +0.981 extracted", "0 / 0", "+0.046 fast", "0 (global route)", "0 (router and sign-off)", "517,427"
 
 Runs 001 and 002 are described in the record First placement, run 003 in the
 record Placement at ten CORDIC iterations, run 004 in First clock tree and
 routing, run 005 in Routable floorplan, runs 007 to 009 in First routed
-layout, runs 010 to 012 in Closure fixes, and runs 013 to 015 in Closure runs, all in this folder. From run 007 on, timing at global route is with
+layout, runs 010 to 012 in Closure fixes, runs 013 to 015 in Closure runs, and runs 016 and 017 in Closing run, all in this folder. From run 007 on, timing at global route is with
 the global routes' parasitics and a propagated tree, and timing after routing
 is extracted at the sign-off corners. The testbench's
 mutant and coverage runs are in Mutants and coverage.

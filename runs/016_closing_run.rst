@@ -1,0 +1,102 @@
+===========
+Closing run
+===========
+
+Run 016 is the first ``make signoff`` of the frozen design on a clean checkout,
+on eight threads, with the ring node in its corner, the tree of run 015, the
+antenna rounds and the ECO stage. It ran in two parts. The first started at
+commit 8c2dda6 and was stopped as its ECO stage began, once run 013 had shown
+that the ECO did not repair the shift mode's reset paths. The second started
+on a clean checkout of commit 9ecd4a0, with the first part's build folder:
+every stage input up to the antenna stage was identical, so make reused those
+stages and rebuilt the ECO and everything after it.
+
+.. image:: 016_closing_run.png
+
+Stages
+======
+
+.. csv-table::
+   :header: "Stage", "Setup slow (ns)", "Hold fast (ns)", "Other", "Time (s)"
+   :widths: 22, 22, 16, 30, 10
+
+   "synthesis to placement", "", "", "30 long scan hops buffered", "327"
+   "tree", "+0.438 (estimate)", "+0.071", "125 trunk diodes", "161"
+   "global route", "+0.020 (estimate)", "+0.100", "overflow 0", "280"
+   "detailed route", "-0.384 (TNS -4.217), extracted", "-0.000", "0 violations, 228 antenna nets", "1,585"
+   "antenna stage", "-0.280 (TNS -3.031), extracted", "+0.001", "228, then 2, then 0 antenna nets in two rounds", "1,592"
+   "ECO", "+0.190 func, +0.230 shift, extracted", "+0.046", "49 cells, 98 nets routed again, 0 violations, 0 antenna nets", "1,931"
+
+Setup after detailed routing read 0.40 ns worse than on the global routes,
+on the merge adder of ``position_calc``, where ``sg13g2_o21ai_1`` and
+``sg13g2_nand2b_1`` gates drove 59 to 66 fF. The ECO repaired 68 setup
+endpoints with ten resized cells, 60 capacitance and 7 slew violations with
+36 buffers, and one hold endpoint. With ``scan_mode`` free during the repair,
+the reset ports' bypass paths of the shift mode met their 8.51 ns bound
+(shift setup +0.230 ns at slow, against -2.141 ns on run 013 before that
+change).
+
+Sign-off
+========
+
+The whole ``make signoff`` took 3,958 s in its first part (to the ECO) and
+5,047 s in its second (ECO, final, views, the sign-off run of 2,272 s with
+DRC the longest at 2,266 s, and the own checks), 2 h 30 min in all.
+
+::
+
+   SIGNOFF FAIL creek (not signed off): 25 passed; failed: rtl, slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. csv-table::
+   :header: "Check", "Func slow", "Func typ", "Func fast", "Shift slow", "Shift typ", "Shift fast"
+   :widths: 16, 14, 14, 14, 14, 14, 14
+
+   "setup (ns)", "+0.190", "+3.376", "+3.849", "+0.981", "+4.107", "+5.783"
+   "hold (ns)", "+0.132", "+0.102", "+0.046", "+0.132", "+0.102", "+0.046"
+
+TNS is 0 in every mode and corner. IR drop is 4.11 mV (0.343%) on VDD and
+3.86 mV (0.322%) on VSS, from 52 and 54 feed points at the ends of the
+TopMetal1 stripes; power on the workload at typical is 35.87 mW.
+
+Own checks, all passing: reset simulation (netlist and RTL, 160 samples
+each), floorplan check, scan shift through all nine chains (its two
+self-tests fail as they must), the clock report and the power ratio:
+
+.. csv-table::
+   :header: "Region", "Flops", "Macros", "Slow min to max (ns)", "Slow skew", "Fast min to max (ns)", "Fast skew"
+   :widths: 14, 10, 10, 20, 12, 20, 12
+
+   "always-on", "293", "0", "2.326 to 2.449", "0.123", "0.999 to 1.035", "0.036"
+   "BE", "1,130", "4", "2.056 to 2.366", "0.310", "0.939 to 1.091", "0.152"
+   "CAP", "130", "2", "2.094 to 2.403", "0.309", "0.929 to 1.036", "0.107"
+   "FE-A", "418", "2", "2.135 to 2.404", "0.269", "0.936 to 1.048", "0.112"
+   "FE-B", "265", "0", "2.273 to 2.382", "0.109", "0.974 to 1.017", "0.043"
+   "all sclk sinks", "2,236", "8", "2.056 to 2.449", "0.393", "0.929 to 1.091", "0.161"
+
+The eight macro clock pins arrive at 2.056 to 2.193 ns at slow, the intended
+0.2 ns ahead of the flops. The gates are clocked at 0.159 ns, and the port
+registers lie within -29 and +29 ps (west) and -58 and +28 ps (east) of their
+means of 2.259 and 2.156 ns. The idle-to-load cell power is 14.0% at slow,
+typical and fast (3.324 mW idle, 23.760 mW load at slow), 11.7% with the
+SRAMs, from the windows 74,037 to 99,567 ns (idle) and 25,760 to 73,424 ns
+(load) of the workload run.
+
+``signoff run signoff/creek.toml --record`` failed four classes:
+
+- electrical: 25 outputs over 300 fF at slow (worst ``place40018/X``,
+  365.6 fF), SRAM read-data outputs over their 64 fF limit at typical and fast
+  (worst ``u_capture_store.u_capture_b.u_macro/A_DOUT[61]``, 89.88 fF at
+  typical), and 10 input slews over 2.507 ns at slow (worst
+  ``fanout42465/A``, 3.227 ns).
+- clocks: one clock pin at 184.41 ps of slew at typical against 150 ps,
+  ``u_table_store.a_addr_q[0]$_DFF_P_/CLK``, behind an rclk buffer that also
+  drove three leaf buffers (251 ps at slow).
+- slack and rtl: only their pending rows, since nothing failed under them
+  any more ("nothing fails under the pending row ...: remove the row").
+
+The ECO's repair had seen the capacitance and slew of its changed nets on
+global routes, which read lower than the extraction, and the flow loads no
+typical corner, at which the clock-pin limit applies. The fix (commit
+d250972) repairs slew and capacitance with a 25% margin and gives a clock
+buffer the next drive strength when a sink reads more than 180 ps at slow.
+Run 017 judges it.

@@ -9,92 +9,107 @@ wedge with a consistency flag. It is built flat in IHP SG13G2 at 117.5 MHz
 (sclk, 8.51 ns) with seven SRAM macros, four gated regional branches of sclk
 and an asynchronous 25 MHz ring clock (rclk) for its control registers.
 
-![Routed layout of run 009](runs/009_first_routed_layout.png)
+![Routed layout of run 016](runs/016_closing_run.png)
 
-The picture is the routed database of run 009 with its fill. Macros: two
+The picture is the final database of run 016 with its fill. Macros: two
 table pairs along the north edge, the alignment buffer in the south-west
-corner and the capture pair on the south edge. The empty east strip is the
-keep-out beyond the clock reach of the sclk trunk, crossed only by the wires
-to the east and ring pins (see Open items).
+corner and the capture pair on the south edge. The ring node fills the
+north-east corner under the ring pins, and the empty south-east strip is the
+keep-out beyond the sclk trunk's reach, crossed only by the wires to the east
+pins.
 
-## RTL freeze
+## RTL freeze and outline
 
 The RTL is frozen at commit c6ea891. Later RTL changes need a reason from a
 report, a review or a failing test. At freeze the synthesized standard-cell
-area is 407,800 um2 (387,836 um2 without buffers, 31,690 cells without
-buffers), 425,139 um2 after scan replacement, and the seven macros take
-885,228 um2. The outline that 52% utilization at 1.6:1 gives is a core of
-2,015.04 x 1,262.52 um inside a die of 2,035.20 x 1,285.20 um
-(2,615,639 um2).
+area is 407,800 um2 (387,836 um2 without buffers), 425,139 um2 after scan
+replacement, and the seven macros take 885,228 um2. The outline that 52%
+utilization at 1.6:1 gives is a core of 2,015.04 x 1,262.52 um inside a die
+of 2,035.20 x 1,285.20 um (2,615,639 um2), derived in doc/plan.rst and fixed
+as numbers in the flow's settings.
+
+Size: the specification plans about 31,000 cells. Synthesis gives 31,690
+cells without buffers at freeze, and sign-off counts 31,688 cells, buffers and
+ties aside (run 016). The locked limits carry `cells = 62000`, a ceiling at
+twice the planned size, because synthesis settings alone move the count by up
+to half.
 
 ## Targets and results
 
-Figures are from run 009 (RTL and flow of commit 745b150, sign-off
-configuration of 64647bb), except where a row names another run.
+Figures are from run 016: `make signoff` on a clean checkout, at eight
+threads, first at commit 8c2dda6 up to the antenna stage and then at commit
+9ecd4a0 from the ECO on, reusing the identical earlier stages (run record
+Closing run). Run 017 repeats the ECO and the sign-off at commit d250972 with
+the fix for the two classes that failed; it had not finished when these
+figures were written.
 
-| target | limit | measured | run |
+| target | limit | measured (run 016) | source |
 |---|---|---|---|
 | position latency, last burst sample to `sv_pos_valid` | 24 cycles | 21 cycles | testbench, workload run |
 | positions returned, back-to-back wedges | 100% | 100% | testbench, workload run |
-| size | about 31,000 cells | 31,690 cells without buffers at freeze (31,016 in run 009) | synthesis |
-| setup, func, slow, extracted | 0 | -0.169 ns, 2 of 5,552 endpoints (table read) | run 009 sign-off |
-| hold, all modes and corners | 0 | met (+0.003 ns at fast) | run 009 sign-off |
-| sclk insertion, routed trunk, slow | 2.7 ns | 2.160 to 2.588 ns | run 009, `clock_report.tcl` |
-| skew over all sclk sinks, slow / fast | 0.6 ns | 0.428 / 0.187 ns | run 009 |
-| gate arrival from the sclk pin, slow | 1.0 ns | 0.149 ns | run 009 |
-| port registers about their mean | 300 ps | -66 to +129 ps | run 009 |
-| idle-to-load cell power, slow / typ / fast | 15% | 13.3% / 13.3% / 13.3% | run 009, `power_ratio.sh` |
-| static IR drop, VDD / VSS | 3% per rail | 0.35% / 0.32% | run 009 sign-off |
-| global-route overflow | 0 | 0 | run 009 |
-| router and antenna violations | 0 | 0 | run 009 sign-off |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 (28 of 30 with `--seed 2`) | `signoff --only mutants` |
-| RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | run 009 sign-off |
-| sign-off in every mode and corner | SIGNOFF PASS | not reached: electrical, slack, clocks, rtl fail | run 009 |
+| size | about 31,000 cells | 31,688 cells, buffers and ties aside | sign-off size |
+| setup, func, slow / typ / fast, extracted | 0 | +0.190 / +3.376 / +3.849 ns | sign-off slack |
+| setup, shift, slow / typ / fast | 0 | +0.981 / +4.107 / +5.783 ns | sign-off slack |
+| hold, func and shift, slow / typ / fast | 0 | +0.132 / +0.102 / +0.046 ns | sign-off slack |
+| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.056 to 2.449 / 0.929 to 1.091 ns | `clock_report.tcl`, extracted |
+| skew over all sclk sinks, slow / fast | 0.6 ns | 0.393 / 0.161 ns | `clock_report.tcl` |
+| gate arrival from the sclk pin, slow | 1.0 ns | 0.159 ns | `clock_report.tcl` |
+| port registers about their mean, slow | 300 ps | -58 to +29 ps | `clock_report.tcl` |
+| clock-pin slew at typical | 150 ps | 184.41 ps on 1 of 2,569 pins (fails) | sign-off clocks |
+| slew, capacitance, fanout | Liberty | 25 outputs over 300 fF, 10 slews over 2.507 ns (fail) | sign-off electrical |
+| idle-to-load cell power, slow / typ / fast | 15% | 14.0% / 14.0% / 14.0% (11.7% with the SRAMs) | `power_ratio.sh`, final netlist, extracted |
+| static IR drop, VDD / VSS | 3% per rail | 0.343% / 0.322% | sign-off ir |
+| global-route overflow | 0 | 0 | flow |
+| router violations, antenna nets | 0 | 0, 0 | sign-off routing, antenna |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 (default draw) | sign-off mutants |
+| RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | sign-off coverage |
+| sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: electrical and clocks open, slack and rtl only through stale pending rows | run 016 |
+
+The run 016 verdict line:
+
+    SIGNOFF FAIL creek (not signed off): 25 passed; failed: rtl, slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 ## Status
 
 Closed:
 
-- Specification (doc/plan.rst), interface (doc/interface.rst) and the design
-  review with both sets of findings (doc/design_review.rst).
+- Specification (doc/plan.rst), interface (doc/interface.rst), integration
+  notes (doc/integration.rst) and the design review with both sets of
+  findings (doc/design_review.rst).
 - Bit-accurate reference model and case generator (model/), with the case sets
   in tests/cases/.
 - RTL of every unit (rtl/), sized at CORDIC_ITERATIONS = 10, frozen.
-- Self-checking testbench (tb/): nine runs, all passing on the RTL and on the
+- Self-checking testbench (tb/): nine runs, passing on the RTL and on the
   synthesized and final netlists.
 - Constraints for both modes (constraints/) and the flow from synthesis to GDS
-  (Makefile, flow/): scan chains stitched by placement, the planned sclk trunk,
-  global and detailed route, an ECO stage and the hand-off views.
-- Hand-off views of run 009 (`make views`): LEF abstract, Liberty models at
+  (Makefile, flow/): fixed outline, the ring node in its north-east corner,
+  scan chains stitched by placement, the planned sclk trunk with antenna
+  diodes on its loads, global and detailed route, antenna rounds, the ECO
+  stage and the hand-off views.
+- In run 016: setup and hold met in both modes at every corner, DRC, LVS,
+  routing, antennas, IR drop, crossings, equivalence, gate-level simulation,
+  coverage and mutants pass; the clock report, scan shift, reset simulation
+  and floorplan check pass.
+- Hand-off views of run 016 (`make views`): LEF abstract, Liberty models at
   three corners, SPEF, SDC for both modes, netlists and pin order per edge,
   each read back clean.
-- Own checks: scan shift through every chain (scripts/scan_shift.sh), the
-  four-state reset simulation (scripts/reset_sim.sh), the floorplan check, the
-  per-region clock report and the idle-to-load power ratio.
 
 Open:
 
-- Run 009 fails four sign-off classes (see the run record First routed layout):
-  `scan_en` had no buffer tree, five clock buffers drove 16 loads, 17 clock
-  pins had 176 ps of slew at typical, two table reads miss setup by up to
-  0.169 ns, and two constant registers of the RTL failed the RTL comparison.
-  signoff/pending lists each with its figure. The fixes are in the RTL since
-  c6ea891 and in the flow since 5d0539a.
-- Run 012, with those fixes, routed without violation, but its antenna stage
-  failed twice at extraction: the `sclk` port net's parasitics came out
-  without its port and load (run record Closure fixes). No GDS of the fixed
-  design exists yet, so the fixes are not signed off.
-- `make signoff` has not been run as one command from a clean checkout; its
-  stages have each been run.
-- The keep-out beyond 1,990 um of the mid-west sclk pin empties the east strip,
-  and the ring node sits in the centre, not in its north-east corner: a fence
-  there made global placement diverge.
-- Mutants: a third draw (`--seed 3`) catches 25 of 30 unless the prover
-  settles two survivors; the survivors and their reasons are in the run
+- Run 016 failed the sign-off's electrical class (outputs over 300 fF, SRAM
+  read data over 64 fF, ten input slews over 2.507 ns) and one clock pin's
+  slew at typical (184 ps). The ECO now repairs with a 25% margin and upsizes
+  the clock buffer (commit d250972); run 017 judges it. signoff/pending lists
+  both with run 016's figures.
+- The design is therefore not signed off yet.
+- The keep-out beyond 1,990 um of the mid-west sclk pin stays: a trunk that
+  reaches the whole core met the clock limits, but placement then spread east
+  and setup at global route fell to -1.046 ns (run 014, plan section Trunk
+  budget).
+- Mutants: the `--seed 3` draw reaches the bar of 26 of 30 only when one
+  survivor is set aside; the survivors and their reasons are in the run
   record Mutants and coverage.
-- The locked limits give a planned size of 62,000 cells, twice the
-  specification's 31,000; signoff/pending lists it, and the design is sized
-  to the specification.
 - The IR drop assumes feed points at both ends of every TopMetal1 stripe,
   since the SoC's TopMetal2 straps are not known.
 - The SRAM models for simulation and timing are the kit's; every figure that
@@ -111,14 +126,14 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/creek.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/creek.toml --only lock,design,bench,mutants,coverage`, the
 model's self-tests, the flow through detailed placement with timing reports in
 both modes, `signoff run --early` on the placed database, the floorplan
 check, the four-state reset simulation and the scan shift on the placed
 netlist.
 
 `make signoff` rebuilds everything to GDS, writes the hand-off views, runs
-`signoff run signoff/creek.toml` and then the own checks (reset simulation,
+`signoff run signoff/creek.toml --record` and then the own checks (reset simulation,
 floorplan check, clock report on the routed trunk, scan shift on the final
 netlist, power ratio). Other targets: the stages `make synth floorplan scan
 pdn global_place scan_stitch repair place cts global_route detail_route antenna eco
