@@ -1,0 +1,396 @@
+=====================
+Creek-PSD integration
+=====================
+
+.. sectnum::
+
+Creek-PSD is one flat hard block with seven SRAM macros inside. In the SoC it
+sits between the read channel on its west edge and the servo controller on its
+east edge, with the register ring on its north edge and test on its south
+edge.
+
+Every figure below names the run that made it. Run 016 is the first
+``make signoff`` of the frozen design and run 017 repeats its ECO and
+sign-off with a corrected repair (run record Closing run). Figures marked (estimate) rest on the
+kit's SRAM models or on the typical corner alone.
+
+Outline
+=======
+
+The outline was fixed at RTL freeze and is set as numbers in the flow.
+
+=============================  ==========================  =======
+figure                         value                       run
+=============================  ==========================  =======
+die                            2,035.20 x 1,285.20 um      016
+die area                       2,615,639 um2               016
+core                           2,015.04 x 1,262.52 um      016
+core origin in the die         (10.08, 11.34) um           016
+=============================  ==========================  =======
+
+The core margin is 10 um rounded up to the site width (0.48 um) and the row
+height (3.78 um). The GDS holds the block alone, without a seal ring, and the
+pin edges below are those of the block in R0.
+
+Pins
+====
+
+The signal pins sit on the die edge, 134 in all. ``make views`` writes their
+order and centres to the pin-order view (see `Hand-off views`_), one row per
+pin with its edge, order, direction, layer and centre in um from the die's
+lower-left corner. West and east run south to north, north and south run west
+to east.
+
+=====  =====  ========  ==========  ==============================================
+edge   pins   layer     pitch (um)  placement
+=====  =====  ========  ==========  ==============================================
+west   60     Metal3    4           ``sclk`` at mid core height
+east   34     Metal3    4           centred on mid core height
+north  20     Metal2    8           centred between the north table pair and the
+                                    east core edge
+south  20     Metal2    4           centred in the gap between the alignment
+                                    buffer and the capture pair
+=====  =====  ========  ==========  ==============================================
+
+Pitches are nominal and snap to the 0.42 um (west, east) and 0.48 um (north,
+south) track grid, so neighbouring pins can be up to 0.32 um off the pitch.
+Order on each edge, as ``flow/floorplan.tcl`` places it:
+
+- West, south to north: ``rc_sample_a[0..23]``, ``srst_n``, ``sclk``,
+  ``rc_servo_gate``, ``rc_head[0..3]``, ``rc_zone[0..4]``,
+  ``rc_sample_b[0..23]``.
+- East, south to north: ``sv_pos[0..31]``, ``sv_pos_valid``,
+  ``sv_pos_consistent``.
+- North, west to east: ``ring_in_data[0..7]``, ``ring_in_valid``, ``rrst_n``,
+  ``rclk``, ``ring_out_valid``, ``ring_out_data[0..7]``.
+- South, west to east: ``scan_en``, ``scan_mode``, ``scan_in[0..8]``,
+  ``scan_out[0..8]``.
+
+In run 016's pin-order view ``sclk`` sits at y = 642.60 um, the west pins
+span y = 542.64 to 778.68 um, the east pins y = 576.66 to 708.54 um, the ring
+pins x = 1,757.28 to 1,908.96 um and the scan pins x = 773.28 to 849.60 um.
+
+Layers
+======
+
+=============  ==========================================================
+layer          use
+=============  ==========================================================
+Metal1         cell wiring and the supply rails along the rows
+Metal2         signal routing, north and south pins
+Metal3         signal routing, west and east pins
+Metal4         signal routing, SRAM supply pins
+Metal5         signal routing, supply stripes over the macros
+TopMetal1      supply stripes, ``VDD`` and ``VSS`` pins
+TopMetal2      free for the SoC
+=============  ==========================================================
+
+The LEF abstract blocks every layer that the block uses over the whole
+outline, so the SoC crosses the block only on TopMetal2 and reaches the
+supply pins from there.
+
+Power grid
+==========
+
+Metal1 rails along the cell rows connect straight to TopMetal1 stripes that run
+north to south over the whole die height. Over the macros a Metal5 grid
+(2.0 um stripes at a 15 um pitch) joins the macros' Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins to TopMetal1. The TopMetal1 stripes are 2.2 um
+wide and alternate ``VSS`` and ``VDD`` every 37.8 um, starting with ``VSS``
+13.6 um from the core's west edge. Run 016 has 27 ``VSS`` and 26 ``VDD``
+stripes, and each stripe is a supply pin.
+
+The SoC must connect every TopMetal1 stripe at both its north end and its
+south end. These are the 106 feed points of the sign-off IR analysis, 1 um
+inside the die edge in run 016, and the drop below assumes nothing else.
+Straps from TopMetal2 that also reach the stripes along their length can only
+lower the block's drop.
+
+The limit is 3% per rail (36 mV at 1.2 V). The block's sign-off applies the
+whole limit from its own feed points, but in the SoC the drop of the SoC's
+grid down to those points adds to the block's drop, so the SoC has the rest.
+
+====  ==============  =============================  ==================
+rail  limit           block, run 016 (estimate)      left for the SoC
+====  ==============  =============================  ==================
+VDD   36 mV (3%)      4.11 mV (0.343%)               31.89 mV (2.66%)
+VSS   36 mV (3%)      3.86 mV (0.322%)               32.14 mV (2.68%)
+====  ==============  =============================  ==================
+
+The block's drop is static, at the workload's power at typical (35.87 mW,
+run 016), with the SRAM power from the kit's models.
+
+Clocks
+======
+
+sclk
+----
+
+``sclk`` (117.5 MHz, 8.51 ns) comes from the read channel's sample-clock
+divider, one cycle for every four samples. The block times every ``rc_``
+input as a single-cycle path from an sclk edge. The read channel must
+therefore launch ``rc_sample_a``, ``rc_sample_b``, ``rc_servo_gate``,
+``rc_head`` and ``rc_zone`` from registers on that divided clock, or on a
+phase of it that the SoC's timing relates to sclk. Data launched from the
+undivided sample clock, with a divider phase that timing does not see, is not
+covered by the 3.8 ns budget.
+
+The port budgets count from the mean clock arrival at the block's own
+registers, not from the sclk pin. The SoC balances the read channel's launch
+registers and the servo controller's capture registers against that arrival,
+so it needs the block's insertion:
+
+==================================  ===================  ===================  =====
+figure                              slow                 fast                 run
+==================================  ===================  ===================  =====
+sclk pin to every sclk sink         2.056 to 2.449 ns    0.929 to 1.091 ns    016
+skew over all sclk sinks            0.393 ns             0.161 ns             016
+sclk pin to the macro clock pins    2.056 to 2.193 ns    0.929 to 0.954 ns    016
+sclk pin to the clock gates         0.159 ns             0.071 ns             016
+mean at the west port registers     2.259 ns             0.951 ns             016
+west port registers about the mean  -0.029 to +0.029 ns  -0.023 to +0.018 ns  016
+mean at the east port registers     2.156 ns             0.979 ns             016
+east port registers about the mean  -0.058 to +0.028 ns  -0.037 to +0.012 ns  016
+==================================  ===================  ===================  =====
+
+The limits are 2.7 ns of insertion, 0.6 ns of skew, 1.0 ns to the gates and
+300 ps about the mean at the port registers. The figures come from
+``scripts/clock_report.tcl`` on the routed trunk with extracted parasitics
+and the derates. The macro clock pins are clocked 0.2 ns ahead of the flops
+on purpose, for the 512x32 read (*Creek-PSD specification*, section Macro
+clock pins). The Liberty models carry the insertion as minimum and maximum
+clock tree paths, which a clock tree tool can read for the pin.
+
+rclk and the crossings
+----------------------
+
+``rclk`` (25 MHz, 40 ns) enters on the north edge among the ring pins and is
+asynchronous to sclk, so the SoC can take it from any source. It clocks the
+ring node and the tables' write ports. At the 85 ring port registers its
+mean arrival is 1.154 ns at slow, 0.723 ns at typical and 0.483 ns at fast,
+with the registers within 0.131, 0.072 and 0.039 ns of it (run 016,
+sign-off clocks).
+
+Every crossing between the two clocks is inside the block. Single-bit levels
+pass two-flop synchronizers, and everything else is held data qualified by a
+synchronized level (*Creek-PSD specification*, section Resets and crossings).
+No port is timed against both clocks. The block's SDC bounds every crossing at
+8.51 ns with clock latency ignored and has no hold check between the clocks.
+In flat timing the SoC should keep these exceptions rather than declare the
+two clocks as asynchronous groups, which would drop the bound.
+
+Resets
+======
+
+``srst_n`` (sclk side) and ``rrst_n`` (ring side) are active low, assert
+asynchronously and are released inside the block through a two-flop
+synchronizer in their own domain. The SoC needs no synchronizer of its own.
+Either reset can be asserted alone, and the other domain keeps running. The
+SDC bounds the path from each reset pin to every synchronizer at 8.51 ns. The
+tables below give what the ports do (*Creek-PSD interface*, section Crossings
+and resets).
+
+.. list-table:: ``srst_n`` alone
+   :header-rows: 1
+   :widths: 20 80
+
+   * - phase
+     - ports
+   * - asserted
+     - ``sv_pos_valid`` goes low at once, ``sv_pos`` and ``sv_pos_consistent``
+       read 0. The ``rc_`` inputs are ignored, and a wedge in flight is lost
+       without a position. The ring keeps running. ``SCLK_RESET`` rises 2 to 3
+       rclk edges later, and commands or capture reads still outstanding then
+       end with ``COMMAND_ERROR``.
+   * - released
+     - The sclk side leaves reset at the second sclk edge after ``srst_n``
+       rises. The east outputs stay at 0 until the first position. With
+       ``SERVO_EN`` already 1, the first gate rise that can start a wedge comes
+       about seven sclk cycles later, and earlier rises are ignored and not
+       counted. ``SCLK_RESET`` falls 2 to 3 rclk edges after the release.
+
+.. list-table:: ``rrst_n`` alone
+   :header-rows: 1
+   :widths: 20 80
+
+   * - phase
+     - ports
+   * - asserted
+     - ``ring_out_valid`` goes low at once and cuts short any frame being sent.
+       Ring input is ignored and every ring register is cleared, ``SERVO_EN``
+       included. Wedges in flight finish, so ``sv_pos_valid`` can still pulse,
+       and later gate rises are ignored. Counters and tables are kept.
+   * - released
+     - The ring side leaves reset at the second rclk edge after ``rrst_n``
+       rises, and the first byte taken is the one sampled at the third. All
+       window fields are 0, so ``SERVO_EN`` = 1 is refused with
+       ``CONFIG_ERROR`` until firmware has written them.
+
+In both resets ``scan_out`` stays low, because each chain ends on a flop with
+a real reset.
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the block's registers. Minimum
+delays are 0 on every port. The share left inside the block subtracts the
+setup uncertainty from the period.
+
+=======================  =====  ===========  ========  ====================
+ports                    clock  direction    delay     inside the block
+=======================  =====  ===========  ========  ====================
+``rc_*`` (west)          sclk   input        3.8 ns    4.45 ns to the
+                                                       register setup
+``sv_*`` (east)          sclk   output       3.4 ns    4.85 ns from the
+                                                       clock to the pin
+``ring_in_*`` (north)    rclk   input        20 ns     of 40 ns
+``ring_out_*`` (north)   rclk   output       20 ns     of 40 ns
+``scan_in[0..7]``        sclk   input        2.0 ns    of 40 ns in shift
+``scan_out[0..7]``       sclk   output       2.0 ns    of 40 ns in shift
+``scan_in[8]``           rclk   input        2.0 ns    of 40 ns in shift
+``scan_out[8]``          rclk   output       2.0 ns    of 40 ns in shift
+``srst_n``, ``rrst_n``   own    input        0 ns      8.51 ns to every
+                                                       synchronizer
+=======================  =====  ===========  ========  ====================
+
+The read channel's 3.8 ns covers its clock-to-output, its route to the west
+pins and any skew between its launch registers and the block's mean arrival.
+The servo controller's 3.4 ns covers the route from the east pins, its setup
+and its own skew. Shift mode keeps the functional budgets on the ``rc_``,
+``sv_`` and ring ports, so no port goes untimed in either mode.
+
+The SDC of both modes assumes:
+
+- an ``sg13g2_buf_4`` (pin ``X``) driving every input, the clock ports
+  included,
+- 20 fF on every output,
+- a fanout of at most 8,
+- setup uncertainty of 0.26 ns on sclk and 1.2 ns on rclk, and 0.05 ns of hold
+  uncertainty on both,
+- early and late derates of 0.95 and 1.05 on cells and nets.
+
+In run 016 every port met its budget in both modes at every corner, the
+least output setup slack being 3.383 ns at slow on ``sv_pos_consistent``.
+
+Scan
+====
+
+=====  ======================  =====  ========================
+chain  ports                   clock  flops, run 016
+=====  ======================  =====  ========================
+0-7    ``scan_in[0..7]``,      sclk   279 or 280 each, 2,236
+       ``scan_out[0..7]``             in all
+8      ``scan_in[8]``,         rclk   333
+       ``scan_out[8]``
+=====  ======================  =====  ========================
+
+The chains are stitched by placement, and none crosses between sclk and rclk.
+``scan_en`` selects the scan input of every flop and holds all four clock gates
+open. ``scan_mode`` bypasses both reset synchronizers, so in test the reset
+pins reach the flops directly. The tester shifts at 25 MHz on both ``sclk``
+and ``rclk``. In functional use ``scan_en`` and ``scan_mode`` must be held low.
+Both are constant in each SDC mode, so the SoC treats them as static test
+signals.
+
+``scan_en`` has its own buffer tree. A scan hop longer than 100 um has a
+buffer beside the launching flop (30 in run 016), so no functional output
+carries a long scan wire.
+
+Power
+=====
+
+Load is the testbench's back-to-back wedge workload, which also gives the
+activity. With the servo gate low only the always-on branch, the clock root
+and gates, the ring node at 25 MHz and leakage draw power.
+
+=========================================  ===========  =====  ============
+figure                                     value        run    note
+=========================================  ===========  =====  ============
+load, cells and SRAMs, typical (sign-off)  35.87 mW     016    estimate
+load, cells, slow / typ / fast             23.760 /     016
+                                           29.722 /
+                                           36.939 mW
+idle, cells, slow / typ / fast             3.324 /      016
+                                           4.167 /
+                                           5.166 mW
+idle to load, cells, slow / typ / fast     14.0% each   016    limit 15%
+idle to load, cells and SRAMs              11.7% each   016    estimate
+=========================================  ===========  =====  ============
+
+Hand-off views
+==============
+
+``make views`` builds the views from the final database, after running the
+stages up to ``make final`` where their inputs have changed. Paths are under
+``$(BUILD)/creek`` (``build/creek`` by default).
+
+========================  ====================================  ========================
+view                      file                                  script
+========================  ====================================  ========================
+layout                    ``final/creek.gds``                   ``flow/final.tcl``
+LEF abstract              ``views/creek.lef``                   ``flow/views.tcl``
+Liberty, three corners    ``views/creek_{slow,typ,fast}.lib``   ``flow/views.tcl``
+netlist                   ``views/creek.v``                     ``flow/views.tcl``
+netlist with supplies     ``views/creek_lvs.v``                 ``flow/final.tcl``
+SPEF, three corners       ``views/creek_{slow,typ,fast}.spef``  ``flow/views.tcl``
+SDC, func and shift       ``views/creek_{func,shift}.sdc``      ``flow/views.tcl``
+pin order                 ``views/creek_pins.csv``              ``flow/pin_order.tcl``
+read-back reports         ``views/check/*.txt``                 ``flow/views_check.tcl``
+========================  ====================================  ========================
+
+Both netlists leave out the fill cells. The one with supply pins is the LVS
+netlist of the final stage, copied into the views folder.
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The kit has no SRAM views at -40 C, so the fast corner takes
+the SRAMs at -55 C. The typical SPEF is the nominal extraction, and the slow
+and fast files are the same extraction with capacitance 12% up and 12% down.
+The written SDC names, for each port budget, the register whose clock arrival
+lies nearest the mean at every corner, so the budgets keep their reference in
+the SoC's flat timing with the netlist and SPEF.
+
+Run 016's views were written and each read back clean, in about 4 minutes.
+
+Timing abstract
+===============
+
+Each Liberty model is written in a session that loads its corner alone, from
+the extracted database and the func constraints with the clocks propagated.
+It contains:
+
+- setup and hold of every functional input against its clock,
+- clock-to-output of the ``sv_`` and ``ring_out_`` outputs,
+- the insertion from ``sclk`` and ``rclk`` as minimum and maximum clock tree
+  paths,
+- the input pin capacitances.
+
+It leaves out:
+
+- the input driver of the SDC, which would otherwise be counted into every
+  arc, the clock tree paths included. The SoC sets its own drivers.
+- shift mode. The model is written with ``scan_en`` and ``scan_mode`` at 0, so
+  the scan ports carry no arcs. Shift is timed flat, with the netlist, the
+  SPEF and the shift SDC.
+- the internal paths and the sclk to rclk crossings, which are signed off
+  inside the block.
+- power. Use the figures in `Power`_.
+
+Every ``rc_`` input is registered on entry and every ``sv_`` output comes
+from a register, so no port arc passes through a macro. The internal table
+reads rest on the kit's SRAM timing models, and their slack is an estimate.
+
+Open items
+==========
+
+- Run 016 failed the sign-off's electrical class (25 outputs over 300 fF at
+  slow, SRAM read data over its 64 fF limit at typical and fast, ten input
+  slews over 2.507 ns) and one clock pin's slew at typical (184 ps against
+  150 ps). The ECO repairs them since commit d250972, and runs 017 and 018
+  judge the fix. Until one of them signs off, the block is not signed off.
+- The IR drop assumes feed points only at both ends of every TopMetal1
+  stripe, because the SoC's TopMetal2 straps are not known. The block's share
+  is recomputed once they are.
+- The keep-out beyond the sclk trunk's reach leaves the south-east strip
+  empty (*Creek-PSD specification*, section Trunk budget).
+- The SRAM models for timing, power and simulation are the kit's, and every
+  figure that rests on them is an estimate.

@@ -40,8 +40,8 @@ Figures are from run 016: `make signoff` on a clean checkout, at eight
 threads, first at commit 8c2dda6 up to the antenna stage and then at commit
 9ecd4a0 from the ECO on, reusing the identical earlier stages (run record
 Closing run). Run 017 repeats the ECO and the sign-off at commit d250972 with
-the fix for the two classes that failed; it had not finished when these
-figures were written.
+the fix for the two classes that failed, and run 018 adds a second ECO round
+at commit 96bd1cc; neither had finished when these figures were written.
 
 | target | limit | measured (run 016) | source |
 |---|---|---|---|
@@ -100,8 +100,9 @@ Open:
 - Run 016 failed the sign-off's electrical class (outputs over 300 fF, SRAM
   read data over 64 fF, ten input slews over 2.507 ns) and one clock pin's
   slew at typical (184 ps). The ECO now repairs with a 25% margin and upsizes
-  the clock buffer (commit d250972); run 017 judges it. signoff/pending lists
-  both with run 016's figures.
+  the clock buffer (commit d250972), and a second ECO round takes the setup
+  that the first round's new routes cost (commit 1882ff9); runs 017 and 018
+  judge them. signoff/pending lists both classes with run 016's figures.
 - The design is therefore not signed off yet.
 - The keep-out beyond 1,990 um of the mid-west sclk pin stays: a trunk that
   reaches the whole core met the clock limits, but placement then spread east
@@ -137,7 +138,7 @@ netlist.
 floorplan check, clock report on the routed trunk, scan shift on the final
 netlist, power ratio). Other targets: the stages `make synth floorplan scan
 pdn global_place scan_stitch repair place cts global_route detail_route antenna eco
-final`, `make views`, `make timing`, `make check`, `make clock_cts`,
+eco_second final`, `make views`, `make timing`, `make check`, `make clock_cts`,
 `make clock_route`, `make scan_sim`, `make power_ratio`, `make power_sources`,
 `make gap_report`, `make reset_sim`, `make image` and `make image_final`.
 `THREADS` (default 8) pins the thread count, and `CORDIC_ITERATIONS`
