@@ -100,3 +100,33 @@ typical corner, at which the clock-pin limit applies. The fix (commit
 d250972) repairs slew and capacitance with a 25% margin and gives a clock
 buffer the next drive strength when a sink reads more than 180 ps at slow.
 Run 017 judges it.
+
+Run 017
+=======
+
+Run 017 is ``make signoff`` on a clean checkout of commit d250972, with the
+build folder of run 016 up to its antenna stage, whose inputs were identical.
+Its ECO found 266 capacitance and 90 slew violations with the 25% margin,
+inserted 202 buffers in 305 nets, resized 53 cells, upsized two rclk clock
+buffers (``clkbuf_4_1__f_rclk_regs`` and ``clkbuf_4_2__f_rclk_regs``, to
+``sg13g2_buf_16``) and routed 582 nets again, with no router violation and no
+antenna net left after one round. The new routes cost setup: the ECO's own
+extraction read -0.098 ns (func) and -0.029 ns (shift) at slow.
+
+Sign-off then passed the clocks class (no clock pin over 150 ps at typical)
+and failed slack and electrical:
+
+- slack: setup func slow -0.098 ns, 7 of 5,551 endpoints, TNS -0.406 ns, on
+  the merge adder of ``position_calc``.
+- electrical: 20 input slews over 2.507 ns at slow, on the ``fanout424*``
+  buffers that repair put on ``scan_en``, which the ECO's repair does not see
+  because ``scan_en`` stays constant under case analysis there; the read data
+  of the upper capture macro over the SRAM's 64 fF limit at every corner
+  (``A_DOUT[61]``, 98.58 fF at slow), which the repair does not buffer; and
+  seven SRAM write-data slews over 0.476 ns at typical
+  (``u_capture_b`` ``A_DIN[39]``, 0.563 ns), a corner that the flow does not
+  load.
+
+Run 018 adds a second ECO round (commit 1882ff9) on run 017's ECO result for
+the setup. The electrical causes above are not yet fixed in the flow.
+

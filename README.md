@@ -99,10 +99,16 @@ Open:
 
 - Run 016 failed the sign-off's electrical class (outputs over 300 fF, SRAM
   read data over 64 fF, ten input slews over 2.507 ns) and one clock pin's
-  slew at typical (184 ps). The ECO now repairs with a 25% margin and upsizes
-  the clock buffer (commit d250972), and a second ECO round takes the setup
-  that the first round's new routes cost (commit 1882ff9); runs 017 and 018
-  judge them. signoff/pending lists both classes with run 016's figures.
+  slew at typical (184 ps). With the ECO's repair at a 25% margin and the
+  clock buffer upsized (commit d250972), run 017 passed the clocks class but
+  failed slack (setup -0.098 ns at slow, 7 endpoints, from the ECO's 582
+  rerouted nets) and electrical: the `scan_en` buffer tree's slews after
+  routing (3.256 ns against 2.507), which the ECO does not see under case
+  analysis; the upper capture macro's read data over the SRAM's 64 fF limit,
+  which the repair does not buffer; and SRAM write-data slews at typical, a
+  corner the flow does not load. A second ECO round for the setup (commit
+  1882ff9) is judged by run 018. signoff/pending lists the misses with run
+  017's figures (run record Closing run).
 - The design is therefore not signed off yet.
 - The keep-out beyond 1,990 um of the mid-west sclk pin stays: a trunk that
   reaches the whole core met the clock limits, but placement then spread east
