@@ -127,6 +127,10 @@ and failed slack and electrical:
   (``u_capture_b`` ``A_DIN[39]``, 0.563 ns), a corner that the flow does not
   load.
 
+::
+
+   SIGNOFF FAIL creek (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
 Run 018 adds a second ECO round (commit 1882ff9) on run 017's ECO result for
-the setup. The electrical causes above are not yet fixed in the flow.
+the setup.
 
