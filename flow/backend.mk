@@ -1,12 +1,13 @@
 # BACKEND STAGES
 # Included by the main Makefile after its stage rules, whose stamp rule and run macro these reuse.
-.PHONY: cts global_route detail_route antenna eco eco_second final clock_cts clock_route
+.PHONY: cts global_route detail_route antenna eco eco_second eco_electrical final clock_cts clock_route
 cts: $(OUT)/cts/creek.odb
 global_route: $(OUT)/global_route/creek.odb
 detail_route: $(OUT)/detail_route/creek.odb
 antenna: $(OUT)/antenna/creek.odb
 eco: $(OUT)/eco/creek.odb
 eco_second: $(OUT)/eco_second/creek.odb
+eco_electrical: $(OUT)/eco_electrical/creek.odb
 final: $(OUT)/final/creek.gds
 clock_cts: $(OUT)/clock_cts/clock_slow.txt $(OUT)/clock_cts/clock_fast.txt
 clock_route: $(OUT)/clock_route/clock_slow.txt $(OUT)/clock_route/clock_fast.txt
@@ -21,7 +22,9 @@ INPUTS_antenna = $(OUT)/detail_route/creek.odb flow/antenna.tcl flow/parasitics.
 INPUTS_eco = $(OUT)/antenna/creek.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl
 # A second ECO round takes the setup that the first round's new routes cost (run 017: -0.098 ns).
 INPUTS_eco_second = $(OUT)/eco/creek.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl
-INPUTS_final = $(OUT)/eco_second/creek.odb flow/final.tcl flow/settings.tcl
+# The last round repairs the scan_en tree and buffers long SRAM read-data nets (run 018).
+INPUTS_eco_electrical = $(OUT)/eco_second/creek.odb flow/eco_electrical.tcl flow/extract.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl
+INPUTS_final = $(OUT)/eco_electrical/creek.odb flow/final.tcl flow/settings.tcl
 INPUTS_clock_cts = $(OUT)/cts/creek.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_clock_route = $(OUT)/final/creek.odb scripts/clock_report.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
 
@@ -31,7 +34,8 @@ $(OUT)/detail_route/inputs.sha: $(OUT)/global_route/creek.odb
 $(OUT)/antenna/inputs.sha: $(OUT)/detail_route/creek.odb
 $(OUT)/eco/inputs.sha: $(OUT)/antenna/creek.odb
 $(OUT)/eco_second/inputs.sha: $(OUT)/eco/creek.odb
-$(OUT)/final/inputs.sha: $(OUT)/eco_second/creek.odb
+$(OUT)/eco_electrical/inputs.sha: $(OUT)/eco_second/creek.odb
+$(OUT)/final/inputs.sha: $(OUT)/eco_electrical/creek.odb
 $(OUT)/clock_cts/inputs.sha: $(OUT)/cts/creek.odb
 $(OUT)/clock_route/inputs.sha: $(OUT)/final/creek.odb
 
@@ -54,8 +58,11 @@ $(OUT)/eco/creek.odb: $(OUT)/eco/inputs.sha
 $(OUT)/eco_second/creek.odb: $(OUT)/eco_second/inputs.sha
 	$(call run,eco_second,env STAGE_DIR=$(OUT)/eco_second INPUT=$(OUT)/eco/creek.odb $(OPENROAD) flow/eco.tcl)
 
+$(OUT)/eco_electrical/creek.odb: $(OUT)/eco_electrical/inputs.sha
+	$(call run,eco_electrical,env STAGE_DIR=$(OUT)/eco_electrical INPUT=$(OUT)/eco_second/creek.odb $(OPENROAD) flow/eco_electrical.tcl)
+
 $(OUT)/final/creek.gds: $(OUT)/final/inputs.sha
-	$(call run,final,env STAGE_DIR=$(OUT)/final INPUT=$(OUT)/eco_second/creek.odb $(OPENROAD) flow/final.tcl)
+	$(call run,final,env STAGE_DIR=$(OUT)/final INPUT=$(OUT)/eco_electrical/creek.odb $(OPENROAD) flow/final.tcl)
 
 # CLOCK TREE REPORTS
 # After the tree with estimated wires, and on the routed tree with extracted parasitics.
