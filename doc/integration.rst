@@ -382,11 +382,12 @@ reads rest on the kit's SRAM timing models, and their slack is an estimate.
 Open items
 ==========
 
-- Run 016 failed the sign-off's electrical class (25 outputs over 300 fF at
-  slow, SRAM read data over its 64 fF limit at typical and fast, ten input
-  slews over 2.507 ns) and one clock pin's slew at typical (184 ps against
-  150 ps). The ECO repairs them since commit d250972, and runs 017 and 018
-  judge the fix. Until one of them signs off, the block is not signed off.
+- The block is not signed off. In run 018 every sign-off class passes but
+  electrical, and in run 019 electrical fails only on the upper capture
+  macro: nine read-data outputs over the SRAM's 64 fF limit (92.94 fF at
+  slow) and three write-data inputs over its 0.595 ns slew limit (0.776 ns).
+  The timing figures of runs 018 and 019 differ from run 016's by the ECO
+  cells alone.
 - The IR drop assumes feed points only at both ends of every TopMetal1
   stripe, because the SoC's TopMetal2 straps are not known. The block's share
   is recomputed once they are.

@@ -845,7 +845,14 @@ the router's patches and the router then cannot read its own pin jogs back.
 It repairs slew, capacitance, setup and hold with 0.03 ns of margin, legalizes
 only the new and resized cells, routes their nets again as above, repairs the
 antennas that the new routes make, and reports both modes at slow and fast on
-its own extraction. Router violations stop the flow there. Timing in the flow
+its own extraction. Router violations stop the flow there. Slew and
+capacitance are repaired with a 25% margin, a clock buffer whose sink reads
+over 180 ps at slow takes the next drive strength, and ``scan_mode`` is free
+during the repair, so the reset ports' bypass paths meet the shift mode's
+8.51 ns bound. A second round (``eco_second``) takes the setup that the first
+round's new routes cost, and a last round (``flow/eco_electrical.tcl``)
+repairs the ``scan_en`` tree with its case analysis lifted and buffers every
+SRAM output whose net spans more than 150 um. Timing in the flow
 uses the sign-off corners: the nominal extraction with capacitance 12% up at
 slow and 12% down at fast.
 

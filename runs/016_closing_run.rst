@@ -134,3 +134,46 @@ and failed slack and electrical:
 Run 018 adds a second ECO round (commit 1882ff9) on run 017's ECO result for
 the setup.
 
+Run 018
+=======
+
+Run 018 is ``make signoff`` on a clean checkout of commit 96bd1cc, with run
+017's build folder up to its first ECO round. The second ECO round repaired
+14 setup endpoints with 27 changed cells and routed 62 nets again (setup
++0.132 ns func and +0.329 ns shift at slow, hold +0.035 ns at fast, in the
+flow's extraction). Sign-off passed slack and clocks:
+
+::
+
+   SIGNOFF FAIL creek (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. csv-table::
+   :header: "Check", "Func slow", "Func typ", "Func fast", "Shift slow", "Shift typ", "Shift fast"
+   :widths: 16, 14, 14, 14, 14, 14, 14
+
+   "setup (ns)", "+0.132", "+3.357", "+3.848", "+0.432", "+3.765", "+5.635"
+   "hold (ns)", "+0.146", "+0.103", "+0.035", "+0.146", "+0.103", "+0.035"
+
+Electrical still failed on the ``scan_en`` tree (nine input slews up to
+3.256 ns at slow) and the upper capture macro's read data (up to 98.6 fF
+against 64 fF). IR drop and power were unchanged (0.343% and 0.322%,
+35.88 mW).
+
+Run 019
+=======
+
+Run 019 is ``make signoff`` on a clean checkout of commit 3b6b824, with run
+018's build folder up to its second ECO round. A third round
+(``flow/eco_electrical.tcl``) repairs with ``scan_en`` free of its case
+analysis and puts a buffer beside every SRAM output whose net spans more than
+150 um (90 buffers); it changed 98 cells and routed 194 nets again, with no
+router violation and no antenna net left after one round, and setup +0.139 ns
+and hold +0.035 ns in the flow's extraction. Sign-off then passed slack and
+the ``scan_en`` slews, but electrical still failed on the upper capture macro
+(``u_capture_store.u_capture_b``): nine read-data outputs over 64 fF at slow
+(``A_DOUT[53]``, 92.94 fF) and three write-data inputs over the 0.595 ns slew
+limit at slow (``A_DIN[56]``, 0.776 ns). The buffers placed at its read-data
+pins were legalized away from them in the capture pin channel, which holds
+the read and write buses of both capture macros, so part of each net stays
+long. That channel is the open cause.
+

@@ -36,39 +36,46 @@ to half.
 
 ## Targets and results
 
-Figures are from run 016: `make signoff` on a clean checkout, at eight
-threads, first at commit 8c2dda6 up to the antenna stage and then at commit
-9ecd4a0 from the ECO on, reusing the identical earlier stages (run record
-Closing run). Run 017 repeats the ECO and the sign-off at commit d250972 with
-the fix for the two classes that failed, and run 018 adds a second ECO round
-at commit 96bd1cc; neither had finished when these figures were written.
+Runs 016 to 019 are `make signoff` runs on clean checkouts at eight threads
+(run record Closing run). Run 016 built every stage from an empty build
+folder (commit 8c2dda6 to the antenna stage, then commit 9ecd4a0 from the
+ECO on). Runs 017, 018 and 019 (commits d250972, 96bd1cc and 3b6b824) each
+added an ECO fix and reused the earlier run's build folder up to the stage
+that the fix changed, since make redoes a stage only when the content of its
+inputs changes. The clock, power and scan figures are from run 016, whose own
+checks all ran; the later runs change only ECO cells and their routes.
 
-| target | limit | measured (run 016) | source |
+| target | limit | measured | run |
 |---|---|---|---|
 | position latency, last burst sample to `sv_pos_valid` | 24 cycles | 21 cycles | testbench, workload run |
 | positions returned, back-to-back wedges | 100% | 100% | testbench, workload run |
-| size | about 31,000 cells | 31,688 cells, buffers and ties aside | sign-off size |
-| setup, func, slow / typ / fast, extracted | 0 | +0.190 / +3.376 / +3.849 ns | sign-off slack |
-| setup, shift, slow / typ / fast | 0 | +0.981 / +4.107 / +5.783 ns | sign-off slack |
-| hold, func and shift, slow / typ / fast | 0 | +0.132 / +0.102 / +0.046 ns | sign-off slack |
-| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.056 to 2.449 / 0.929 to 1.091 ns | `clock_report.tcl`, extracted |
-| skew over all sclk sinks, slow / fast | 0.6 ns | 0.393 / 0.161 ns | `clock_report.tcl` |
-| gate arrival from the sclk pin, slow | 1.0 ns | 0.159 ns | `clock_report.tcl` |
-| port registers about their mean, slow | 300 ps | -58 to +29 ps | `clock_report.tcl` |
-| clock-pin slew at typical | 150 ps | 184.41 ps on 1 of 2,569 pins (fails) | sign-off clocks |
-| slew, capacitance, fanout | Liberty | 25 outputs over 300 fF, 10 slews over 2.507 ns (fail) | sign-off electrical |
-| idle-to-load cell power, slow / typ / fast | 15% | 14.0% / 14.0% / 14.0% (11.7% with the SRAMs) | `power_ratio.sh`, final netlist, extracted |
-| static IR drop, VDD / VSS | 3% per rail | 0.343% / 0.322% | sign-off ir |
+| size | about 31,000 cells | 31,688 cells, buffers and ties aside | 018, sign-off size |
+| setup, func, slow / typ / fast, extracted | 0 | +0.132 / +3.357 / +3.848 ns | 018, sign-off slack |
+| setup, shift, slow / typ / fast | 0 | +0.432 / +3.765 / +5.635 ns | 018 |
+| hold, func and shift, slow / typ / fast | 0 | +0.146 / +0.103 / +0.035 ns | 018 |
+| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.056 to 2.449 / 0.929 to 1.091 ns | 016, `clock_report.tcl`, extracted |
+| skew over all sclk sinks, slow / fast | 0.6 ns | 0.393 / 0.161 ns | 016 |
+| gate arrival from the sclk pin, slow | 1.0 ns | 0.159 ns | 016 |
+| port registers about their mean, slow | 300 ps | -58 to +29 ps | 016 |
+| clock-pin slew at typical | 150 ps | met (184.41 ps on one pin in run 016) | 017, 018, sign-off clocks |
+| slew, capacitance, fanout | Liberty | 9 SRAM read-data outputs over 64 fF, 3 SRAM write-data slews over 0.595 ns (fail) | 019, sign-off electrical |
+| idle-to-load cell power, slow / typ / fast | 15% | 14.0% / 14.0% / 14.0% (11.7% with the SRAMs) | 016, `power_ratio.sh`, final netlist, extracted |
+| static IR drop, VDD / VSS | 3% per rail | 0.343% / 0.322% | 018, sign-off ir |
 | global-route overflow | 0 | 0 | flow |
-| router violations, antenna nets | 0 | 0, 0 | sign-off routing, antenna |
-| DRC and LVS | clean | clean | sign-off drc, lvs |
+| router violations, antenna nets | 0 | 0, 0 | 018, sign-off routing, antenna |
+| DRC and LVS | clean | clean | 018, sign-off drc, lvs |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 (default draw) | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | sign-off coverage |
-| sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: electrical and clocks open, slack and rtl only through stale pending rows | run 016 |
+| sign-off in every mode and corner | SIGNOFF PASS | not reached: electrical fails | 016 to 019 |
 
-The run 016 verdict line:
+The verdict lines:
 
-    SIGNOFF FAIL creek (not signed off): 25 passed; failed: rtl, slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    run 016: SIGNOFF FAIL creek (not signed off): 25 passed; failed: rtl, slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    run 017: SIGNOFF FAIL creek (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    run 018: SIGNOFF FAIL creek (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Run 019 had passed slack and failed electrical on one macro's pins when
+these figures were written; its remaining checks had not finished.
 
 ## Status
 
@@ -87,29 +94,26 @@ Closed:
   scan chains stitched by placement, the planned sclk trunk with antenna
   diodes on its loads, global and detailed route, antenna rounds, the ECO
   stage and the hand-off views.
-- In run 016: setup and hold met in both modes at every corner, DRC, LVS,
-  routing, antennas, IR drop, crossings, equivalence, gate-level simulation,
-  coverage and mutants pass; the clock report, scan shift, reset simulation
-  and floorplan check pass.
+- In run 018 every sign-off class but electrical passes: setup and hold in
+  both modes at every corner, clocks, DRC, LVS, routing, antennas, IR drop,
+  crossings, equivalence, gate-level simulation, coverage and mutants. In run
+  016 the clock report, scan shift, reset simulation, floorplan check and
+  power ratio pass.
 - Hand-off views of run 016 (`make views`): LEF abstract, Liberty models at
   three corners, SPEF, SDC for both modes, netlists and pin order per edge,
   each read back clean.
 
 Open:
 
-- Run 016 failed the sign-off's electrical class (outputs over 300 fF, SRAM
-  read data over 64 fF, ten input slews over 2.507 ns) and one clock pin's
-  slew at typical (184 ps). With the ECO's repair at a 25% margin and the
-  clock buffer upsized (commit d250972), run 017 passed the clocks class but
-  failed slack (setup -0.098 ns at slow, 7 endpoints, from the ECO's 582
-  rerouted nets) and electrical: the `scan_en` buffer tree's slews after
-  routing (3.256 ns against 2.507), which the ECO does not see under case
-  analysis; the upper capture macro's read data over the SRAM's 64 fF limit,
-  which the repair does not buffer; and SRAM write-data slews at typical, a
-  corner the flow does not load. A second ECO round for the setup (commit
-  1882ff9) is judged by run 018. signoff/pending lists the misses with run
-  017's figures (run record Closing run).
-- The design is therefore not signed off yet.
+- Electrical: in run 019 nine read-data outputs of the upper capture macro
+  exceed the SRAM's 64 fF limit (92.94 fF at slow) and three of its
+  write-data inputs exceed the 0.595 ns slew limit (0.776 ns). The ECO's
+  buffers at the read-data pins are legalized away from them in the crowded
+  capture pin channel, and the write-data nets are not repaired. Every other
+  sign-off class passes in run 018. signoff/pending lists the miss.
+- The design is therefore not signed off, and no release has been made.
+- Runs 017 to 019 reused earlier build folders; one `make signoff` from an
+  empty build folder with the final flow has not been run.
 - The keep-out beyond 1,990 um of the mid-west sclk pin stays: a trunk that
   reaches the whole core met the clock limits, but placement then spread east
   and setup at global route fell to -1.046 ns (run 014, plan section Trunk
@@ -144,7 +148,7 @@ netlist.
 floorplan check, clock report on the routed trunk, scan shift on the final
 netlist, power ratio). Other targets: the stages `make synth floorplan scan
 pdn global_place scan_stitch repair place cts global_route detail_route antenna eco
-eco_second final`, `make views`, `make timing`, `make check`, `make clock_cts`,
+eco_second eco_electrical final`, `make views`, `make timing`, `make check`, `make clock_cts`,
 `make clock_route`, `make scan_sim`, `make power_ratio`, `make power_sources`,
 `make gap_report`, `make reset_sim`, `make image` and `make image_final`.
 `THREADS` (default 8) pins the thread count, and `CORDIC_ITERATIONS`
