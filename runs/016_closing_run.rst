@@ -175,5 +175,12 @@ the ``scan_en`` slews, but electrical still failed on the upper capture macro
 limit at slow (``A_DIN[56]``, 0.776 ns). The buffers placed at its read-data
 pins were legalized away from them in the capture pin channel, which holds
 the read and write buses of both capture macros, so part of each net stays
-long. That channel is the open cause.
+long. That channel is the open cause. DRC, LVS and every other class pass:
+
+::
+
+   SIGNOFF FAIL creek (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Run 019's own checks after the sign-off run had not finished when this record
+was written.
 
