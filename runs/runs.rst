@@ -27,9 +27,9 @@ is the placed standard-cell area without the macros.
    "014 (trial)", "global route", "-1.046 at global route", "-4.706 at global route", "+0.088 fast", "0 (global route)", "not routed", "not measured"
    "015 (trial)", "global route", "+0.057 at global route", "0 at global route", "+0.100 fast", "0 (global route)", "not routed", "not measured"
    "016_closing_run", "GDS, whole sign-off (electrical and clocks fail)", "+0.190 / +0.981 extracted", "0 / 0", "+0.046 fast", "0 (global route)", "0 (router and sign-off)", "517,427"
-   "017 (closing run)", "GDS, whole sign-off (slack and electrical fail)", "-0.098 / pass extracted", "-0.406 / 0", "pass", "0 (global route)", "0 (router and sign-off)", "not recorded"
+   "017 (closing run)", "GDS, whole sign-off (slack and electrical fail)", "-0.098 / +0.074 extracted", "-0.406 / 0", "+0.031 fast", "0 (global route)", "0 (router and sign-off)", "519,018"
    "018 (closing run)", "GDS, whole sign-off (electrical fails)", "+0.132 / +0.432 extracted", "0 / 0", "+0.035 fast", "0 (global route)", "0 (router and sign-off)", "519,214"
-   "019 (closing run)", "GDS, whole sign-off (electrical fails on one macro)", "pass", "0 / 0", "pass", "0 (global route)", "0 (router and sign-off)", "not recorded"
+   "019 (closing run)", "GDS, whole sign-off (electrical fails on one macro)", "+0.139 / +0.432 extracted", "0 / 0", "+0.035 fast", "0 (global route)", "0 (router and sign-off)", "520,606"
 
 Runs 001 and 002 are described in the record First placement, run 003 in the
 record Placement at ten CORDIC iterations, run 004 in First clock tree and
