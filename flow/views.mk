@@ -62,6 +62,18 @@ $(VIEWS)/check/constraints_%.txt: $(VIEWS)/creek_%.sdc $(VIEWS)/creek.v flow/vie
 	@mkdir -p $(@D)
 	$(call run,views_check_sdc_$*,$(CHECK_RUN) CHECK=constraints MODE=$* $(OPENROAD) flow/views_check.tcl)
 
+# ABSTRACT AGAINST FLAT
+# The slow model in a wrapper against the flat netlist with the slow parasitics, port by port, each in
+# a session of its own. The report keeps the self-test, which lengthens one output budget in the
+# abstract session and must fail.
+.PHONY: abstract_compare
+abstract_compare: $(VIEWS)/check/abstract_compare.txt
+
+$(VIEWS)/check/abstract_compare.txt: $(VIEWS)/creek_slow.lib $(VIEWS)/creek_slow.spef $(VIEWS)/creek.v $(VIEWS)/creek.lef \
+  scripts/abstract_compare.tcl constraints/func.sdc flow/settings.tcl
+	@mkdir -p $(@D)
+	$(call run,abstract_compare,$(CHECK_RUN) $(OPENROAD) scripts/abstract_compare.tcl)
+
 # SIGN-OFF
 # The whole flow to GDS, the views, the sign-off run and the project's own checks. Every step runs, a
 # failed one fails the target, and the last lines count them and give the elapsed time.
