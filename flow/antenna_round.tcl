@@ -5,7 +5,7 @@ set_thread_count $::env(THREADS)
 
 read_db $::env(INPUT)
 read_views
-source $platform_dir/setRC.tcl
+estimate_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -15,7 +15,7 @@ clock_route: $(OUT)/clock_route/clock_slow.txt $(OUT)/clock_route/clock_fast.txt
 # INPUT STAMPS
 ROUTE_ITERATIONS ?=
 INPUTS_cts = $(OUT)/place/creek.odb flow/cts.tcl flow/settings.tcl constraints/func.sdc
-INPUTS_global_route = $(OUT)/cts/creek.odb flow/global_route.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_global_route = $(OUT)/cts/creek.odb flow/global_route.tcl flow/settings.tcl constraints/func.sdc scripts/macro_pins.tcl
 INPUTS_detail_route = $(OUT)/global_route/creek.odb flow/detail_route.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
 PARAMS_detail_route = ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 INPUTS_antenna = $(OUT)/detail_route/creek.odb flow/antenna.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc flow/reroute.tcl flow/antenna_round.tcl

@@ -15,7 +15,7 @@ foreach lib $macro_fast_libs {
   read_liberty -corner fast $lib
 }
 read_constraints func
-source $platform_dir/setRC.tcl
+estimate_rc {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
@@ -610,6 +610,12 @@ balance_taps 2
 detailed_placement -max_displacement {3000 600}
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 3
+
+# SLEW AND CAPACITANCE
+# The margin covers the spread of extracted against estimated wire capacitance on long nets.
+repair_design -slew_margin $estimate_margin -cap_margin $estimate_margin
+detailed_placement -max_displacement {3000 600}
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # The margins cover the change from estimated to routed parasitics, which costs setup about 0.6 ns

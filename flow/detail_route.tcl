@@ -16,7 +16,7 @@ foreach lib $macro_fast_libs {
 }
 set ::clock_tree_built 1
 read_constraints func
-source $platform_dir/setRC.tcl
+estimate_rc {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # FILL

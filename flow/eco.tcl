@@ -25,7 +25,7 @@ set_dont_use $dont_use_cells
 # with the platform's layer values.
 exec openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 read_corner_spefs $out
-source $platform_dir/setRC.tcl
+estimate_rc {slow fast}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -118,10 +118,12 @@ put_macro $macro(offset_table) $north_x $upper_y R0
 lassign [macro_size $macro(align_buffer)] buffer_width buffer_height
 put_macro $macro(align_buffer) 0 0 MX
 
-# Capture pair on the south edge.
+# Capture pair on the south edge, both with pins north: the lower macro's in the channel between
+# them, the upper macro's toward the capture logic. The sclk reach's slope crosses the channel's east
+# end, so a shared channel left the upper macro's east pins without sites beneath them (run 019).
 lassign [macro_size $macro(capture_a)] capture_width capture_height
 put_macro $macro(capture_a) $capture_x 0 MX
-put_macro $macro(capture_b) $capture_x [expr {$capture_height + $pair_channel}] R0
+put_macro $macro(capture_b) $capture_x [expr {$capture_height + $pair_channel}] MX
 
 # Keep-outs: hard on the outer sides, half density in the pin channels.
 proc block_box {x1 y1 x2 y2 args} {
@@ -161,7 +163,7 @@ block_box [expr {$buffer_width + $macro_halo}] 0 [expr {$capture_x - $macro_halo
 
 halo 0 0 $buffer_width $buffer_height north
 halo $capture_x 0 $capture_width $capture_height north
-halo $capture_x [expr {$capture_height + $pair_channel}] $capture_width $capture_height south
+halo $capture_x [expr {$capture_height + $pair_channel}] $capture_width $capture_height north
 block_box $capture_x $capture_height [expr {$capture_x + $capture_width}] [expr {$capture_height + $pair_channel}] \
   -max_density $channel_density
 
@@ -286,9 +288,9 @@ foreach {lower upper x} [list $macro(align_table) $macro(nco_table) $west_x $mac
   pin_guide $lower $x [expr {$lower_y + $table_height}] [expr {$x + $table_width}] $channel_middle
   pin_guide $upper $x $channel_middle [expr {$x + $table_width}] $upper_y
 }
-set capture_middle [expr {$capture_height + $pair_channel / 2.0}]
-pin_guide $macro(capture_a) $capture_x $capture_height [expr {$capture_x + $capture_width}] $capture_middle
-pin_guide $macro(capture_b) $capture_x $capture_middle [expr {$capture_x + $capture_width}] [expr {$capture_height + $pair_channel}]
+set capture_top [expr {$capture_height * 2 + $pair_channel}]
+pin_guide $macro(capture_a) $capture_x $capture_height [expr {$capture_x + $capture_width}] [expr {$capture_height + $pair_channel}]
+pin_guide $macro(capture_b) $capture_x $capture_top [expr {$capture_x + $capture_width}] [expr {$capture_top + $pair_channel / 2.0}]
 pin_guide $macro(align_buffer) 0 $buffer_height $buffer_width [expr {$buffer_height + $pair_channel / 2.0}]
 
 set west_band [expr {$buffer_width}]
@@ -296,7 +298,6 @@ set west_low [expr {$buffer_height + $pair_channel / 2.0}]
 set west_high [expr {$lower_y - $macro_halo}]
 set east_x [expr {$core_width - $east_keep}]
 set back_end_split [expr {($west_band + $east_x) / 2.0}]
-set capture_top [expr {$capture_height * 2 + $pair_channel}]
 guide always_on 0 [expr {$middle - $gate_radius}] $gate_radius [expr {$middle + $gate_radius}] \
   {u_wedge_seq.* u_srst_sync.* u_rc_input.gate_q* u_rc_input.head_q* u_rc_input.zone_q*}
 guide front_end_a 0 $west_low $west_band [expr {$middle - $nco_band / 2.0}] \

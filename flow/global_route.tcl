@@ -15,7 +15,7 @@ foreach lib $macro_fast_libs {
 }
 set ::clock_tree_built 1
 read_constraints func
-source $platform_dir/setRC.tcl
+estimate_rc {slow fast}
 set_dont_use $dont_use_cells
 
 # ROUTING MODEL
@@ -55,7 +55,7 @@ report_worst_slack -min -digits 3
 # scale multiply. Repair runs on the routes, and only the nets that legalization moved are routed again.
 # The margins cover the SRAM read and write paths, which read up to 0.1 ns worse once extracted.
 step "repair_design"
-repair_design -verbose
+repair_design -slew_margin $estimate_margin -cap_margin $estimate_margin -verbose
 route_moved_nets
 
 step "repair_timing"
@@ -68,6 +68,8 @@ route_moved_nets
 
 step "checks"
 check_placement -verbose
+source scripts/macro_pins.tcl
+report_macro_pins $macro_slow_libs slow $out/macro_pins.txt
 
 # REPORTS
 report_worst_slack -max -digits 3

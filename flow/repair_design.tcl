@@ -6,7 +6,7 @@ read_db $::env(INPUT)
 read_views
 read_constraints func
 estimate_clock_latency
-source $platform_dir/setRC.tcl
+estimate_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 

@@ -118,6 +118,14 @@ set pin_guide_pins {
 # GLOBAL ROUTE
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Wire capacitance per layer in the global-route estimates, in fF/um at slow, fitted to run 019's slow
+# extraction on its global routes (see the plan's Parasitic estimate section). The kit's layer RC gives
+# Metal5 about half of it. The fast corner takes 0.88/1.12 of these, as the extraction corners do.
+# Placement keeps the kit's wire RC.
+set estimate_layer_cap {Metal2 0.173 Metal3 0.163 Metal4 0.142 Metal5 0.161}
+set estimate_corner_scale {slow 1.0 fast 0.786}
+set estimate_margin 25
+
 # Targets of the clock plan, used as ideal latencies until the tree is built.
 set sclk_latency_estimate 2.45
 set gate_latency_estimate 0.4
@@ -128,6 +136,26 @@ set scan_chains_sclk 8
 set scan_chains_rclk 1
 
 # SHARED STEPS
+# Without corners the session holds the slow corner alone.
+proc estimate_rc {{corners {}}} {
+  global platform_dir estimate_layer_cap estimate_corner_scale
+  source $platform_dir/setRC.tcl
+  set file [open $platform_dir/setRC.tcl]
+  set text [read $file]
+  close $file
+  foreach {layer capacitance} $estimate_layer_cap {
+    if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) " $text -> resistance($layer)]} {
+      error "estimate_rc: no $layer resistance in $platform_dir/setRC.tcl"
+    }
+  }
+  foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
+    set option [expr {[llength $corners] ? [list -corner $corner] : {}}]
+    set scale [dict get $estimate_corner_scale $corner]
+    foreach {layer capacitance} $estimate_layer_cap {
+      set_layer_rc -layer $layer -resistance $resistance($layer) -capacitance [expr {$capacitance * $scale * 1e-3}] {*}$option
+    }
+  }
+}
 proc read_views {} {
   global slow_lib macro_slow_libs
   read_liberty $slow_lib

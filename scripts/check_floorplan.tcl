@@ -132,7 +132,7 @@ expect_macro align_buffer MX 0 0
 if {[info exists macro(capture_a)]} {
   set capture_height [um [[$macro(capture_a) getMaster] getHeight]]
   expect_macro capture_a MX $capture_x 0
-  expect_macro capture_b R0 $capture_x [expr {$capture_height + $pair_channel}]
+  expect_macro capture_b MX $capture_x [expr {$capture_height + $pair_channel}]
 }
 
 # KEEP-OUTS
