@@ -701,7 +701,8 @@ outline of 2,140 x 1,340 um, and those say so.
 
 Macros are placed R0 or MX only. In R0 their pins are on the bottom edge. A
 face-to-face pair has the lower macro MX and the upper R0 with an 80 um pin
-channel between them, so both pin rows face the channel.
+channel between them, so both pin rows face the channel. The capture pair is
+stacked instead, with both macros MX (see `Capture pair`_).
 
 =================  ===============  ========================================
 place              x (um)           contents
@@ -715,8 +716,8 @@ north-east corner  1,641 to W       ``ring_node`` and the rclk reset
                                     pins, ``rclk`` and ``rrst_n`` above
 south-west corner  0 to 702.83      alignment buffer 256x32, MX, pins north
 south gap          702.83 to 900    scan pins
-south edge         900 to 1,684.48  capture pair (reader A lower MX, reader
-                                    B upper), 784.48 x 317.56 um
+south edge         900 to 1,684.48  capture pair (reader A lower, reader B
+                                    upper, both MX), 784.48 x 317.56 um
 =================  ===============  ========================================
 
 The 512x32 macros are 685.49 x 219.77 um, so each table pair is 519.54 um high
@@ -749,10 +750,11 @@ Placement guides are regions, not fences:
 A 10 um placement blockage surrounds each macro except at the pin channels.
 The channels keep a 50% partial blockage through global placement, which leaves
 room for the DOUT registers and the hold cells of the macro inputs; it is
-lifted after detailed placement. Each DOUT goes straight
-into a register at the macro pin, with no logic ahead of it. The capture DOUT
-registers may sit up to about 500 um from the pins, because the 256x64 read
-leaves about 2.9 ns.
+lifted after detailed placement. Each table and alignment-buffer DOUT goes
+straight into a register at the macro pin, with no logic ahead of it. The
+capture read data passes a reader select ahead of its register, which may sit
+up to about 500 um from the pins, because the 256x64 read leaves about 2.9 ns.
+A read-data net that long needs a buffer at the pin (see `Capture pair`_).
 
 Pins are at a 4 um pitch. On the west edge, from south to north, they are
 ``rc_sample_a[0..23]``, ``srst_n``, ``sclk``, ``rc_servo_gate``,
@@ -801,6 +803,35 @@ density to -0.05, and the region's cells never spread. A corner of only the
 top 200 um overflowed global route over the slope table (run record Closure
 runs).
 
+Capture pair
+------------
+
+The two capture macros stand on the south edge at x = 900, one above the
+other with the 80 um channel between them, and both are MX, so every pin row
+faces north. Reader A's pins open into the channel and reader B's toward the
+capture logic above the pair. Until run 019 the upper macro was R0 and both
+pin rows shared the channel. The sclk reach (1,990 um from the sclk pin)
+crosses that channel on a slope from x = 1,478 at its bottom to x = 1,558 at
+its top, while the pin rows run to x = 1,681. The cells of reader B's eastern
+pins (bits 52 to 63 of ``A_DIN`` and ``A_DOUT``) therefore had no sites below
+their pins. They were placed just above the macro, 136 um north of the
+pins, and their nets went round its east end. In run 019 nine of those read-data
+outputs carried up to 92.94 fF against the macro's 64 fF limit, and three
+write-data inputs reached 0.776 ns against 0.595 ns. Buffers that the ECO put
+at the pins were legalized to the same place. Turned MX, reader B's pin row
+lies at y = 317.56, where the reach extends to x = 1,676, and its cells sit
+directly north of the pins. The channel then carries reader A's pins alone.
+The reader select gets one input from each macro, so one of its two read-data
+nets runs round the upper macro, and that net starts at a buffer beside its
+pin.
+
+The longest read-data wire that meets the 64 fF limit at slow follows from
+the extracted capacitance per micron (see `Parasitic estimate`_). With a
+``sg13g2_buf_4`` input of 3.6 fF at the far end, it is (64 - 3.6) / 0.17 =
+355 um on Metal2 or Metal3 at the fitted figure, and 245 um at the 90th
+percentile of extracted against fitted capacitance (1.44). The flow buffers
+every SRAM output whose net spans more than 150 um, well inside that.
+
 Power grid
 ==========
 
@@ -825,7 +856,10 @@ Signals use Metal2 to Metal5. Global route reduces Metal2 by 65%, Metal3 by
 50% and Metal4 and Metal5 by 15%, which keeps the detailed router out of the
 crowded lower layers. Timing is repaired on the global routes with 0.1 ns of
 setup and hold margin, since the SRAM read and write paths read up to 0.1 ns
-worse once extracted. Fill cells are placed before detailed routing (no decap
+worse once extracted. Slew and capacitance are repaired after the tree and on
+the global routes with 25% margin (see `Parasitic estimate`_), and global
+route reports the load on every macro output and the slew on every macro
+input against the macros' Liberty limits. Fill cells are placed before detailed routing (no decap
 cells, which break the kit's Metal1 spacing rule).
 
 Every load on a trunk or rib net has an antenna diode beside it from the tree
@@ -855,6 +889,54 @@ repairs the ``scan_en`` tree with its case analysis lifted and buffers every
 SRAM output whose net spans more than 150 um. Timing in the flow
 uses the sign-off corners: the nominal extraction with capacitance 12% up at
 slow and 12% down at fast.
+
+Parasitic estimate
+------------------
+
+Until run 019 the global-route estimate used the kit's layer RC. In run 016,
+setup read 0.40 ns worse after detailed routing than at global route, and the
+ECO had to repair 60 capacitance and 7 slew violations. We compared the
+estimate with the sign-off extraction at slow on the same placement
+(``scripts/rc_compare.tcl`` routes a routed database again globally and writes
+the estimate as SPEF, ``scripts/rc_compare.py`` compares the two net by net):
+
+====================  =======  =====================================
+estimated net (fF)    nets     extracted / kit estimate, median (p90)
+====================  =======  =====================================
+5 to 20               14,747   0.77 (1.08)
+20 to 50              3,346    0.92 (1.50)
+50 to 100             843      1.15 (2.08)
+100 to 200            761      1.40 (1.95)
+200 and more          54       1.19 (1.61)
+====================  =======  =====================================
+
+Short nets were estimated high and long ones low. A least-squares fit of each
+net's extracted capacitance over its global-route length per layer (9,727
+nets over 50 um) gives the cause:
+
+=========  ===============  ==============  =====
+layer      kit (fF/um)      fit at slow     ratio
+=========  ===============  ==============  =====
+Metal2     0.169            0.173           1.02
+Metal3     0.183            0.163           0.89
+Metal4     0.166            0.142           0.86
+Metal5     0.086            0.161           1.88
+=========  ===============  ==============  =====
+
+Long nets run mostly on Metal5, whose kit value is about half the extracted
+one. From the tree on, the estimate uses the fitted values at slow and 0.88/1.12
+of them at fast, as the extraction corners do (``estimate_rc`` in the flow
+settings). Placement keeps the kit's wire RC, since its estimate has no
+layers. The fit's residual (extracted over fitted) has a median of 1.12 and a
+90th percentile of 1.44, so slew and capacitance are repaired with 25% margin
+after the tree and on the global routes, and the ECO keeps its own 25%.
+
+A uniform scale of the kit's values by 1.30 at slow, which matched the sum of
+the capacitance, did not serve. It overstated the many short nets, read setup
+at -1.35 ns on global route where the extraction had +0.14 ns, and with it
+the placement and tree repairs added about 470 more buffers, which
+overflowed the north pair's channel mouth at global route (trials 020b and
+020c in the run record Closing run, second part).
 
 Scan
 ====
