@@ -32,7 +32,7 @@ $(VIEWS)/creek_pins.csv: $(VIEWS)/inputs.sha
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/creek_$(corner).spef) &: $(VIEWS)/inputs.sha
 	$(call run,views_spef,$(VIEW_RUN) VIEW=parasitics $(OPENROAD) flow/views.tcl)
 
-$(VIEWS)/creek_%.lib: $(VIEWS)/creek_%.spef
+$(VIEWS)/creek_%.lib: $(VIEWS)/creek_%.spef scripts/model_arcs.py
 	$(call run,views_lib_$*,$(VIEW_RUN) VIEW=model CORNER=$* $(OPENROAD) flow/views.tcl)
 
 $(VIEWS)/creek_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/creek_$(corner).spef)
