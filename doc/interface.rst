@@ -193,7 +193,14 @@ capture read                           6 to 7
 
 The range of a capture read comes from its crossings to sclk and back. Waking
 the capture region and yielding to a capture write each add one sclk cycle,
-which stays within that range.
+which stays within that range. The range also holds for the first capture read
+after an sclk reset, from the rclk cycle in which ``SCLK_RESET`` falls, and
+also when the reset fell while an earlier capture read was being acknowledged.
+
+An ``srst_n`` pulse that meets a capture read without raising ``SCLK_RESET``
+(one that lies between two rclk edges) clears the sclk side's half of the
+handshake. The sclk side then reads the word again after the reset, and the
+read answers in 6 to 9 rclk cycles with the stored word and no ``ERROR``.
 
 Malformed frames
 ----------------
@@ -264,9 +271,20 @@ bit   ``CONTROL``       meaning
 A ``CONTROL`` write also sets ``SERVO_EN`` from its bit 0, and writing 0 to
 bit 1 or 2 has no effect. Commands are posted. The response is sent once the
 register is written, the command bit reads 1 while the command is pending, and
-a second write of the same bit while it is pending merges into one command.
+a second write of the same bit while it is pending merges into one command,
+except in the last rclk cycle before the bit falls.
 ``STATUS_CLEAR`` clears only the four counters, not the sticky bits or the
 capture state.
+
+A command bit reads 0 from the third rclk edge after the sclk edge at which
+the command acts, so a ``CONTROL`` read whose check byte is taken at the first
+or second of those edges still shows it at 1. A second write of the bit merges
+only when its check byte is taken at the first of those edges or earlier. From
+the second edge on it starts a new command, which acts once the first
+handshake has completed. A command that waited for an open wedge acts at the
+sclk edge that ends cycle E + 5 (f + 5 after an abort). That is one cycle
+after the pins' cycle E + 4 named in `Requests that meet`_, because the block
+registers its inputs.
 
 A write of ``SERVO_EN`` = 1 while a window field breaks its rule is refused.
 ``SERVO_EN`` keeps its value, ``CONFIG_ERROR`` is set and the response has
@@ -290,8 +308,11 @@ bit   ``STATUS``           meaning
 
 Sticky bits are cleared by writing 1, and a 0 leaves them as they are. The
 counters are 16 bits and saturate at 0xFFFF. They read the last snapshot taken
-from the sclk side. The ring node requests a snapshot about every 6 rclk
-cycles, so a counter read is at most about 12 rclk cycles old.
+from the sclk side, which the ring node refreshes every 6 rclk cycles. A count
+is made at the sclk edge that ends the cycle of its event, for ``COUNT_POS``
+the cycle in which ``sv_pos_valid`` is high. It shows in every counter read
+whose check byte is taken at the ninth rclk edge after that sclk edge or
+later, and never in one whose check byte is taken at the first or second.
 
 Table entries
 -------------
@@ -398,8 +419,7 @@ sclk cycle of the wedge, numbered at the pins, unless rclk is named.
      - A wedge write can fall between the two reads, so the halves can come
        from different wedges. Reading after ``CAPTURE_DONE`` avoids this.
    * - ``STATUS_CLEAR`` or ``CAPTURE_ARM`` while no wedge is open
-     - Acts at once, servo enabled or not. The ``CONTROL`` bit reads 0 once
-       the acknowledge has reached rclk.
+     - Acts at once, servo enabled or not.
    * - ``STATUS_CLEAR`` or ``CAPTURE_ARM`` while a wedge is open
      - Acts at the end of the open wedge, in cycle E + 4 (f + 4 after an
        abort), ahead of a wedge whose rise is at the pins in that cycle. A
@@ -413,7 +433,8 @@ sclk cycle of the wedge, numbered at the pins, unless rclk is named.
      - The order is free. The counter reads 0 or 1 afterwards.
    * - ``CAPTURE_ARM`` or ``STATUS_CLEAR`` written 1 while the same command is
        pending
-     - One command. The request level is already high.
+     - One command, except in the last rclk cycle before the bit falls (see
+       `Register map`_).
    * - ``CAPTURE_ARM`` while a capture runs
      - The capture restarts at word 0.
    * - servo gate rise inside an open wedge
@@ -425,8 +446,8 @@ sclk cycle of the wedge, numbered at the pins, unless rclk is named.
      - Discarded with ``OVERRUN`` set. The node takes no byte until
        ``ring_in_valid`` has been low.
    * - counter read
-     - Returns the last snapshot, at most about 12 rclk cycles old. A read soon
-       after a ``STATUS_CLEAR`` can still return the counts from before it.
+     - Returns the last snapshot, with the age given in `Register map`_. A read
+       soon after a ``STATUS_CLEAR`` can still return the counts from before it.
 
 Crossings and resets
 ====================
@@ -436,7 +457,9 @@ acknowledged (four-phase), with its data held in ring registers. Status flows
 back as synchronized levels, so ``SERVO_IDLE``, ``SCLK_RESET``,
 ``CAPTURE_BUSY`` and ``CAPTURE_DONE`` lag the sclk side by 2 to 3 rclk edges.
 The servo enable reaches the sclk side 2 to 3 sclk cycles after the rclk edge
-that writes it.
+that writes it. Other edge counts in this document take a synchronizer as
+catching a change at the first edge of its clock after it. A change inside
+that edge's setup window can be caught one edge later.
 
 sclk reset alone
 ----------------
@@ -457,7 +480,10 @@ sclk reset alone
   ``SERVO_EN`` bit of the same ``CONTROL`` write is still written. Table and
   window writes are accepted only with ``SERVO_EN`` = 0, and with
   ``SERVO_EN`` = 1 they are refused with ``WRITE_REFUSED``. Counter reads return the last
-  snapshot taken before the reset until a new one arrives.
+  snapshot taken before the reset until a new one arrives. The first snapshot
+  with the cleared counts is in by the fourth rclk edge after ``srst_n`` rises
+  when the pulse lasted four rclk cycles or more, and by the seventh after a
+  shorter pulse.
 - The sclk side leaves reset at the second sclk edge after ``srst_n`` rises. A
   gate rise in the first cycle after that is a normal rise. With servo enabled
   it meets an unconfirmed configuration copy and is ignored and not counted.
@@ -482,6 +508,10 @@ Ring reset alone
 - The sclk side sees servo disabled. Wedges in flight finish with their
   positions, and later rises are ignored and not counted. Counters and table
   contents are kept.
+- The ring node's copy of the counters is cleared. The first snapshot after
+  the reset is in by the tenth rclk edge after ``rrst_n`` rises, the edge that
+  takes the check byte of the earliest frame (see below), so a counter read
+  always returns the kept counts.
 - Request levels fall with the ring registers. A command that the sclk side
   has not yet acted on is withdrawn, and a capture read returns no response.
 - The tables' port-A enables (``MEN``, ``WEN``) are cleared synchronously, at

@@ -176,6 +176,37 @@ module creek_tb;
     fail($sformatf("%s: STATUS bit %0d did not read %0d after %0d reads", label, bit_index, value, tries));
   endtask
 
+  // A register access with its check byte taken at about the chosen rclk edge after event_ns. It
+  // returns the edge that took the check byte, counted from the first rclk edge after the event.
+  // At 8.51 ns no sclk edge meets an rclk edge, so the count is never off by a shared edge.
+  task automatic access_after_event(input logic [1:0] op, input logic [15:0] address, input logic [31:0] write_data,
+                                    input real event_ns, input int target, output logic [31:0] data,
+                                    output int edge_number, input string label);
+    real    start_ns = event_ns + (target - 8.5) * RCLK_PERIOD_NS + 0.001;
+    longint event_cycle = 0;
+    if (start_ns < $realtime || event_ns < $realtime) begin
+      fail($sformatf("%s: the access or its event is already past", label));
+      start_ns = $realtime;
+      event_ns = $realtime;
+    end
+    fork
+      begin
+        #(start_ns - $realtime);
+        if (op == OP_WRITE) begin
+          u_ring.write(address, write_data, 1'b0, label);
+          data = write_data;
+        end else begin
+          u_ring.read(address, data, 1'b0, label);
+        end
+      end
+      begin
+        #(event_ns - $realtime);
+        event_cycle = u_ring.cycle;
+      end
+    join
+    edge_number = int'(u_ring.last_byte_cycle + 1 - event_cycle);
+  endtask
+
   task automatic expect_status(logic [31:0] expected, logic [31:0] mask, string label);
     u_ring.read_expect(ADDR_STATUS, expected, mask, label);
   endtask

@@ -185,6 +185,8 @@ endtask
 
 // RESETS
 localparam int SRST_STEPS = 100;
+localparam int SRST_NEXT_STEPS = 24;
+localparam real SNAP_PULSE_NS [4] = '{240.0, 10.0, 30.0, 60.0};  // srst_n pulses around the first snapshot
 
 task automatic test_resets();
   logic [31:0] data;
@@ -194,6 +196,9 @@ task automatic test_resets();
   longint      start;
   logic [31:0] echo;
   int          refused_reads = 0;
+  bit          snap_seen [2] = '{1'b0, 1'b0};
+  int          flag_edge_reads = 0;
+  int          late_reads = 0;
 
   begin_section("resets_setup");
   configure("separations");
@@ -328,6 +333,18 @@ task automatic test_resets();
   u_ring.read_expect(ADDR_CONTROL, 32'h0, 32'h0000_0007, "CONTROL after rrst_n");
   expect_status(32'h0000_0001, 32'h0000_3F03, "STATUS after rrst_n");
   check_counters("after rrst_n");
+
+  // The first snapshot after rrst_n is in before the earliest frame executes, so a counter read
+  // in the first cycle after the reset already returns the kept count.
+  if (u_board.valid_count == 0) begin
+    fail("no position counted ahead of rrst_n, so a kept count cannot be told from a cleared one");
+  end
+  rrst_n = 1'b0;
+  rclk_cycles(3);
+  @(negedge rclk);
+  rrst_n = 1'b1;
+  @(negedge rclk);
+  u_ring.read_expect(ADDR_COUNT_POS, 32'(u_board.valid_count), 32'h0000_FFFF, "COUNT_POS in the first cycle after rrst_n");
   rrst_n = 1'b0;
   rclk_cycles(3);
   @(negedge rclk);
@@ -409,6 +426,116 @@ task automatic test_resets();
   srst_n = 1'b1;
   u_ring.read_expect(capture_address(0, 0, 0), capture_a[0][31:0], '1, "capture read in the first cycle after srst_n");
   expect_status(32'h0, 32'h0000_0800, "no COMMAND_ERROR after release");
+
+  // srst_n falls while a capture read is acknowledged or just answered, and stays low until the
+  // ring shows SCLK_RESET. The next capture read has its check byte taken at the rclk edge where
+  // the flag falls or one of the two after it, and answers within the usual time.
+  begin_section("srst_capture_read_next");
+  for (int step = 0; step < SRST_NEXT_STEPS; step++) begin
+    real release_ns;
+    int  edge_number;
+    fork
+      u_ring.access(OP_READ, capture_address(0, 0, 0), 32'h0, data, error, $sformatf("capture read cut by srst_n, step %0d", step));
+      begin
+        @(negedge rclk);
+        #(410.0 + 5.0 * step);
+        srst_assert();
+      end
+    join
+    if (!error && data != capture_a[0][31:0]) begin
+      fail($sformatf("step %0d: capture read %08x as srst_n fell, expected %08x", step, data, capture_a[0][31:0]));
+    end
+    rclk_cycles(4);
+    release_ns = $realtime + 400.0 + 1.5 + (7 * step) % 36;
+    fork
+      begin
+        #(release_ns - $realtime);
+        srst_n = 1'b1;
+      end
+      access_after_event(OP_READ, capture_address(0, 0, 0), 32'h0, release_ns, 2 + step % 3, data, edge_number,
+                       $sformatf("capture read after srst_n, step %0d", step));
+    join
+    if (data != capture_a[0][31:0]) begin
+      fail($sformatf("step %0d: capture read %08x after srst_n, expected %08x", step, data, capture_a[0][31:0]));
+    end
+    if (edge_number == 2) begin
+      flag_edge_reads++;
+    end
+    clear_sticky();
+  end
+  if (flag_edge_reads == 0) begin
+    fail("no capture read had its check byte taken at the edge where SCLK_RESET falls");
+  end
+  $display("NOTE %0d of %0d capture reads after srst_n executed in the cycle in which SCLK_RESET fell", flag_edge_reads,
+           SRST_NEXT_STEPS);
+
+  // 8 ns srst_n pulses, each between two rclk edges so that the ring never shows SCLK_RESET, swept
+  // over a capture read from its request to the ring taking the acknowledge. The sclk side then
+  // reads the word again after the pulse, which can take the response to 9 rclk cycles.
+  begin_section("srst_capture_read_short");
+  u_ring.capture_read_longest = 9;
+  for (int step = 0; step < 32; step++) begin
+    fork
+      u_ring.access(OP_READ, capture_address(0, 0, 0), 32'h0, data, error, $sformatf("capture read met by a short srst_n pulse, step %0d", step));
+      begin
+        @(negedge rclk);
+        #(300.0 + 82.0 + 40.0 * (step / 8) + 4.0 * (step % 8));
+        srst_assert();
+        #(8.0);
+        srst_n = 1'b1;
+      end
+    join
+    if (error) begin
+      fail($sformatf("capture read met by a short srst_n pulse, step %0d: ERROR in the response", step));
+    end else if (data != capture_a[0][31:0]) begin
+      fail($sformatf("capture read met by a short srst_n pulse, step %0d: %08x, expected %08x", step, data, capture_a[0][31:0]));
+    end
+    late_reads += (u_ring.response_start - u_ring.last_byte_cycle > 7);
+  end
+  u_ring.capture_read_longest = 7;
+  expect_status(32'h0, 32'h0000_0802, "no SCLK_RESET or COMMAND_ERROR after the short pulses");
+  $display("NOTE %0d of 32 capture reads met by a short srst_n pulse answered in 8 or 9 rclk cycles", late_reads);
+
+  // The first snapshot after srst_n rises carries the cleared counts. It is in by the fourth rclk
+  // edge after a pulse of four rclk cycles or more, and by the seventh after a shorter one.
+  begin_section("srst_first_snapshot");
+  for (int step = 0; step < 16; step++) begin
+    real    release_ns;
+    real    pulse_ns = SNAP_PULSE_NS[step % 4];
+    bit     long_pulse = pulse_ns >= 4 * RCLK_PERIOD_NS;
+    int     target = long_pulse ? 3 + (step / 4) % 2 : 7;
+    int     edge_number;
+    string  label = $sformatf("COUNT_POS after a %0.0f ns srst_n pulse, step %0d", pulse_ns, step);
+    sclk_cycles(16);
+    servo_on = 1'b1;
+    send_wedge(3);
+    drain();
+    rclk_cycles(12);
+    u_ring.read_expect(ADDR_COUNT_POS, 32'(u_board.valid_count), 32'h0000_FFFF, {label, ", before the pulse"});
+    @(negedge rclk);
+    release_ns = $realtime + 400.0 + 1.5 + (7 * step) % 36;
+    fork
+      begin
+        #(release_ns - pulse_ns - $realtime);
+        srst_assert();
+        #(pulse_ns);
+        srst_n = 1'b1;
+      end
+      access_after_event(OP_READ, ADDR_COUNT_POS, 32'h0, release_ns, target, data, edge_number, label);
+    join
+    if (edge_number >= (long_pulse ? 4 : 7)) begin
+      snap_seen[long_pulse] = 1'b1;
+      if (data[15:0] != 16'd0) begin
+        fail($sformatf("%s: %0d with the check byte at rclk edge %0d after the release, expected the cleared 0", label,
+                       data[15:0], edge_number));
+      end
+    end
+    wait_status(SCLK_RESET, 1'b0, "SCLK_RESET after the pulse");
+    clear_sticky();
+  end
+  if (!snap_seen[0] || !snap_seen[1]) begin
+    fail("srst_n pulses: no COUNT_POS read at the bound for a short or a long pulse");
+  end
 
   // The sclk side leaves reset at the second edge after srst_n rises (at once with scan_mode
   // set), the synchronized enable is high two edges later in cycle k, and a rise at k + 4 is
@@ -815,6 +942,131 @@ task automatic test_capture();
   check_captures(1, 16);
 endtask
 
+// Each step sends wedge number (cut at cycle f = cut when cut is not 0), writes CAPTURE_ARM and
+// STATUS_CLEAR early in it and reads CONTROL near the end of cycle E + 5 or f + 5. With
+// second_arm set it writes CAPTURE_ARM again there instead, and the next wedge shows whether that
+// write merged (word 1) or restarted the capture (word 0).
+task automatic command_fall_sweep(int number, int steps, int cut, bit second_arm = 1'b0);
+  wedge_t      wedge = u_wedges.wedges[number];
+  int          high = (cut != 0) ? cut : wedge.n_cycles;
+  int          acts = (cut != 0) ? cut + 6 : wedge.last + 6;
+  int          edges = second_arm ? 3 : 4;
+  bit          seen [5];
+  longint      start;
+  real         act_ns;
+  logic [31:0] control;
+  int          edge_number;
+  int          word;
+  string       label;
+
+  foreach (seen[index]) begin
+    seen[index] = 1'b0;
+  end
+  for (int step = 0; step < steps; step++) begin
+    @(negedge rclk);
+    sclk_cycles(step);
+    capture_active = 1'b1;
+    capture_next = 0;
+    u_wedges.begin_wedge(number, start);
+    act_ns = $realtime + (acts - 0.5) * sclk_period_ns;
+    judge_wedge(number, start, high, 1'b0, 1'b0, $sformatf("wedge open across the commands, step %0d", step));
+    if (second_arm) begin
+      label = $sformatf("second CAPTURE_ARM at the wedge end, step %0d", step);
+    end else if (cut != 0) begin
+      label = $sformatf("CONTROL after an abort at %0d, step %0d", cut, step);
+    end else begin
+      label = $sformatf("CONTROL at the wedge end, step %0d", step);
+    end
+    fork
+      u_wedges.end_wedge(high, 40);
+      begin
+        sclk_cycles(20);
+        write_control(1'b1, 1'b1, 1'b1);
+        access_after_event(second_arm ? OP_WRITE : OP_READ, ADDR_CONTROL, 32'h0000_0003, act_ns, 1 + step % edges,
+                           control, edge_number, label);
+      end
+    join
+    drain();
+    if (edge_number < 1 || edge_number > edges) begin
+      fail($sformatf("%s: check byte taken at rclk edge %0d after the act", label, edge_number));
+      continue;
+    end
+    seen[edge_number] = 1'b1;
+    if (second_arm) begin
+      word = (edge_number == 1) ? 1 : 0;
+      capture_next = word;
+      send_wedge(1);
+      drain();
+      check_capture_word(word, $sformatf("%s, at rclk edge %0d after the act: next wedge in word %0d", label, edge_number,
+                                         word));
+    end else if (edge_number < 3 && control[2:1] != 2'b11) begin
+      fail($sformatf("%s: CONTROL %08x with the check byte at rclk edge %0d after the act, expected both commands pending",
+                     label, control, edge_number));
+    end else if (edge_number >= 3 && control[2:1] != 2'b00) begin
+      fail($sformatf("%s: CONTROL %08x with the check byte at rclk edge %0d after the act, expected both commands done",
+                     label, control, edge_number));
+    end
+  end
+  for (int edge_index = 1; edge_index <= edges; edge_index++) begin
+    if (!seen[edge_index]) begin
+      fail($sformatf("%s: no access at rclk edge %0d after the act", label, edge_index));
+    end
+  end
+endtask
+
+// A count at the end of the sv_pos_valid cycle E + 21 reaches COUNT_POS from the ninth rclk edge
+// after it, and never before the third. The read is placed at the first to tenth edge, and the
+// wedge start moves against the free-running snapshot loop by whole rclk cycles and sclk cycles.
+task automatic counter_age_sweep(int number, int steps);
+  wedge_t      wedge = u_wedges.wedges[number];
+  bit          seen [11];
+  longint      start;
+  real         count_ns;
+  logic [31:0] data;
+  int          edge_number;
+  int          count;
+  string       label;
+
+  foreach (seen[index]) begin
+    seen[index] = 1'b0;
+  end
+  for (int step = 0; step < steps; step++) begin
+    @(negedge rclk);
+    rclk_cycles(step % 6);
+    sclk_cycles(step % 5);
+    u_wedges.begin_wedge(number, start);
+    count_ns = $realtime + (wedge.last + 21.5) * sclk_period_ns;
+    judge_wedge(number, start, wedge.n_cycles, 1'b0, 1'b0, $sformatf("wedge counted, step %0d", step));
+    label = $sformatf("COUNT_POS near the count, step %0d", step);
+    fork
+      u_wedges.end_wedge(wedge.n_cycles, 40);
+      access_after_event(OP_READ, ADDR_COUNT_POS, 32'h0, count_ns, 1 + step % 10, data, edge_number, label);
+    join
+    drain();
+    count = u_board.valid_count;
+    if (edge_number < 1 || edge_number > 10) begin
+      fail($sformatf("%s: check byte taken at rclk edge %0d after the count", label, edge_number));
+    end else begin
+      seen[edge_number] = 1'b1;
+      if (edge_number >= 9 && data[15:0] != 16'(count)) begin
+        fail($sformatf("%s: %0d with the check byte at rclk edge %0d after the count, expected %0d", label, data[15:0],
+                       edge_number, count));
+      end else if (edge_number <= 2 && data[15:0] != 16'(count - 1)) begin
+        fail($sformatf("%s: %0d with the check byte at rclk edge %0d after the count, expected the old %0d", label,
+                       data[15:0], edge_number, count - 1));
+      end else if (data[15:0] != 16'(count) && data[15:0] != 16'(count - 1)) begin
+        fail($sformatf("%s: %0d, neither %0d nor %0d", label, data[15:0], count - 1, count));
+      end
+    end
+  end
+  for (int edge_index = 1; edge_index <= 10; edge_index++) begin
+    if (!seen[edge_index]) begin
+      fail($sformatf("counter age: no COUNT_POS read at rclk edge %0d after the count", edge_index));
+    end
+  end
+  check_counters("counter age");
+endtask
+
 // CONSISTENCY LIMIT
 // Every completed wedge of the loaded set is sent again with CONS_LIMIT at its own
 // |V_A - V_B| and at one below, which puts both comparisons of the merge on their edge.
@@ -973,6 +1225,24 @@ task automatic test_review();
   send_wedge(2);
   drain();
   check_capture_word(1, "word 1 after the arm in the open wedge");
+
+  // A command that waited for the open wedge acts at the sclk edge that ends cycle E + 5 (f + 5
+  // after an abort), and its CONTROL bit reads 0 from the third rclk edge after that edge. A second
+  // CAPTURE_ARM merges only with its check byte at the first edge. The accesses are placed at the
+  // first to fourth edge, the wedge moving by one sclk cycle against rclk from step to step.
+  begin_section("commands_fall");
+  command_fall_sweep(0, 9, 0, 1'b1);
+  command_fall_sweep(0, 8, 200);
+  command_fall_sweep(0, 16, 0);
+  u_board.valid_count = 1;
+  u_board.inconsistent_count = u_wedges.wedges[0].consistent ? 0 : 1;
+  expected_aborts = 0;
+  expected_ignored = 0;
+  check_counters("clear at the end of the last open wedge");
+  check_capture_word(0, "word 0 written by the last wedge open at the arm");
+
+  begin_section("counter_age");
+  counter_age_sweep(1, 60);
 
   // rrst_n swept across the copy of the configuration
   begin_section("r2_2_rrst_during_copy");

@@ -11,6 +11,7 @@ module ring_agent
 
   int     errors = 0;
   int     timeout_cycles = 600;
+  int     capture_read_longest = 7;  // 9 while srst_n pulses that the ring never sees meet capture reads
   longint cycle = 0;
   longint last_byte_cycle = 0;   // cycle in which the last sent byte was on the pins
   longint response_start = 0;    // cycle in which the first byte of the last access's response was on the pins
@@ -155,7 +156,7 @@ module ring_agent
     int longest = 2;
     if (address[15:10] == 6'b001000 && op == OP_READ) begin
       shortest = error ? 2 : 6;
-      longest = 7;
+      longest = capture_read_longest;
     end else if (address[15:11] == 5'b00010) begin
       shortest = (op == OP_WRITE) ? (error ? 2 : 5) : 6;
       longest = (op == OP_WRITE) ? 5 : 6;
