@@ -264,3 +264,191 @@ Default draw:
   after the path turns to the macro (about cycles 6 to 9 of a wedge), while the
   old design still shows the last word read before. No window starts before
   cycle TID_START + W, which is at least 19 with the macro path.
+
+Fourth pass
+===========
+
+Three survivors of the third pass change a time at a port: ``read_ack``
+never reset (capture read response), the snapshot pair ``snap_ack`` and
+``u_sync_snap_ack.stage1_q`` never reset (counter age after a reset), and the
+ring's ``arm_req`` inverted in the pending clear (``CONTROL`` status lag). We
+gave each of these times a figure or a bound in *Creek-PSD interface* and a
+check in the testbench. No RTL, case file or generator changed.
+
+Specification
+-------------
+
+- Forwarding and execution. The 6 to 7 rclk cycles of a capture read also hold
+  for the first read after an sclk reset, from the cycle in which
+  ``SCLK_RESET`` falls, and when the reset fell while an earlier read was
+  being acknowledged. A capture read met by an ``srst_n`` pulse that lies
+  between two rclk edges answers in 6 to 9 cycles with the stored word,
+  because the sclk side reads the word again after the pulse.
+- Register map, ``CONTROL``. A command bit reads 0 from the third rclk edge
+  after the sclk edge at which the command acts. For a command that waited
+  for an open wedge that edge ends cycle E + 5 (f + 5 after an abort). A second
+  write of the bit merges only with its check byte at the first of those
+  edges, and from the second edge on it starts a new command.
+- Register map, counters. A count shows in every counter read whose check byte
+  is taken at the ninth rclk edge after the count or later, and never at the
+  first or second. This replaces "at most about 12 rclk cycles old".
+- sclk reset alone. The first snapshot with the cleared counts is in by the
+  fourth rclk edge after ``srst_n`` rises when the pulse lasted four rclk
+  cycles or more, and by the seventh after a shorter pulse.
+- Ring reset alone. The first snapshot after ``rrst_n`` is in by the tenth
+  rclk edge after ``rrst_n`` rises, the edge that takes the check byte of the
+  earliest frame.
+- Crossings and resets. Edge counts take a synchronizer as catching a change
+  at the first edge after it. A change inside that edge's setup window can be
+  caught one edge later.
+
+The figures follow from the RTL's handshakes and were confirmed on the
+unchanged design in scratch simulations with probes on the internal levels,
+outside the repository. The 6 to 9 cycles came from such a sweep rather than
+from a mutant. With 8 ns pulses moved in 4 ns steps over a held capture read,
+the unchanged design answered in 8 or 9 cycles, which the table's 6 to 7 did
+not allow::
+
+    ERROR 177063.0 ns ring: w0 step 51: response 9 rclk cycles after the check byte, expected 6 to 7
+
+The first read after a pulse that sets ``SCLK_RESET`` keeps 6 to 7. The sweep
+of second arms showed that a write in the last cycle before the bit falls
+starts a new command, although a read in that cycle still shows the bit at 1.
+The old rule, that a write merges while the command is pending, did not allow
+for that cycle.
+
+Testbench
+---------
+
+- ``access_after_event`` in the testbench top sends a ring access so that
+  its check byte is taken at a chosen rclk edge after an sclk event, and
+  returns the edge that took it. At 8.51 ns no sclk edge meets an rclk edge,
+  so the count is exact.
+- ``test=review``, ``commands_fall``: in 24 wedges of the separations set,
+  ``CAPTURE_ARM`` and ``STATUS_CLEAR`` are written early and ``CONTROL`` is
+  read at the first to fourth edge after the end of cycle E + 5 (16 wedges) or
+  f + 5 after an abort at cycle 200 (8 wedges). In nine more, ``CAPTURE_ARM``
+  is written again at the first to third edge, and the next wedge's capture
+  word shows whether that write merged (word 1) or restarted the capture
+  (word 0). Each step moves the wedge by one sclk cycle against rclk.
+- ``test=review``, ``counter_age``: 60 wedges, each with a ``COUNT_POS`` read
+  at the first to tenth edge after the end of the ``sv_pos_valid`` cycle. The
+  wedge start moves by whole rclk and sclk cycles against the free-running
+  snapshot loop.
+- ``test=resets``, ``rrst_first_cycle``: ``COUNT_POS`` is the first frame after
+  an ``rrst_n`` pulse and must return the kept count.
+- ``test=resets``, ``srst_capture_read_next``: 24 capture reads cut by an
+  ``srst_n`` fall while acknowledged or just answered, each pulse held until
+  the ring shows ``SCLK_RESET``. The next capture read has its check byte at
+  the edge where the flag falls (8 of 24) or one of the two after it.
+- ``test=resets``, ``srst_capture_read_short``: 32 capture reads met by 8 ns
+  pulses between rclk edges, from the request to the ring taking the
+  acknowledge. Each must answer without ``ERROR``, with the stored word, in 6
+  to 9 cycles. Seven of 32 take 8 or 9.
+- ``test=resets``, ``srst_first_snapshot``: 16 pulses of 10, 30, 60 and 240 ns,
+  each with ``COUNT_POS`` read at the bound after the release.
+
+Seen to fail
+------------
+
+Each new check failed on a bad input. The ``CONTROL`` checks failed on mutant
+26 of the ``--seed 2`` draw, in a bench built against that draw's mutated
+netlist. The others failed on two altered copies of the RTL kept outside the
+repository. In the slow copy the capture store waits 24 of its clock cycles
+after reset before a read, the sclk side takes no snapshot for 24 cycles after
+reset, and the ring node holds its snapshot request for 6 rclk cycles after
+``rrst_n`` and 4 after each copy. In the fast copy the ring's counters follow
+the sclk snapshot in every cycle and the command bits clear on the
+unsynchronized acknowledge. Lines from ``test=review`` and ``test=resets``::
+
+    (mutant 26) commands_fall: CONTROL at the wedge end, step 2: CONTROL 00000003 with the check byte at rclk edge 3 after the act, expected both commands done
+    (mutant 26) commands_fall: CONTROL after an abort at 200, step 2: CONTROL 00000003 with the check byte at rclk edge 3 after the act, expected both commands done
+    (mutant 26) commands_fall: second CAPTURE_ARM at the wedge end, step 1, at rclk edge 2 after the act: next wedge in word 0: reader A 113ef41aef25f34a B 111bf3d0ef04f306, expected A 134d089c131ef6ff B 1347089d1376f751
+    (fast) commands_fall: CONTROL at the wedge end, step 0: CONTROL 00000001 with the check byte at rclk edge 1 after the act, expected both commands pending
+    (fast) commands_fall: second CAPTURE_ARM at the wedge end, step 0, at rclk edge 1 after the act: next wedge in word 1: reader A 037dea9207ffeca9 B 033deab5085fec75, expected A 134d089c131ef6ff B 1347089d1376f751
+    (slow) counter_age: COUNT_POS near the count, step 38: 39 with the check byte at rclk edge 9 after the count, expected 40
+    (fast) counter_age: COUNT_POS near the count, step 51: 53 with the check byte at rclk edge 2 after the count, expected the old 52
+    (slow) ring: COUNT_POS in the first cycle after rrst_n: read 00000000, expected 00000001 (mask 0000ffff)
+    (slow) ring: capture read after srst_n, step 0: response 12 rclk cycles after the check byte, expected 6 to 7
+    (slow) ring: capture read met by a short srst_n pulse, step 0: response 12 rclk cycles after the check byte, expected 6 to 9
+    (slow) srst_first_snapshot: COUNT_POS after a 10 ns srst_n pulse, step 1: 1 with the check byte at rclk edge 7 after the release, expected the cleared 0
+    (slow) srst_first_snapshot: COUNT_POS after a 240 ns srst_n pulse, step 4: 1 with the check byte at rclk edge 4 after the release, expected the cleared 0
+
+The slow copy's longer snapshot loop failed ``counter_age`` in one step of
+60, because only a count that lands just after a snapshot is late enough to
+reach the ninth edge. The bound is tight, so a loop that is one or two edges
+longer is seen only in that phase.
+
+Figures
+-------
+
+The figures come from ``signoff run signoff/creek.toml --only mutants`` with
+the default seed, ``--seed 2`` and ``--seed 3``, each on three cores
+(``-j 3``), run one after another from a clean clone of the commit that holds
+these changes. The "before" figures of the default and ``--seed 2`` draws were
+run again on the previous commit and match the third pass, and those of the
+``--seed 3`` draw are the third pass's. The bars are 26 of 30 over all modules
+and 14 of 20 in control logic.
+
+.. csv-table::
+   :header: "Draw", "All, before", "All, after", "Control, before", "Control, after"
+   :widths: 16, 14, 18, 16, 16
+
+   "default (CI)", "29 of 30", "29 of 30 (pass)", "16 of 20", "16 of 20 (pass)"
+   "``--seed 2``", "28 of 30", "29 of 30 (pass)", "18 of 20", "18 of 20 (pass)"
+   "``--seed 3``", "26 of 30", "26 of 30 (pass, at the bar)", "20 of 20", "20 of 20 (pass)"
+
+The ``arm_req`` mutant of the ``--seed 2`` draw is now caught by
+``test=review``. In the ``--seed 3`` draw the ``a_men_q`` mutant was again set
+aside, so that draw still meets the bar exactly.
+
+``signoff run signoff/creek.toml --only design,bench,coverage`` passes, with
+coverage at 100% of lines (863) and branches (435) and the same two
+exclusions. The nine bench runs take 2.81 s of CPU, against 2.46 s in the
+third pass on the same shared machine. ``test=review`` (0.87 s, 939 us
+simulated) and ``test=resets`` (0.45 s, 635 us) carry the new sections.
+
+Remaining survivors
+-------------------
+
+Each survivor below passed every run of the new testbench in its draw. None
+of them moves a port time or a register value outside a figure or bound that
+the testbench checks.
+
+Default draw:
+
+- ``read_ack`` never reset. After a pulse that sets ``SCLK_RESET`` the stale
+  acknowledge wakes the capture region and falls within four sclk cycles of
+  the release, so the ring has it low again by the edge where the flag
+  falls. The next capture read then answers in 6 or 7 cycles in both versions,
+  as ``srst_capture_read_next`` checks. Under a pulse that the ring never
+  sees, the mutant keeps the acknowledge, and the ring takes the held word
+  without the second macro read, so the read answers sooner. In
+  ``srst_capture_read_short`` 3 of 32 reads took 8 or 9 cycles with the mutant
+  and 7 of 32 without, all with the stored word and within 6 to 9. The third
+  pass's "up to one rclk cycle later" had the direction wrong.
+- ``snap_ack`` never reset. It clears the sclk side's acknowledge at the first
+  sclk edge of a reset instead of at once. That can let the ring copy the
+  snapshot taken just before the reset, and after a pulse shorter than four
+  rclk cycles it can delay the ring's next request by one edge. The handshake
+  still brings the first cleared snapshot by the seventh edge, the bound for
+  such a pulse. Both versions pass
+  ``srst_first_snapshot``, and the steady snapshot loop is the same.
+- ``u_sync_snap_ack.stage1_q`` in the ring node never reset. It follows the
+  acknowledge through ``rrst_n``, so the first snapshot request after the reset
+  comes one edge early and the first copy one edge before the eighth edge of
+  the unchanged design. Both are before the tenth edge, which
+  ``rrst_first_cycle`` checks with ``COUNT_POS`` as the first frame.
+- ``decide`` stuck at 1 and ``field_two`` never reset, for the reasons given in
+  the third pass.
+
+``--seed 2``: ``in_tag_q`` never reset, ``b_shift`` with ``entry_valid`` stuck
+at 1 and ``decide`` stuck at 1, for the reasons given in the third pass.
+
+``--seed 3``: ``chevron_k`` and ``frac`` never reset, ``difference_a`` outside
+the track-ID window and the alignment-buffer read enable stuck at 1, for the
+reasons given in the third pass.
+
+The seen-to-fail and probe benches were built outside signoff, with its
+Verilator options but at ``-O0``, and they and the altered RTL copies were not
+kept. Gate-level simulation of the new sections was not run.
