@@ -384,8 +384,8 @@ Figures
 
 The figures come from ``signoff run signoff/creek.toml --only mutants`` with
 the default seed, ``--seed 2`` and ``--seed 3``, each on three cores
-(``-j 3``), run one after another from a clean clone of the commit that holds
-these changes. The "before" figures of the default and ``--seed 2`` draws were
+(``-j 3``), run one after another from a clean clone of commit ``fd65113``,
+which holds these changes. The "before" figures of the default and ``--seed 2`` draws were
 run again on the previous commit and match the third pass, and those of the
 ``--seed 3`` draw are the third pass's. The bars are 26 of 30 over all modules
 and 14 of 20 in control logic.
