@@ -358,19 +358,26 @@ Each Liberty model is written in a session that loads its corner alone, from
 the extracted database and the func constraints with the clocks propagated.
 It contains:
 
-- setup and hold of every functional input against its clock,
-- clock-to-output of the ``sv_`` and ``ring_out_`` outputs,
+- setup and hold of every input against its clock, ``scan_in`` included,
+- clock-to-output of the ``sv_``, ``ring_out_`` and ``scan_out`` outputs,
+- setup of ``srst_n`` and ``rrst_n`` against the clocks of their
+  synchronizers,
 - the insertion from ``sclk`` and ``rclk`` as minimum and maximum clock tree
   paths,
-- the input pin capacitances.
+- the pin capacitances. An output's capacitance is the block's own wire to
+  the pin, and its clock-to-output tables start from that load.
 
 It leaves out:
 
-- the input driver of the SDC, which would otherwise be counted into every
-  arc, the clock tree paths included. The SoC sets its own drivers.
-- shift mode. The model is written with ``scan_en`` and ``scan_mode`` at 0, so
-  the scan ports carry no arcs. Shift is timed flat, with the netlist, the
-  SPEF and the shift SDC.
+- the delay of the SDC's input drivers. The drivers stay in while the model
+  is written, so the clock and input slews are those of flat timing, and the
+  driver delay at each port is then taken out of its arcs, because the SoC's
+  own drivers add it.
+- shift mode. The model is written with ``scan_en`` and ``scan_mode`` at 0.
+  The scan ports still carry arcs in that state, since each ``scan_in`` reaches
+  the scan input of its chain's first flop and each ``scan_out`` comes from
+  the last flop. Shift itself is timed flat, with the netlist, the SPEF and
+  the shift SDC.
 - the internal paths and the sclk to rclk crossings, which are signed off
   inside the block.
 - power. Use the figures in `Power`_.
@@ -378,6 +385,70 @@ It leaves out:
 Every ``rc_`` input is registered on entry and every ``sv_`` output comes
 from a register, so no port arc passes through a macro. The internal table
 reads rest on the kit's SRAM timing models, and their slack is an estimate.
+
+Corrections
+-----------
+
+OpenROAD's ``write_timing_model`` drops the SDC's derates, subtracts the
+capture clock's insertion even where a bound ignores clock latency, and counts
+the outputs' external load twice. ``flow/views.tcl`` therefore times the flat
+design in the same session, with the derates and without them, and writes one
+correction for each arc to ``views/creek_{slow,typ,fast}.arcs.csv``.
+``scripts/model_arcs.py`` applies them to the tool's model and stops if an arc
+has no correction or a correction matches no arc.
+
+- A setup or hold arc moves by the change in its worst slack when the derates
+  are taken away, with the budget's reference register held at its derated
+  arrival.
+- The reset bounds count from the port, with clock latency ignored, so the
+  setup arcs of ``srst_n`` and ``rrst_n`` hold the derated path and the setup
+  time alone.
+- Clock-to-output arcs stay underated, because the SoC's derates apply to
+  them as cell delays.
+- The outputs' external load is left out while the model is written, since
+  the tool takes it away from the tables but not from the reduced parasitics.
+
+The model therefore matches flat timing when it is read with the func SDC,
+derates and drivers included, and each budget starts at the reference
+register's clock arrival in flat timing (the late arrival for maximum delays,
+the early one for minimum delays). ``make abstract_compare`` checks this at
+slow: the model in a wrapper against the flat netlist with the slow SPEF,
+port by port, with a limit of 50 ps on every port. Its self-test lengthens one
+output budget by 100 ps in the abstract session and must fail.
+
+The table compares run 021's slow model, written from its detailed-routed
+database, with flat timing of the same database. Slacks are in ns, each bus
+is shown at its worst port, and a diff is abstract minus flat, the largest
+among the bus's ports.
+
+=====================  =====  ==========  ========  ======  =========  ========  ======
+bus                    ports  setup flat  abstract  diff    hold flat  abstract  diff
+=====================  =====  ==========  ========  ======  =========  ========  ======
+``rc_head``                4       3.212     3.212  +0.000      0.342     0.342  -0.000
+``rc_sample_a``           24       2.641     2.641  +0.000      0.263     0.263  -0.000
+``rc_sample_b``           24       3.063     3.063  +0.000      0.568     0.568  -0.000
+``rc_servo_gate``          1       3.212     3.212  +0.000      0.514     0.514  -0.000
+``rc_zone``                5       3.101     3.101  +0.000      0.425     0.425  -0.000
+``ring_in_data``           8       5.811     5.810  -0.001      0.454     0.456  +0.001
+``ring_in_valid``          1       5.238     5.237  -0.001      0.447     0.448  +0.001
+``ring_out_data``          8      15.253    15.254  +0.002      2.249     2.248  -0.001
+``ring_out_valid``         1      18.148    18.149  +0.001      0.523     0.522  -0.001
+``rrst_n``                 1       6.817     6.817  +0.000       none      none    none
+``scan_in``                9       4.537     4.537  -0.001      0.492     0.492  +0.001
+``scan_out``               9       4.649     4.649  +0.001      0.574     0.574  -0.001
+``srst_n``                 1       4.199     4.199  +0.000       none      none    none
+``sv_pos``                32       3.515     3.515  +0.001      0.672     0.672  -0.001
+``sv_pos_consistent``      1       3.466     3.466  +0.001      1.101     1.100  -0.001
+``sv_pos_valid``           1       3.374     3.375  +0.000      1.176     1.175  -0.000
+=====================  =====  ==========  ========  ======  =========  ========  ======
+
+The largest difference is +0.002 ns (``ring_out_data[3]`` setup), so the
+model passes at 50 ps. ``scan_en`` and ``scan_mode`` are constant in func
+mode and have no path, and the resets have no hold check. The tool's model
+without the corrections failed the same check with 214 problems: ``srst_n``
+and ``rrst_n`` setup +0.983 and +0.948 ns, ``ring_in_`` setup up to +0.613
+ns, the other inputs +0.12 to +0.17 ns in setup and hold, and the outputs up
+to -0.082 ns in setup and +0.061 ns in hold.
 
 Open items
 ==========
