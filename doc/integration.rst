@@ -416,39 +416,40 @@ slow: the model in a wrapper against the flat netlist with the slow SPEF,
 port by port, with a limit of 50 ps on every port. Its self-test lengthens one
 output budget by 100 ps in the abstract session and must fail.
 
-The table compares run 021's slow model, written from its detailed-routed
-database, with flat timing of the same database. Slacks are in ns, each bus
-is shown at its worst port, and a diff is abstract minus flat, the largest
-among the bus's ports.
+The table compares run 021's slow model, written from the database of its
+first ECO round, with flat timing of the same database. Slacks are in ns,
+each bus is shown at its worst port, and a diff is abstract minus flat, the
+largest among the bus's ports.
 
 =====================  =====  ==========  ========  ======  =========  ========  ======
 bus                    ports  setup flat  abstract  diff    hold flat  abstract  diff
 =====================  =====  ==========  ========  ======  =========  ========  ======
-``rc_head``                4       3.212     3.212  +0.000      0.342     0.342  -0.000
-``rc_sample_a``           24       2.641     2.641  +0.000      0.263     0.263  -0.000
-``rc_sample_b``           24       3.063     3.063  +0.000      0.568     0.568  -0.000
-``rc_servo_gate``          1       3.212     3.212  +0.000      0.514     0.514  -0.000
-``rc_zone``                5       3.101     3.101  +0.000      0.425     0.425  -0.000
-``ring_in_data``           8       5.811     5.810  -0.001      0.454     0.456  +0.001
-``ring_in_valid``          1       5.238     5.237  -0.001      0.447     0.448  +0.001
-``ring_out_data``          8      15.253    15.254  +0.002      2.249     2.248  -0.001
-``ring_out_valid``         1      18.148    18.149  +0.001      0.523     0.522  -0.001
-``rrst_n``                 1       6.817     6.817  +0.000       none      none    none
-``scan_in``                9       4.537     4.537  -0.001      0.492     0.492  +0.001
-``scan_out``               9       4.649     4.649  +0.001      0.574     0.574  -0.001
-``srst_n``                 1       4.199     4.199  +0.000       none      none    none
-``sv_pos``                32       3.515     3.515  +0.001      0.672     0.672  -0.001
-``sv_pos_consistent``      1       3.466     3.466  +0.001      1.101     1.100  -0.001
-``sv_pos_valid``           1       3.374     3.375  +0.000      1.176     1.175  -0.000
+``rc_head``                4       3.230     3.231  +0.000      0.346     0.346  -0.000
+``rc_sample_a``           24       2.640     2.640  +0.000      0.309     0.309  -0.000
+``rc_sample_b``           24       3.058     3.058  +0.001      0.572     0.572  -0.000
+``rc_servo_gate``          1       3.220     3.221  +0.000      0.505     0.505  -0.000
+``rc_zone``                5       3.095     3.096  +0.000      0.429     0.429  -0.000
+``ring_in_data``           8       6.166     6.165  -0.001      0.438     0.440  +0.001
+``ring_in_valid``          1       5.702     5.701  -0.001      0.432     0.433  +0.001
+``ring_out_data``          8      15.111    15.112  +0.001      1.877     1.876  -0.001
+``ring_out_valid``         1      18.179    18.181  +0.001      0.498     0.498  -0.001
+``rrst_n``                 1       6.811     6.811  +0.000       none      none    none
+``scan_in``                9       4.537     4.538  -0.001      0.496     0.496  +0.001
+``scan_out``               9       4.482     4.482  +0.001      0.570     0.570  -0.001
+``srst_n``                 1       4.325     4.325  +0.000       none      none    none
+``sv_pos``                32       3.594     3.595  +0.001      0.652     0.652  -0.001
+``sv_pos_consistent``      1       3.567     3.568  +0.000      1.021     1.020  -0.000
+``sv_pos_valid``           1       3.535     3.536  +0.000      1.051     1.050  -0.000
 =====================  =====  ==========  ========  ======  =========  ========  ======
 
-The largest difference is +0.002 ns (``ring_out_data[3]`` setup), so the
+The largest difference is +0.001 ns (``ring_out_data[3]`` setup), so the
 model passes at 50 ps. ``scan_en`` and ``scan_mode`` are constant in func
 mode and have no path, and the resets have no hold check. The tool's model
-without the corrections failed the same check with 214 problems: ``srst_n``
-and ``rrst_n`` setup +0.983 and +0.948 ns, ``ring_in_`` setup up to +0.613
-ns, the other inputs +0.12 to +0.17 ns in setup and hold, and the outputs up
-to -0.082 ns in setup and +0.061 ns in hold.
+without the corrections failed the same check with 208 problems: ``srst_n``
+and ``rrst_n`` setup +0.998 and +0.968 ns, ``ring_in_`` setup up to +0.591
+ns, the other inputs +0.12 to +0.18 ns in setup and hold, and the outputs up
+to -0.084 ns in setup and +0.063 ns in hold. The views of run 021's final
+database were not compared.
 
 Open items
 ==========
