@@ -416,40 +416,39 @@ slow: the model in a wrapper against the flat netlist with the slow SPEF,
 port by port, with a limit of 50 ps on every port. Its self-test lengthens one
 output budget by 100 ps in the abstract session and must fail.
 
-The table compares run 021's slow model, written from the database of its
-first ECO round, with flat timing of the same database. Slacks are in ns,
+The table compares run 021's slow model, written from its final database and
+that run's slow SPEF, with flat timing of the same files. Slacks are in ns,
 each bus is shown at its worst port, and a diff is abstract minus flat, the
 largest among the bus's ports.
 
 =====================  =====  ==========  ========  ======  =========  ========  ======
 bus                    ports  setup flat  abstract  diff    hold flat  abstract  diff
 =====================  =====  ==========  ========  ======  =========  ========  ======
-``rc_head``                4       3.230     3.231  +0.000      0.346     0.346  -0.000
-``rc_sample_a``           24       2.640     2.640  +0.000      0.309     0.309  -0.000
+``rc_head``                4       3.231     3.231  +0.000      0.346     0.346  -0.000
+``rc_sample_a``           24       2.640     2.640  +0.000      0.310     0.309  -0.000
 ``rc_sample_b``           24       3.058     3.058  +0.001      0.572     0.572  -0.000
-``rc_servo_gate``          1       3.220     3.221  +0.000      0.505     0.505  -0.000
-``rc_zone``                5       3.095     3.096  +0.000      0.429     0.429  -0.000
-``ring_in_data``           8       6.166     6.165  -0.001      0.438     0.440  +0.001
-``ring_in_valid``          1       5.702     5.701  -0.001      0.432     0.433  +0.001
-``ring_out_data``          8      15.111    15.112  +0.001      1.877     1.876  -0.001
-``ring_out_valid``         1      18.179    18.181  +0.001      0.498     0.498  -0.001
-``rrst_n``                 1       6.811     6.811  +0.000       none      none    none
-``scan_in``                9       4.537     4.538  -0.001      0.496     0.496  +0.001
-``scan_out``               9       4.482     4.482  +0.001      0.570     0.570  -0.001
-``srst_n``                 1       4.325     4.325  +0.000       none      none    none
+``rc_servo_gate``          1       3.221     3.221  +0.000      0.505     0.505  -0.000
+``rc_zone``                5       3.096     3.096  +0.000      0.429     0.429  -0.000
+``ring_in_data``           8       6.232     6.231  -0.001      0.441     0.442  +0.001
+``ring_in_valid``          1       5.768     5.767  -0.001      0.434     0.435  +0.001
+``ring_out_data``          8      15.194    15.195  +0.001      1.880     1.879  -0.001
+``ring_out_valid``         1      18.177    18.178  +0.001      0.501     0.500  -0.001
+``rrst_n``                 1       6.804     6.804  +0.000       none      none    none
+``scan_in``                9       4.541     4.542  -0.001      0.497     0.497  +0.001
+``scan_out``               9       4.486     4.485  +0.001      0.569     0.569  -0.001
+``srst_n``                 1       4.327     4.327  +0.000       none      none    none
 ``sv_pos``                32       3.594     3.595  +0.001      0.652     0.652  -0.001
-``sv_pos_consistent``      1       3.567     3.568  +0.000      1.021     1.020  -0.000
-``sv_pos_valid``           1       3.535     3.536  +0.000      1.051     1.050  -0.000
+``sv_pos_consistent``      1       3.570     3.570  +0.000      1.018     1.018  -0.000
+``sv_pos_valid``           1       3.536     3.536  +0.000      1.050     1.050  -0.000
 =====================  =====  ==========  ========  ======  =========  ========  ======
 
 The largest difference is +0.001 ns (``ring_out_data[3]`` setup), so the
 model passes at 50 ps. ``scan_en`` and ``scan_mode`` are constant in func
-mode and have no path, and the resets have no hold check. The tool's model
-without the corrections failed the same check with 208 problems: ``srst_n``
-and ``rrst_n`` setup +0.998 and +0.968 ns, ``ring_in_`` setup up to +0.591
-ns, the other inputs +0.12 to +0.18 ns in setup and hold, and the outputs up
-to -0.084 ns in setup and +0.063 ns in hold. The views of run 021's final
-database were not compared.
+mode and have no path, and the resets have no hold check. Run 021's own slow
+model, written without the corrections, fails the same check with 207
+problems: ``srst_n`` and ``rrst_n`` setup +1.002 and +0.972 ns, ``ring_in_``
+setup up to +0.588 ns, the other inputs +0.12 to +0.18 ns in setup and hold,
+and the outputs up to -0.084 ns in setup and +0.063 ns in hold.
 
 Open items
 ==========
