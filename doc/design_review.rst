@@ -9,8 +9,8 @@ second review of the changed plan found four more cases (R2-1 to R2-4), which
 were fixed in the same way.
 
 Each finding is covered by a testbench run and section, a model test or a
-flow run. DR-9, DR-10 and R2-3 were last run on the routed layouts of runs 016
-and 018 (run record Closing run). Runs marked pending have not been made.
+flow run. DR-9, DR-10 and R2-3 were last run on the routed layout of run 021
+(run record Closing run, second part). Runs marked pending have not been made.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -67,9 +67,9 @@ and 018 (run record Closing run). Runs marked pending have not been made.
    arrived 0.37 ns early and 0.41 ns late against their 300 ps window.", "Serious", "All
    five branches are padded to one target of about 2.45 ns with hand-built trunks, and sclk
    sinks stay within about 1,800 um of the pin.", "``scripts/clock_report.tcl`` on the
-   routed trunk, extracted: insertion 2.056 to 2.449 ns, skew 0.393 ns at slow (0.161 ns
-   at fast), gates at 0.159 ns, port registers within -58 and +29 ps of their mean, all
-   limits met (run 016). Sign-off clocks pass in run 018, after the ECO gave two rclk
+   routed trunk, extracted: insertion 2.073 to 2.455 ns, skew 0.381 ns at slow (0.166 ns
+   at fast), gates at 0.159 ns, port registers within -66 and +57 ps of their mean, all
+   limits met (run 021). Sign-off clocks pass in runs 018 and 021, after the ECO gave rclk
    buffers the next drive strength (one pin at 184 ps of slew at typical in run 016)"
    "DR-10", "Stacks at x = 300 and 1,160 um left a 174.5 um gap (90,650 um2) for
    ``ring_node`` (48,400 um2), 20 pins, the rclk entry and four port-A buses, 99% dense with

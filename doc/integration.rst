@@ -9,10 +9,11 @@ sits between the read channel on its west edge and the servo controller on its
 east edge, with the register ring on its north edge and test on its south
 edge.
 
-Every figure below names the run that made it. Run 016 is the first
-``make signoff`` of the frozen design and run 017 repeats its ECO and
-sign-off with a corrected repair (run record Closing run). Figures marked (estimate) rest on the
-kit's SRAM models or on the typical corner alone.
+Every figure below names the run that made it. Run 021 is the closing run,
+one ``make signoff`` from an empty build folder that gives SIGNOFF PASS
+(run record Closing run, second part), and release 1.0 rests on its
+database. Figures marked (estimate) rest on the kit's SRAM models or on the
+typical corner alone.
 
 Outline
 =======
@@ -22,10 +23,10 @@ The outline was fixed at RTL freeze and is set as numbers in the flow.
 =============================  ==========================  =======
 figure                         value                       run
 =============================  ==========================  =======
-die                            2,035.20 x 1,285.20 um      016
-die area                       2,615,639 um2               016
-core                           2,015.04 x 1,262.52 um      016
-core origin in the die         (10.08, 11.34) um           016
+die                            2,035.20 x 1,285.20 um      021
+die area                       2,615,639 um2               021
+core                           2,015.04 x 1,262.52 um      021
+core origin in the die         (10.08, 11.34) um           021
 =============================  ==========================  =======
 
 The core margin is 10 um rounded up to the site width (0.48 um) and the row
@@ -66,7 +67,7 @@ Order on each edge, as ``flow/floorplan.tcl`` places it:
 - South, west to east: ``scan_en``, ``scan_mode``, ``scan_in[0..8]``,
   ``scan_out[0..8]``.
 
-In run 016's pin-order view ``sclk`` sits at y = 642.60 um, the west pins
+In run 021's pin-order view ``sclk`` sits at y = 642.60 um, the west pins
 span y = 542.64 to 778.68 um, the east pins y = 576.66 to 708.54 um, the ring
 pins x = 1,757.28 to 1,908.96 um and the scan pins x = 773.28 to 849.60 um.
 
@@ -97,12 +98,12 @@ north to south over the whole die height. Over the macros a Metal5 grid
 (2.0 um stripes at a 15 um pitch) joins the macros' Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins to TopMetal1. The TopMetal1 stripes are 2.2 um
 wide and alternate ``VSS`` and ``VDD`` every 37.8 um, starting with ``VSS``
-13.6 um from the core's west edge. Run 016 has 27 ``VSS`` and 26 ``VDD``
+13.6 um from the core's west edge. Run 021 has 27 ``VSS`` and 26 ``VDD``
 stripes, and each stripe is a supply pin.
 
 The SoC must connect every TopMetal1 stripe at both its north end and its
 south end. These are the 106 feed points of the sign-off IR analysis, 1 um
-inside the die edge in run 016, and the drop below assumes nothing else.
+inside the die edge in run 021, and the drop below assumes nothing else.
 Straps from TopMetal2 that also reach the stripes along their length can only
 lower the block's drop.
 
@@ -111,14 +112,14 @@ whole limit from its own feed points, but in the SoC the drop of the SoC's
 grid down to those points adds to the block's drop, so the SoC has the rest.
 
 ====  ==============  =============================  ==================
-rail  limit           block, run 016 (estimate)      left for the SoC
+rail  limit           block, run 021 (estimate)      left for the SoC
 ====  ==============  =============================  ==================
-VDD   36 mV (3%)      4.11 mV (0.343%)               31.89 mV (2.66%)
-VSS   36 mV (3%)      3.86 mV (0.322%)               32.14 mV (2.68%)
+VDD   36 mV (3%)      4.35 mV (0.363%)               31.65 mV (2.64%)
+VSS   36 mV (3%)      4.26 mV (0.355%)               31.74 mV (2.65%)
 ====  ==============  =============================  ==================
 
-The block's drop is static, at the workload's power at typical (35.87 mW,
-run 016), with the SRAM power from the kit's models.
+The block's drop is static, at the workload's power at typical (36.46 mW,
+run 021), with the SRAM power from the kit's models.
 
 Clocks
 ======
@@ -143,14 +144,14 @@ so it needs the block's insertion:
 ==================================  ===================  ===================  =====
 figure                              slow                 fast                 run
 ==================================  ===================  ===================  =====
-sclk pin to every sclk sink         2.056 to 2.449 ns    0.929 to 1.091 ns    016
-skew over all sclk sinks            0.393 ns             0.161 ns             016
-sclk pin to the macro clock pins    2.056 to 2.193 ns    0.929 to 0.954 ns    016
-sclk pin to the clock gates         0.159 ns             0.071 ns             016
-mean at the west port registers     2.259 ns             0.951 ns             016
-west port registers about the mean  -0.029 to +0.029 ns  -0.023 to +0.018 ns  016
-mean at the east port registers     2.156 ns             0.979 ns             016
-east port registers about the mean  -0.058 to +0.028 ns  -0.037 to +0.012 ns  016
+sclk pin to every sclk sink         2.073 to 2.455 ns    0.925 to 1.090 ns    021
+skew over all sclk sinks            0.381 ns             0.166 ns             021
+sclk pin to the macro clock pins    2.073 to 2.207 ns    0.925 to 0.975 ns    021
+sclk pin to the clock gates         0.158 to 0.159 ns    0.070 to 0.071 ns    021
+mean at the west port registers     2.228 ns             0.944 ns             021
+west port registers about the mean  -0.044 to +0.051 ns  -0.021 to +0.042 ns  021
+mean at the east port registers     2.199 ns             1.005 ns             021
+east port registers about the mean  -0.066 to +0.057 ns  -0.038 to +0.032 ns  021
 ==================================  ===================  ===================  =====
 
 The limits are 2.7 ns of insertion, 0.6 ns of skew, 1.0 ns to the gates and
@@ -167,8 +168,8 @@ rclk and the crossings
 ``rclk`` (25 MHz, 40 ns) enters on the north edge among the ring pins and is
 asynchronous to sclk, so the SoC can take it from any source. It clocks the
 ring node and the tables' write ports. At the 85 ring port registers its
-mean arrival is 1.154 ns at slow, 0.723 ns at typical and 0.483 ns at fast,
-with the registers within 0.131, 0.072 and 0.039 ns of it (run 016,
+mean arrival is 1.149 ns at slow, 0.720 ns at typical and 0.480 ns at fast,
+with the registers within 0.128, 0.079 and 0.051 ns of it (run 021,
 sign-off clocks).
 
 Every crossing between the two clocks is inside the block. Single-bit levels
@@ -269,14 +270,14 @@ The SDC of both modes assumes:
   uncertainty on both,
 - early and late derates of 0.95 and 1.05 on cells and nets.
 
-In run 016 every port met its budget in both modes at every corner, the
-least output setup slack being 3.383 ns at slow on ``sv_pos_consistent``.
+In run 021 every port met its budget in both modes at every corner, the
+least output setup slack being 3.536 ns at slow on ``sv_pos_valid``.
 
 Scan
 ====
 
 =====  ======================  =====  ========================
-chain  ports                   clock  flops, run 016
+chain  ports                   clock  flops, run 021
 =====  ======================  =====  ========================
 0-7    ``scan_in[0..7]``,      sclk   279 or 280 each, 2,236
        ``scan_out[0..7]``             in all
@@ -293,7 +294,7 @@ Both are constant in each SDC mode, so the SoC treats them as static test
 signals.
 
 ``scan_en`` has its own buffer tree. A scan hop longer than 100 um has a
-buffer beside the launching flop (30 in run 016), so no functional output
+buffer beside the launching flop (35 in run 021), so no functional output
 carries a long scan wire.
 
 Power
@@ -349,7 +350,9 @@ The written SDC names, for each port budget, the register whose clock arrival
 lies nearest the mean at every corner, so the budgets keep their reference in
 the SoC's flat timing with the netlist and SPEF.
 
-Run 016's views were written and each read back clean, in about 4 minutes.
+Release 1.0's views are run 021's final database written by commit 9049451
+(``make views abstract_compare`` on run 021's build folder, 386 s), and each
+read back clean.
 
 Timing abstract
 ===============
@@ -453,12 +456,10 @@ and the outputs up to -0.084 ns in setup and +0.063 ns in hold.
 Open items
 ==========
 
-- The block is not signed off. In run 018 every sign-off class passes but
-  electrical, and in run 019 electrical fails only on the upper capture
-  macro: nine read-data outputs over the SRAM's 64 fF limit (92.94 fF at
-  slow) and three write-data inputs over its 0.595 ns slew limit (0.776 ns).
-  The timing figures of runs 018 and 019 differ from run 016's by the ECO
-  cells alone.
+- Some sign-off figures of run 021 pass with little room: clock-pin slew
+  144.99 ps at typical against 150 ps, one register output at 294 fF against
+  300 fF, and setup +0.042 ns in shift mode at slow.
+- The timing abstract is compared with flat timing at slow alone.
 - The IR drop assumes feed points only at both ends of every TopMetal1
   stripe, because the SoC's TopMetal2 straps are not known. The block's share
   is recomputed once they are.

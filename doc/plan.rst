@@ -930,6 +930,10 @@ settings). Placement keeps the kit's wire RC, since its estimate has no
 layers. The fit's residual (extracted over fitted) has a median of 1.12 and a
 90th percentile of 1.44, so slew and capacitance are repaired with 25% margin
 after the tree and on the global routes, and the ECO keeps its own 25%.
+In run 021 nets over 100 fF were extracted at a median of 1.32 times their
+estimate, mostly long Metal5 routes, and a fit on that run's own
+routes differed from the first by up to 40% per layer, so the margin does not
+yet cover long nets (run record Closing run, second part).
 
 A uniform scale of the kit's values by 1.30 at slow, which matched the sum of
 the capacitance, did not serve. It overstated the many short nets, read setup

@@ -30,11 +30,16 @@ is the placed standard-cell area without the macros.
    "017 (closing run)", "GDS, whole sign-off (slack and electrical fail)", "-0.098 / +0.074 extracted", "-0.406 / 0", "+0.031 fast", "0 (global route)", "0 (router and sign-off)", "519,018"
    "018 (closing run)", "GDS, whole sign-off (electrical fails)", "+0.132 / +0.432 extracted", "0 / 0", "+0.035 fast", "0 (global route)", "0 (router and sign-off)", "519,214"
    "019 (closing run)", "GDS, whole sign-off (electrical fails on one macro)", "+0.139 / +0.432 extracted", "0 / 0", "+0.035 fast", "0 (global route)", "0 (router and sign-off)", "520,606"
+   "020a (trial)", "global route", "+0.013 at global route", "0 at global route", "+0.101 fast", "0 (global route)", "not routed", "not measured"
+   "020b (trial, stopped)", "global route, 5 iterations", "not reached", "not reached", "not reached", "218 (global route)", "not routed", "not measured"
+   "020c (trial, stopped)", "global route repair", "-1.352 before repair, -0.495 in repair", "not kept", "not reached", "not reached", "not routed", "not measured"
+   "020d (trial)", "global route", "+0.103 at global route", "0 at global route", "+0.099 fast", "0 (global route)", "not routed", "not measured"
+   "021 (closing run)", "GDS, whole sign-off (SIGNOFF PASS)", "+0.051 / +0.042 extracted", "0 / 0", "+0.049 fast", "0 (global route)", "0 (router and sign-off)", "523,429"
 
 Runs 001 and 002 are described in the record First placement, run 003 in the
 record Placement at ten CORDIC iterations, run 004 in First clock tree and
 routing, run 005 in Routable floorplan, runs 007 to 009 in First routed
-layout, runs 010 to 012 in Closure fixes, runs 013 to 015 in Closure runs, and runs 016 to 019 in Closing run, all in this folder. From run 007 on, timing at global route is with
+layout, runs 010 to 012 in Closure fixes, runs 013 to 015 in Closure runs, runs 016 to 019 in Closing run, and trials 020a to 020d and run 021 in Closing run, second part, all in this folder. From run 007 on, timing at global route is with
 the global routes' parasitics and a propagated tree, and timing after routing
 is extracted at the sign-off corners. The testbench's
 mutant and coverage runs are in Mutants and coverage.

@@ -9,14 +9,14 @@ wedge with a consistency flag. It is built flat in IHP SG13G2 at 117.5 MHz
 (sclk, 8.51 ns) with seven SRAM macros, four gated regional branches of sclk
 and an asynchronous 25 MHz ring clock (rclk) for its control registers.
 
-![Routed layout of run 016](runs/016_closing_run.png)
+![Routed layout of run 021](runs/021_closing_run.png)
 
-The picture is the final database of run 016 with its fill. Macros: two
+The picture is the final database of run 021 with its fill. Macros: two
 table pairs along the north edge, the alignment buffer in the south-west
-corner and the capture pair on the south edge. The ring node fills the
-north-east corner under the ring pins, and the empty south-east strip is the
-keep-out beyond the sclk trunk's reach, crossed only by the wires to the east
-pins.
+corner and the capture pair stacked on the south edge, both with their pins
+facing north. The ring node fills the north-east corner under the ring pins,
+and the empty south-east strip is the keep-out beyond the sclk trunk's reach,
+crossed only by the wires to the east pins.
 
 ## RTL freeze and outline
 
@@ -30,52 +30,69 @@ as numbers in the flow's settings.
 
 Size: the specification plans about 31,000 cells. Synthesis gives 31,690
 cells without buffers at freeze, and sign-off counts 31,688 cells, buffers and
-ties aside (run 016). The locked limits carry `cells = 62000`, a ceiling at
+ties aside (run 021). The locked limits carry `cells = 62000`, a ceiling at
 twice the planned size, because synthesis settings alone move the count by up
 to half.
 
 ## Targets and results
 
-Runs 016 to 019 are `make signoff` runs on clean checkouts at eight threads
-(run record Closing run). Run 016 built every stage from an empty build
-folder (commit 8c2dda6 to the antenna stage, then commit 9ecd4a0 from the
-ECO on). Runs 017, 018 and 019 (commits d250972, 96bd1cc and 3b6b824) each
-added an ECO fix and reused the earlier run's build folder up to the stage
-that the fix changed, since make redoes a stage only when the content of its
-inputs changes. The clock, power and scan figures are from run 016, whose own
-checks all ran; the later runs change only ECO cells and their routes.
+Run 021 is the closing run: `make signoff THREADS=8` on a clean checkout of
+commit 22a4e3a with an empty build folder. It rebuilt every stage from
+synthesis to GDS, the three ECO rounds included, wrote the views, ran the
+sign-off with `--record` and the own checks, in 18,341 s (run record Closing
+run, second part). Every figure below comes from that run unless the row
+says otherwise.
 
-| target | limit | measured | run |
+    SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+| target | limit | measured | source |
 |---|---|---|---|
-| position latency, last burst sample to `sv_pos_valid` | 24 cycles | 21 cycles | testbench, workload run |
-| positions returned, back-to-back wedges | 100% | 100% | testbench, workload run |
-| size | about 31,000 cells | 31,688 cells, buffers and ties aside | 018, sign-off size |
-| setup, func, slow / typ / fast, extracted | 0 | +0.132 / +3.357 / +3.848 ns | 018, sign-off slack |
-| setup, shift, slow / typ / fast | 0 | +0.432 / +3.765 / +5.635 ns | 018 |
-| hold, func and shift, slow / typ / fast | 0 | +0.146 / +0.103 / +0.035 ns | 018 |
-| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.056 to 2.449 / 0.929 to 1.091 ns | 016, `clock_report.tcl`, extracted |
-| skew over all sclk sinks, slow / fast | 0.6 ns | 0.393 / 0.161 ns | 016 |
-| gate arrival from the sclk pin, slow | 1.0 ns | 0.159 ns | 016 |
-| port registers about their mean, slow | 300 ps | -58 to +29 ps | 016 |
-| clock-pin slew at typical | 150 ps | met (184.41 ps on one pin in run 016) | 017, 018, sign-off clocks |
-| slew, capacitance, fanout | Liberty | 9 SRAM read-data outputs over 64 fF, 3 SRAM write-data slews over 0.595 ns (fail) | 019, sign-off electrical |
-| idle-to-load cell power, slow / typ / fast | 15% | 14.0% / 14.0% / 14.0% (11.7% with the SRAMs) | 016, `power_ratio.sh`, final netlist, extracted |
-| static IR drop, VDD / VSS | 3% per rail | 0.343% / 0.322% | 018, sign-off ir |
+| position latency, last burst sample to `sv_pos_valid` | 24 cycles | 21 cycles | sign-off bench, workload run |
+| positions returned, back-to-back wedges | 100% | 100% | sign-off bench, workload run |
+| size | about 31,000 cells | 31,688 cells, buffers and ties aside | sign-off size |
+| setup, func, slow / typ / fast, extracted | 0 | +0.051 / +3.339 / +3.716 ns | sign-off slack |
+| setup, shift, slow / typ / fast | 0 | +0.042 / +3.491 / +5.439 ns | sign-off slack |
+| hold, func and shift, slow / typ / fast | 0 | +0.053 / +0.053 / +0.049 ns | sign-off slack |
+| TNS, every mode and corner | 0 | 0 | sign-off slack |
+| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.073 to 2.455 / 0.925 to 1.090 ns | `clock_report.tcl`, extracted |
+| skew over all sclk sinks, slow / fast | 0.6 ns | 0.381 / 0.166 ns | `clock_report.tcl` |
+| gate arrival from the sclk pin, slow / fast | 1.0 ns | 0.159 / 0.071 ns | `clock_report.tcl` |
+| port registers about their mean, slow | 300 ps | -66 to +57 ps | `clock_report.tcl` |
+| clock-pin slew at typical | 150 ps | 144.99 ps | sign-off clocks |
+| slew, capacitance, fanout | Liberty | met; worst SRAM input slew 0.529 of 0.595 ns, worst load 294 of 300 fF | sign-off electrical |
+| idle-to-load cell power, slow / typ / fast | 15% | 14.0% / 14.0% / 14.0% (11.7% to 11.8% with the SRAMs) | `power_ratio.sh`, final netlist, extracted |
+| static IR drop, VDD / VSS | 3% per rail | 0.363% / 0.355% | sign-off ir |
 | global-route overflow | 0 | 0 | flow |
-| router violations, antenna nets | 0 | 0, 0 | 018, sign-off routing, antenna |
-| DRC and LVS | clean | clean | 018, sign-off drc, lvs |
+| router violations, antenna nets | 0 | 0, 0 | sign-off routing, antenna |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 (default draw) | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | sign-off coverage |
-| sign-off in every mode and corner | SIGNOFF PASS | not reached: electrical fails | 016 to 019 |
+| sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
-The verdict lines:
+Own checks of run 021, all passing: four-state reset simulation, floorplan
+check, clock report on the routed trunk, scan shift through all nine chains
+of the final netlist, and the power ratio. The commits after 22a4e3a change
+no design, constraint or layout-flow file; on commit 9049451 with run 021's
+build folder, the new testbench passed on the RTL and the netlists and
+`make views abstract_compare` rewrote only the views.
+
+The verdict lines of the earlier closing runs, which reused build folders:
 
     run 016: SIGNOFF FAIL creek (not signed off): 25 passed; failed: rtl, slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
     run 017: SIGNOFF FAIL creek (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
     run 018: SIGNOFF FAIL creek (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
     run 019: SIGNOFF FAIL creek (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Run 019's own checks had not finished when these figures were written.
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0", and it rests
+on run 021's database. The
+commits after 22a4e3a change the testbench, the interface specification,
+the timing-model script and the documents, not the design or the layout
+flow. The hand-off views are rebuilt from run 021's final database with
+`make views abstract_compare` (doc/integration.rst, section Hand-off views).
+None of them is committed. The Liberty abstract at slow agrees with the flat
+design's extracted timing within 0.001 ns on every port (limit 50 ps).
 
 ## Status
 
@@ -90,39 +107,34 @@ Closed:
 - Self-checking testbench (tb/): nine runs, passing on the RTL and on the
   synthesized and final netlists.
 - Constraints for both modes (constraints/) and the flow from synthesis to GDS
-  (Makefile, flow/): fixed outline, the ring node in its north-east corner,
-  scan chains stitched by placement, the planned sclk trunk with antenna
-  diodes on its loads, global and detailed route, antenna rounds, the ECO
-  stage and the hand-off views.
-- In run 018 every sign-off class but electrical passes: setup and hold in
-  both modes at every corner, clocks, DRC, LVS, routing, antennas, IR drop,
-  crossings, equivalence, gate-level simulation, coverage and mutants. In run
-  016 the clock report, scan shift, reset simulation, floorplan check and
-  power ratio pass.
-- Hand-off views of run 016 (`make views`): LEF abstract, Liberty models at
-  three corners, SPEF, SDC for both modes, netlists and pin order per edge,
-  each read back clean.
+  (Makefile, flow/), with the capture pair stacked and both its macros facing
+  north, the global-route estimate per layer and the macro-pin report.
+- Sign-off: run 021 gives SIGNOFF PASS from an empty build folder, and its
+  own checks pass.
+- Hand-off views of release 1.0, each read back clean, and the timing
+  abstract against flat timing.
 
 Open:
 
-- Electrical: in run 019 nine read-data outputs of the upper capture macro
-  exceed the SRAM's 64 fF limit (92.94 fF at slow) and three of its
-  write-data inputs exceed the 0.595 ns slew limit (0.776 ns). The ECO's
-  buffers at the read-data pins are legalized away from them in the crowded
-  capture pin channel, and the write-data nets are not repaired. Every other
-  sign-off class passes in run 018. signoff/pending lists the miss.
-- The design is therefore not signed off, and no release has been made.
-- Runs 017 to 019 reused earlier build folders; one `make signoff` from an
-  empty build folder with the final flow has not been run.
+- The global-route estimate still reads long nets about 30% low (median
+  1.32 over nets above 100 fF in run 021), so the ECO still repaired a class
+  of slew and capacitance misses at its margin (131 capacitance, 36 slew in
+  its first round) and setup read 0.45 ns worse after detailed routing than
+  on the global routes. A per-layer fit taken from one run does not carry to
+  the next.
+- Several sign-off figures pass with little room: clock-pin slew 144.99 of
+  150 ps at typical, one register output at 294 of 300 fF, setup +0.042 ns
+  in shift mode at slow.
+- Mutants: the `--seed 3` draw reaches the bar of 26 of 30 only when one
+  survivor is set aside; the survivors and their reasons are in the run
+  record Mutants and coverage.
 - The keep-out beyond 1,990 um of the mid-west sclk pin stays: a trunk that
   reaches the whole core met the clock limits, but placement then spread east
   and setup at global route fell to -1.046 ns (run 014, plan section Trunk
   budget).
-- Mutants: the `--seed 3` draw reaches the bar of 26 of 30 only when one
-  survivor is set aside; the survivors and their reasons are in the run
-  record Mutants and coverage.
 - The IR drop assumes feed points at both ends of every TopMetal1 stripe,
   since the SoC's TopMetal2 straps are not known.
+- The timing abstract is compared with flat timing at slow only.
 - The SRAM models for simulation and timing are the kit's; every figure that
   rests on them is an estimate.
 
