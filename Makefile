@@ -73,13 +73,21 @@ FORCE:
 
 # STAGES
 # run STAGE, COMMAND: logs the tool's output and the stage's run time.
+# RUN_ID names one make signoff. A step that failed under it is not run again by a later target of
+# the same run, which reports the failure instead: a failed antenna stage otherwise ran twice more,
+# 45 minutes each, for the views and the scan simulation.
+RUN_ID ?=
 define run
 	@mkdir -p $(LOGS)
+	@if [ -n "$(RUN_ID)" ] && [ -f $(LOGS)/$(1).failed ] && [ "$$(cat $(LOGS)/$(1).failed)" = "$(RUN_ID)" ]; then \
+	  echo "$(1): FAILED earlier in this run, not run again, log in $(LOGS)/$(1).log"; exit 1; \
+	fi
 	@echo "$(1): running, log in $(LOGS)/$(1).log"
 	@start=$$(date +%s); \
 	if ! $(2) > $(LOGS)/$(1).log 2>&1; then \
-	  tail -n 30 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; \
+	  tail -n 30 $(LOGS)/$(1).log; echo "$(1): FAILED"; echo "$(RUN_ID)" > $(LOGS)/$(1).failed; exit 1; \
 	fi; \
+	rm -f $(LOGS)/$(1).failed; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 

@@ -7,8 +7,13 @@ set_thread_count $::env(THREADS)
 # ANTENNAS
 # Diodes go in beside the gates and the changed nets are routed again, in rounds of their own until
 # none is left.
-close [open $out/route_drc.rpt w]
+# The input's own violations stand until a round routes again.
+file copy -force [file join [file dirname $::env(INPUT)] route_drc.rpt] $out/route_drc.rpt
 set result [antenna_rounds $out $::env(INPUT) $out/antenna.rpt]
+set mended [mend_rounds $out $result]
+if {$mended ne $result} {
+  set result [antenna_rounds $out $mended $out/antenna.rpt]
+}
 
 # DESIGN AND CORNERS
 define_corners slow fast
@@ -47,14 +52,7 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_design_area
 
-set markers 0
-set file [open $out/route_drc.rpt]
-foreach line [split [read $file] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $file
+set markers [violation_count $out/route_drc.rpt]
 
 set summary [open $out/antenna.summary w]
 foreach corner {slow fast} {

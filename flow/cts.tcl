@@ -423,10 +423,19 @@ foreach net $trunk_nets {
   }
 }
 
+# Trunk nets are kept by name in the order they were built. Sorting the net handles themselves
+# follows their memory addresses, which change from run to run.
+set trunk_names {}
+foreach net $trunk_nets {
+  if {[$net getName] ni $trunk_names} {
+    lappend trunk_names [$net getName]
+  }
+}
+
 # Trunk nets take double width and spacing.
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
-foreach net [lsort -unique $trunk_nets] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+foreach name $trunk_names {
+  assign_ndr -ndr clock_trunk -net $name
 }
 
 # LOCAL TREES
@@ -588,8 +597,8 @@ balance_taps 4
 # rounds. Every load on a trunk net therefore gets a diode beside it before routing.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
-foreach net [lsort -unique $trunk_nets] {
-  foreach iterm [loads $net] {
+foreach name $trunk_names {
+  foreach iterm [loads [$block findNet $name]] {
     set inst [$iterm getInst]
     set diode [odb::dbInst_create $block $diode_master "trunk_diode_$diodes"]
     lassign [$inst getLocation] x y

@@ -55,12 +55,13 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 25 -cap_margin 25
 
 # Clock pins get their slew limit of 150 ps at the typical corner, which the flow does not load. A
-# clock buffer whose sink reads more than 180 ps at slow, about 130 ps at typical, takes the next
-# drive strength: in run 016 an rclk buffer gave 251 ps at slow and 184 ps at typical.
+# clock buffer whose sink reads more than 160 ps at slow takes the next drive strength: in run 016 an
+# rclk buffer gave 251 ps at slow and 184 ps at typical, and run 021 signed off at 145 ps typical
+# with 180 ps as the bound.
 set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set upsized {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 0.18} continue
+  if {[get_property $pin slew_max] <= 0.16} continue
   set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
@@ -72,7 +73,9 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: clock buffers upsized for clock-pin slew: [dict size $upsized]"
 
-repair_timing -setup -hold -setup_margin 0.03 -hold_margin 0.03 -repair_tns 100 -verbose
+# The margins are the spread between runs of one commit after the antenna rounds, about 0.1 ns for
+# setup and 0.02 ns for hold, so that a round started from the worse figure still closes.
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
 set_case_analysis 0 [get_ports scan_mode]
 
 set locked {}
@@ -118,6 +121,10 @@ if {$changed} {
 check_placement -verbose
 write_db $out/eco_routed.odb
 set result [antenna_rounds $out $out/eco_routed.odb $out/antenna.rpt]
+set mended [mend_rounds $out $result]
+if {$mended ne $result} {
+  set result [antenna_rounds $out $mended $out/antenna.rpt]
+}
 set antenna_nets [check_antenna_file $result $out/antenna.rpt]
 # The result is kept under a name that make does not delete when the stage fails, and copied to the
 # stage's result at the end.
@@ -131,14 +138,7 @@ foreach mode {func shift} {
     >@ stdout 2>@ stderr
 }
 
-set markers 0
-set file [open $out/route_drc.rpt]
-foreach line [split [read $file] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $file
+set markers [violation_count $out/route_drc.rpt]
 
 set summary [open $out/eco.summary w]
 set misses {}

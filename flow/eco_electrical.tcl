@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: macro outputs given a buffer: $dout_buffers"
 
-repair_timing -setup -hold -setup_margin 0.03 -hold_margin 0.03 -repair_tns 100 -verbose
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
 set_case_analysis 0 [get_ports scan_mode]
 
 set locked {}
@@ -145,6 +145,10 @@ if {$changed} {
 check_placement -verbose
 write_db $out/eco_routed.odb
 set result [antenna_rounds $out $out/eco_routed.odb $out/antenna.rpt]
+set mended [mend_rounds $out $result]
+if {$mended ne $result} {
+  set result [antenna_rounds $out $mended $out/antenna.rpt]
+}
 set antenna_nets [check_antenna_file $result $out/antenna.rpt]
 # The result is kept under a name that make does not delete when the stage fails, and copied to the
 # stage's result at the end.
@@ -158,14 +162,7 @@ foreach mode {func shift} {
     >@ stdout 2>@ stderr
 }
 
-set markers 0
-set file [open $out/route_drc.rpt]
-foreach line [split [read $file] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $file
+set markers [violation_count $out/route_drc.rpt]
 
 set summary [open $out/eco.summary w]
 set misses {}

@@ -53,13 +53,15 @@ report_worst_slack -min -digits 3
 # TIMING REPAIR
 # Routed wires read about 0.6 ns worse than the placement estimate on the correlator sums and the
 # scale multiply. Repair runs on the routes, and only the nets that legalization moved are routed again.
-# The margins cover the SRAM read and write paths, which read up to 0.1 ns worse once extracted.
+# The hold margin covers the SRAM read and write paths, which read up to 0.1 ns worse once extracted.
+# The setup margin of 0.3 ns adds the run-to-run spread of this stage to it: two runs of one commit
+# that differed only in the names of the trunk diodes read +0.076 and -0.090 ns here.
 step "repair_design"
 repair_design -slew_margin $estimate_margin -cap_margin $estimate_margin -verbose
 route_moved_nets
 
 step "repair_timing"
-repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.1 -repair_tns 100 -verbose
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.1 -repair_tns 100 -verbose
 route_moved_nets
 
 # ANTENNAS

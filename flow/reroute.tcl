@@ -75,3 +75,55 @@ proc check_antenna_file {db report} {
   puts "antenna nets in [file tail $db]: $count"
   return $count
 }
+
+# Signal nets named in the router's violation report, supplies left out.
+proc violating_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return $names
+}
+
+proc violation_count {report} {
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# A router violation that the routing rounds leave behind is mended in child sessions, two at most,
+# each of which drops the wires of the signal nets concerned and routes them afresh. The result is
+# the last session's database, or the input if nothing was left.
+proc mend_rounds {out input} {
+  set current $input
+  for {set round 1} {$round <= 2} {incr round} {
+    set count [violation_count $out/route_drc.rpt]
+    if {$count == 0} break
+    set names [violating_nets $out/route_drc.rpt]
+    puts "mend round $round: $count router violations on [llength $names] signal nets: [lrange $names 0 9]"
+    if {![llength $names]} break
+    set list_file $out/mend_nets_$round.txt
+    set file [open $list_file w]
+    puts $file [join $names \n]
+    close $file
+    file copy -force $out/route_drc.rpt $out/route_drc_before_mend_$round.rpt
+    set next $out/mend_round_$round.odb
+    exec env INPUT=$current OUTPUT=$next NETS=$list_file STAGE_DIR=$out \
+      openroad -exit -no_init -threads $::env(THREADS) flow/mend_round.tcl >@ stdout 2>@ stderr
+    set current $next
+  }
+  return $current
+}

@@ -89,6 +89,7 @@ SIGNOFF_STEPS = \
 
 signoff:
 	@start=$$(date +%s); passed=0; failed=0; \
+	export RUN_ID=$$(date +%s%N); \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  begin=$$(date +%s); \
