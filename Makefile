@@ -128,6 +128,7 @@ $(OUT)/check/floorplan_check.txt: $(OUT)/check/inputs.sha
 -include flow/backend.mk
 -include flow/reset.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 # SCAN SHIFT
 # Every chain is shifted on the placed netlist in CI and on the final netlist at sign-off. The
