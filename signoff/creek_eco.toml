@@ -1,0 +1,119 @@
+include = ["signoff/creek.limits.toml", "signoff/creek.power.toml"]
+design = "eco/design.json"
+
+[files]
+synth = "build/creek_eco/synth/creek.v"
+odb = "build/creek_eco/final/creek.odb"
+gds = "build/creek_eco/final/creek.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[timing]
+max_fanout = 8
+
+# Shift mode keeps the functional budgets, so that no path from a port goes untimed.
+[[timing.port]]
+name = "rc_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "sv_*"
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is added after synthesis (scan replacement before the grid, chains stitched after placement), so equivalence compares functional mode with scan_en low. scan_mode stays free, because its reset bypass is in the RTL and is proved with the rest."
+
+[[crossing]]
+scheme = "other"
+from = ["srst_n", "rrst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset_sync instances to give the tester the resets. In test mode srst_n and rrst_n therefore reach the clear pin of every register of their domain without a synchronizer. The bypass is never set in functional operation."
+
+[[crossing]]
+scheme = "reset"
+from = ["srst_n", "rrst_n"]
+modes = ["func"]
+reason = "Both resets assert asynchronously and are released through the two flops of u_srst_sync (sclk) and u_rrst_sync (rclk). srst_n also enters the rclk side through the sync_bit u_ring_node.u_sync_srst, which gives the SCLK_RESET status flag."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.servo_enable", "u_ring_node.clear_req", "u_ring_node.arm_req", "u_ring_node.cap_req", "u_ring_node.snap_req"]
+reason = "Ring levels into sclk (SERVO_EN and the status-clear, capture-arm, capture-read and snapshot requests). Each is a register output into its own sync_bit pair in wedge_seq. The requests are four-phase handshakes with the acknowledges of the next entry."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_wedge_seq.clear_ack", "u_wedge_seq.arm_ack", "u_capture_store.read_ack", "u_wedge_seq.snap_ack", "u_wedge_seq.servo_idle", "u_wedge_seq.capture_busy", "u_wedge_seq.capture_done"]
+reason = "sclk levels into rclk (the status-clear, capture-arm, capture-read and snapshot acknowledges, SERVO_IDLE, CAPTURE_BUSY and CAPTURE_DONE). Each is a register output into its own sync_bit pair in ring_node."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.tid_start", "u_ring_node.tid_len", "u_ring_node.tid_level", "u_ring_node.f1_start", "u_ring_node.f2_start", "u_ring_node.field_len", "u_ring_node.chevron_k", "u_ring_node.cons_limit"]
+reason = "Window and chevron configuration held in the ring registers. wedge_seq copies it only while the synchronized SERVO_EN is high and no wedge is in flight, and the ring refuses writes to these registers unless SERVO_EN is 0 and the sclk side is idle or in reset, so they are stable when the copy is taken. A copy taken while rrst_n clears them is dropped, because a copy is used only after the enable has stayed high four more cycles."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cap_reader", "u_ring_node.cap_word"]
+reason = "Capture read address (reader and word), loaded by the ring one rclk cycle before it raises the read request and unchanged while the request is high. The capture store enables the macro and loads the read data only from the synchronized request (cap_req_sync)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture_store.read_data"]
+reason = "Capture read data, registered once for each read and then held, with no reset, until the next read. The ring node takes it into the response frame only while the synchronized acknowledge (u_ring_node.u_sync_cap_ack) is high."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_wedge_seq.snap_counts"]
+to = ["u_ring_node.counts"]
+reason = "Counter snapshot, loaded at the sclk edge that raises the snapshot acknowledge and held, with no reset, until the next request. The ring node copies it only while the synchronized acknowledge (u_ring_node.u_sync_snap_ack) is high."
+
+[[coverage.exclude]]
+module = "gate_monitor"
+reason = "simulation-only checker of the clock gates: region_name is called only from the message of a failing assertion, and the final summary skips its figures only in a run that never leaves sclk reset, so neither runs on a passing design"
+
+[[coverage.exclude]]
+module = "ring_node"
+text = ["default: begin"]
+reason = "the frame state machine leaves reset in IDLE and only ever assigns its six named states, so codes 6 and 7 and the default arm of its case are unreachable"
