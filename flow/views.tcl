@@ -166,7 +166,8 @@ switch $view {
       return $arcs
     }
 
-    # Clock arrivals at each clock port's first pins and at the budgets' reference registers.
+    # Clock arrivals at each clock port's first pins and at the budgets' reference registers. The first
+    # pins' arrivals count from their own clock edge, since a fall arrives half a period after the rise.
     proc clock_arrivals {clock_ports} {
       set arrivals {}
       dict for {clock port} $clock_ports {
@@ -178,8 +179,9 @@ switch $view {
         }
         foreach side {max min} {
           foreach transition {rise fall} {
+            set edge [sta::time_sta_ui [[sta::find_clock $clock] time $transition]]
             dict set arrivals port $clock $side $transition \
-              [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin arrival_${side}_$transition}]]
+              [expr {[tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin arrival_${side}_$transition}]] - $edge}]
           }
         }
       }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import math
 import re
 import sys
 
@@ -19,6 +20,7 @@ TIMING_TYPES = {
     "min_clock_tree_path": "clock_tree_path", "max_clock_tree_path": "clock_tree_path",
 }
 TIME_UNITS = {"1ps": 1e-3, "10ps": 1e-2, "100ps": 0.1, "1ns": 1.0}
+DELAYS = ("clock_to_output", "clock_tree_path")
 
 
 class Group:
@@ -74,7 +76,7 @@ def pins(group):
 def rewritten(line, operation, value):
     head, body, tail = re.match(r'^(\s*values\s*\(\s*")(.*)("\s*\)\s*;\s*)$', line.rstrip("\n")).groups()
     numbers = [float(text) + value if operation == "shift" else value for text in body.split(",")]
-    return head + ",".join(f"{number:.5f}" for number in numbers) + tail + "\n"
+    return head + ",".join(f"{number:.5f}" for number in numbers) + tail + "\n", numbers
 
 
 def main():
@@ -101,11 +103,18 @@ def main():
             raise SystemExit(f"model_arcs: {key} is corrected twice")
         if row["operation"] not in ("shift", "set"):
             raise SystemExit(f"model_arcs: unknown operation {row['operation']}")
-        corrections[key] = (row["operation"], float(row["value_ns"]) / unit)
+        try:
+            value = float(row["value_ns"])
+        except ValueError:
+            value = math.nan
+        if not math.isfinite(value):
+            raise SystemExit(f"model_arcs: {key} has no finite value ({row['value_ns']})")
+        corrections[key] = (row["operation"], value / unit)
 
     used = set()
     problems = []
     edits = {}
+    tree_paths = {}
     for pin in pins(library):
         port = pin.argument
         for timing in (child for child in pin.children if child.name == "timing"):
@@ -127,8 +136,21 @@ def main():
                 if operation == "set" and table.argument != "scalar":
                     problems.append(f"{port}: {arc} {transition} is a table and can only be shifted")
                     continue
-                edits[table.values] = rewritten(lines[table.values], operation, value)
+                edits[table.values], numbers = rewritten(lines[table.values], operation, value)
                 used.add(key)
+
+                # A delay must not come out negative. A fall arrival measured from the rising edge, for
+                # one, takes half a period off the clock tree path.
+                if arc in DELAYS and min(numbers) < 0:
+                    problems.append(f"{port}: {arc} {transition} against '{clock}' is negative after the correction"
+                                    f" ({min(numbers) * unit:.5f} ns)")
+                if arc == "clock_tree_path":
+                    side = timing.attributes["timing_type"].split("_")[0]
+                    tree_paths[(port, transition, side)] = numbers
+    for (port, transition, side), numbers in tree_paths.items():
+        if side == "min" and (port, transition, "max") in tree_paths:
+            if max(numbers) > min(tree_paths[(port, transition, "max")]):
+                problems.append(f"{port}: min_clock_tree_path {transition} lies above max_clock_tree_path")
     for key in corrections:
         if key not in used:
             problems.append(f"{key[0]}: correction for {key[2]} {key[3]} against '{key[1]}' matches no arc")
