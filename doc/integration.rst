@@ -397,8 +397,12 @@ capture clock's insertion even where a bound ignores clock latency, and counts
 the outputs' external load twice. ``flow/views.tcl`` therefore times the flat
 design in the same session, with the derates and without them, and writes one
 correction for each arc to ``views/creek_{slow,typ,fast}.arcs.csv``.
-``scripts/model_arcs.py`` applies them to the tool's model and stops if an arc
-has no correction or a correction matches no arc.
+``scripts/model_arcs.py`` applies them to the tool's model. It stops if an
+arc has no correction, a correction matches no arc or is given twice, or a
+corrected delay comes out negative, and then writes no model.
+``make model_arcs_test`` runs it on a small model and its corrections
+(``tests/cases/model_arcs``) and on broken copies of them, each of which must
+fail.
 
 - A setup or hold arc moves by the change in its worst slack when the derates
   are taken away, with the budget's reference register held at its derated
@@ -408,50 +412,77 @@ has no correction or a correction matches no arc.
   time alone.
 - Clock-to-output arcs stay underated, because the SoC's derates apply to
   them as cell delays.
+- Clock tree paths and clock-to-output arcs lose the delay of the SDC's
+  driver on the clock port, measured from the clock edge that each arc
+  starts on (the fall comes half a period after the rise).
 - The outputs' external load is left out while the model is written, since
   the tool takes it away from the tables but not from the reduced parasitics.
 
 The model therefore matches flat timing when it is read with the func SDC,
 derates and drivers included, and each budget starts at the reference
 register's clock arrival in flat timing (the late arrival for maximum delays,
-the early one for minimum delays). ``make abstract_compare`` checks this at
-slow: the model in a wrapper against the flat netlist with the slow SPEF,
-port by port, with a limit of 50 ps on every port. Its self-test lengthens one
-output budget by 100 ps in the abstract session and must fail.
+the early one for minimum delays).
 
-The table compares run 021's slow model, written from its final database and
-that run's slow SPEF, with flat timing of the same files. Slacks are in ns,
-each bus is shown at its worst port, and a diff is abstract minus flat, the
-largest among the bus's ports.
+Abstract against flat timing
+----------------------------
 
-=====================  =====  ==========  ========  ======  =========  ========  ======
-bus                    ports  setup flat  abstract  diff    hold flat  abstract  diff
-=====================  =====  ==========  ========  ======  =========  ========  ======
-``rc_head``                4       3.231     3.231  +0.000      0.346     0.346  -0.000
-``rc_sample_a``           24       2.640     2.640  +0.000      0.310     0.309  -0.000
-``rc_sample_b``           24       3.058     3.058  +0.001      0.572     0.572  -0.000
-``rc_servo_gate``          1       3.221     3.221  +0.000      0.505     0.505  -0.000
-``rc_zone``                5       3.096     3.096  +0.000      0.429     0.429  -0.000
-``ring_in_data``           8       6.232     6.231  -0.001      0.441     0.442  +0.001
-``ring_in_valid``          1       5.768     5.767  -0.001      0.434     0.435  +0.001
-``ring_out_data``          8      15.194    15.195  +0.001      1.880     1.879  -0.001
-``ring_out_valid``         1      18.177    18.178  +0.001      0.501     0.500  -0.001
-``rrst_n``                 1       6.804     6.804  +0.000       none      none    none
-``scan_in``                9       4.541     4.542  -0.001      0.497     0.497  +0.001
-``scan_out``               9       4.486     4.485  +0.001      0.569     0.569  -0.001
-``srst_n``                 1       4.327     4.327  +0.000       none      none    none
-``sv_pos``                32       3.594     3.595  +0.001      0.652     0.652  -0.001
-``sv_pos_consistent``      1       3.570     3.570  +0.000      1.018     1.018  -0.000
-``sv_pos_valid``           1       3.536     3.536  +0.000      1.050     1.050  -0.000
-=====================  =====  ==========  ========  ======  =========  ========  ======
+``make abstract_compare`` checks this at slow, typical and fast, and
+``make abstract_compare_<corner>`` checks one corner. Each corner runs in
+sessions of its own, because with several corners loaded the fast timing
+takes the slow clock arrivals. The flat session reads the netlist, that
+corner's SPEF and cell libraries and the func SDC. The abstract session
+reads that corner's model in a wrapper with one port for each port of the
+block, together with the SDC's port constraints, and each port budget starts
+at the reference register's arrival from the flat session. Every port's
+worst setup and hold slack must agree within 50 ps. The report of each
+corner is ``views/check/abstract_compare_<corner>.txt``, with a table per
+port and per bus.
 
-The largest difference is +0.001 ns (``ring_out_data[3]`` setup), so the
-model passes at 50 ps. ``scan_en`` and ``scan_mode`` are constant in func
-mode and have no path, and the resets have no hold check. Run 021's own slow
-model, written without the corrections, fails the same check with 207
-problems: ``srst_n`` and ``rrst_n`` setup +1.002 and +0.972 ns, ``ring_in_``
-setup up to +0.588 ns, the other inputs +0.12 to +0.18 ns in setup and hold,
-and the outputs up to -0.084 ns in setup and +0.063 ns in hold.
+Each report also holds two self-tests, which must fail:
+
+- one output budget (``sv_pos[0]``) 100 ps longer in the abstract session,
+- another corner's model in place of the corner's own (fast at slow, and
+  slow at typical and at fast), as a session with several corners loaded
+  would write it.
+
+Run 021's models, written from its final database, give these figures. Slacks
+are in ns, and a difference is abstract minus flat.
+
+======  ===========  ===========  ==========  ==========  ======================  ============
+corner  setup flat   setup        hold flat   hold        largest difference      another
+                     abstract                 abstract                            corner's
+                                                                                  model
+======  ===========  ===========  ==========  ==========  ======================  ============
+slow    2.640        2.640        0.310       0.309       +0.001                  fails, 258
+                                                          (``ring_out_data[3]``   problems
+                                                          setup)
+typ     3.339        3.340        0.181       0.181       +0.001                  fails, 257
+                                                          (``sv_pos[28]`` setup)  problems
+fast    3.716        3.716        0.105       0.105       -0.001                  fails, 257
+                                                          (``ring_in_data[0]``    problems
+                                                          hold)
+======  ===========  ===========  ==========  ==========  ======================  ============
+
+The slack columns give the worst port, which is ``rc_sample_a[4]`` in setup
+and ``rc_sample_a[1]`` in hold at every corner. Every corner passes, and the
+lengthened budget fails by 0.099 ns in setup and in hold at each of them.
+With the slow model at fast, output hold reads 0.89 to 2.44 ns better than
+flat timing, which would hide hold misses in the SoC. ``scan_en`` and
+``scan_mode`` are constant in func mode and have no path, and the resets have
+no hold check.
+
+Run 021's own slow model, written without the arc corrections, fails the
+same check with 207 problems: ``srst_n`` and ``rrst_n`` setup +1.002 and
++0.972 ns, ``ring_in_`` setup up to +0.588 ns, the other inputs +0.12 to
++0.18 ns in setup and hold, and the outputs up to -0.084 ns in setup and
++0.063 ns in hold.
+
+The models of release 1.0 have falling-edge clock tree paths half a period
+short, and negative (``sclk`` minimum -2.349 ns at slow), because that
+correction measured the fall from the rising edge. The comparison does not
+see them, since every register of the block is clocked on the rising edge.
+Written again from run 021's database, the slow model gives 1.906 ns there,
+and every other arc is unchanged in each model.
 
 Open items
 ==========
@@ -459,7 +490,8 @@ Open items
 - Some sign-off figures of run 021 pass with little room: clock-pin slew
   144.99 ps at typical against 150 ps, one register output at 294 fF against
   300 fF, and setup +0.042 ns in shift mode at slow.
-- The timing abstract is compared with flat timing at slow alone.
+- The clock tree paths of the timing models are not compared with the flat
+  clock arrivals.
 - The IR drop assumes feed points only at both ends of every TopMetal1
   stripe, because the SoC's TopMetal2 straps are not known. The block's share
   is recomputed once they are.

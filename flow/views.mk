@@ -63,16 +63,24 @@ $(VIEWS)/check/constraints_%.txt: $(VIEWS)/creek_%.sdc $(VIEWS)/creek.v flow/vie
 	$(call run,views_check_sdc_$*,$(CHECK_RUN) CHECK=constraints MODE=$* $(OPENROAD) flow/views_check.tcl)
 
 # ABSTRACT AGAINST FLAT
-# The slow model in a wrapper against the flat netlist with the slow parasitics, port by port, each in
-# a session of its own. The report keeps the self-test, which lengthens one output budget in the
-# abstract session and must fail.
-.PHONY: abstract_compare
-abstract_compare: $(VIEWS)/check/abstract_compare.txt
+# Each corner's model in a wrapper against the flat netlist with that corner's parasitics and cell
+# libraries, port by port, each session with its corner alone. The report keeps two self-tests, which
+# must fail: one output budget 100 ps longer, and another corner's model in place of the corner's own.
+ABSTRACT_COMPARE_TARGETS := $(foreach corner,$(VIEW_CORNERS),abstract_compare_$(corner))
+.PHONY: abstract_compare $(ABSTRACT_COMPARE_TARGETS)
+abstract_compare: $(ABSTRACT_COMPARE_TARGETS)
+$(ABSTRACT_COMPARE_TARGETS): abstract_compare_%: $(VIEWS)/check/abstract_compare_%.txt
 
-$(VIEWS)/check/abstract_compare.txt: $(VIEWS)/creek_slow.lib $(VIEWS)/creek_slow.spef $(VIEWS)/creek.v $(VIEWS)/creek.lef \
-  scripts/abstract_compare.tcl constraints/func.sdc flow/settings.tcl
+$(VIEWS)/check/abstract_compare_%.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/creek_$(corner).lib) $(VIEWS)/creek_%.spef \
+  $(VIEWS)/creek.v $(VIEWS)/creek.lef scripts/abstract_compare.tcl constraints/func.sdc flow/settings.tcl
 	@mkdir -p $(@D)
-	$(call run,abstract_compare,$(CHECK_RUN) $(OPENROAD) scripts/abstract_compare.tcl)
+	$(call run,abstract_compare_$*,$(CHECK_RUN) CORNER=$* $(OPENROAD) scripts/abstract_compare.tcl)
+
+# MODEL CORRECTIONS
+# model_arcs.py on a small model and its corrections, and on broken copies of them that must fail.
+.PHONY: model_arcs_test
+model_arcs_test:
+	$(PYTHON) scripts/test_model_arcs.py
 
 # SIGN-OFF
 # The whole flow to GDS, the views, the sign-off run and the project's own checks. Every step runs, a

@@ -1,11 +1,26 @@
 source flow/settings.tcl
 set views $::env(VIEWS)
-set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$views/check/abstract_compare.txt"}]
+set corner $::env(CORNER)
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$views/check/abstract_compare_$corner.txt"}]
 set work [file rootname $report]
 set session [expr {[info exists ::env(COMPARE_SESSION)] ? $::env(COMPARE_SESSION) : "driver"}]
 set limit 0.050
 set self_test_port {sv_pos[0]}
 set self_test_shift 0.100
+
+# CORNER LIBRARIES
+# Each session loads one corner alone. With several loaded, a clock's latency mixes them, and the fast
+# timing takes the slow clock arrivals.
+set corner_libs(slow) [concat $slow_lib $macro_slow_libs]
+set corner_libs(fast) [concat $fast_lib $macro_fast_libs]
+set corner_libs(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $macro_masters {
+  lappend corner_libs(typ) $sram_dir/lib/${master}_typ_1p20V_25C.lib
+}
+if {![info exists corner_libs($corner)]} {
+  error "abstract compare: unknown corner $corner"
+}
+set other_corner [dict get {slow fast typ slow fast slow} $corner]
 
 # PORT SLACKS
 # Inputs count the paths from the port, outputs the paths to it. A port without a path has no entry.
@@ -63,10 +78,12 @@ switch $session {
     foreach lef $macro_lefs {
       read_lef $lef
     }
-    read_views
+    foreach lib $corner_libs($corner) {
+      read_liberty $lib
+    }
     read_verilog $views/creek.v
     link_design creek
-    read_spef $views/creek_slow.spef
+    read_spef $views/creek_$corner.spef
 
     # The port budgets name a register inside the block as their reference. Its clock arrival is
     # recorded here, so that the abstract session can start its budgets at the same time.
@@ -149,8 +166,9 @@ switch $session {
     set flat [read_data $work/flat.dat]
     read_lef $tech_lef
     read_lef $views/creek.lef
-    read_liberty $slow_lib
-    read_liberty $views/creek_slow.lib
+    set model $views/creek_[expr {[info exists ::env(COMPARE_MODEL)] ? $::env(COMPARE_MODEL) : $corner}].lib
+    read_liberty [lindex $corner_libs($corner) 0]
+    read_liberty $model
     read_verilog $work/creek_top.v
     link_design creek_top
 
@@ -161,7 +179,7 @@ switch $session {
         lappend supplies [$mterm getName]
       }
     }
-    set channel [open $views/creek_slow.lib]
+    set channel [open $model]
     set model_pins [lsort [regexp -all -inline {pin\("[^"]+"\)} [read $channel]]]
     close $channel
     set model_pins [lsort [lmap pin $model_pins {
@@ -386,8 +404,9 @@ switch $session {
       lassign [compare $flat $abstract] rows port_failures unconstrained largest
       lappend failures {*}$port_failures
 
-      lappend lines "Slack in ns at the slow corner, func mode. Flat: creek.v, creek_slow.spef and the func"
-      lappend lines "constraints. Abstract: creek_slow.lib in the wrapper creek_top with the port constraints."
+      lappend lines "Slack in ns at the $corner corner, func mode. Flat: creek.v, creek_$corner.spef, the $corner"
+      lappend lines "libraries and the func constraints. Abstract: creek_$corner.lib in the wrapper creek_top with"
+      lappend lines "the port constraints."
       lappend lines "A diff is abstract minus flat, and for a bus the one of largest size among its ports."
       lappend lines ""
       dict for {clock fields} [dict get $flat latency] {
@@ -443,6 +462,27 @@ switch $session {
           }
         } else {
           lappend failures "self-test: a 100 ps longer output delay on $self_test_port was not caught"
+        }
+      }
+
+      # The abstract session is run once more with another corner's model in place of its own. Ports
+      # over the limit must follow, or the check could not tell the corners apart.
+      lassign [run_session abstract_other_corner $work/other_corner.dat [list COMPARE_MODEL $other_corner]] \
+        other other_error
+      if {$other_error ne ""} {
+        lappend failures "self-test: $other_error"
+      } else {
+        lassign [compare $flat $other] - caught - other_largest
+        set caught [lmap failure $caught {if {$failure in $failures} continue; set failure}]
+        if {[llength $caught]} {
+          lappend self_test [format "Self-test, creek_%s.lib in place of creek_%s.lib, fails as it must: %d problems,\
+largest difference %+.3f ns (%s at %s):" $other_corner $corner [llength $caught] [lindex $other_largest 0] \
+            [lindex $other_largest 2] [lindex $other_largest 1]]
+          foreach failure [lrange $caught 0 2] {
+            lappend self_test "  FAIL $failure"
+          }
+        } else {
+          lappend failures "self-test: creek_$other_corner.lib in place of creek_$corner.lib was not caught"
         }
       }
     }

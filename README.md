@@ -134,7 +134,10 @@ Open:
   budget).
 - The IR drop assumes feed points at both ends of every TopMetal1 stripe,
   since the SoC's TopMetal2 straps are not known.
-- The timing abstract is compared with flat timing at slow only.
+- The timing abstract is compared with flat timing at slow, typical and fast
+  on every port, but its clock tree paths are not. Release 1.0's models have
+  falling-edge clock tree paths half a period short; views written now carry
+  the right ones (integration notes, section Abstract against flat timing).
 - The SRAM models for simulation and timing are the kit's; every figure that
   rests on them is an estimate.
 
