@@ -179,7 +179,8 @@ CI_STEPS = \
   "$(MAKE) --no-print-directory place && signoff run signoff/creek.toml --early $(OUT)/place/creek.odb --out $(BUILD)/signoff-early" \
   "$(MAKE) --no-print-directory check" \
   "$(MAKE) --no-print-directory reset_sim" \
-  "$(MAKE) --no-print-directory scan_sim_place"
+  "$(MAKE) --no-print-directory scan_sim_place" \
+  "$(MAKE) --no-print-directory model_arcs_test"
 
 ci:
 	@passed=0; failed=0; \

@@ -90,7 +90,7 @@ model_arcs_test:
 SIGNOFF_OWN_CHECKS = reset_sim check clock_route scan_sim power_ratio
 SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory final" \
-  "$(MAKE) --no-print-directory views" \
+  "$(MAKE) --no-print-directory views abstract_compare" \
   "if [ ! $(BUILD) -ef build ]; then echo 'signoff/creek.toml reads build/, not $(BUILD)'; exit 1; fi; \
     signoff run signoff/creek.toml --record --out $(BUILD)/signoff" \
   $(foreach target,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory $(target)")
