@@ -23,3 +23,64 @@ eco_src:
 # The reference for equivalence with the ECO database, made by the base flow's synthesis script.
 eco_synth: eco_src
 	@$(MAKE) --no-print-directory DESIGN_JSON=eco/design.json OUT=$(BUILD)/creek_eco $(BUILD)/creek_eco/synth/creek.v
+
+# RELEASE 1.1 CASE SETS
+# The sets whose expectations change in release 1.1, written by the patched model under names of
+# their own, so that the base bench keeps reading the 1.0 files.
+ECO_CASE_SETS := ends_r2 edges_r2
+ECO_GENERATE := env PYTHONDONTWRITEBYTECODE=1 CREEK_CASES=$(CURDIR)/tests/cases $(PYTHON) $(ECO_SRC)/model/generate.py
+.PHONY: eco_cases eco_cases_check eco_model_test
+
+eco_cases: eco_src
+	$(ECO_GENERATE) --output tests/cases $(ECO_CASE_SETS)
+
+# Every set of the patched model is written into a scratch folder and compared with tests/cases,
+# which also shows that the 1.0 sets kept by release 1.1 need no new files.
+eco_cases_check: eco_src
+	@scratch=$$(mktemp -d); trap 'rm -rf "$$scratch"' EXIT; \
+	$(ECO_GENERATE) --output "$$scratch" > /dev/null; \
+	for name in $(ECO_CASE_SETS); do \
+	  test -f "$$scratch/$$name.hex" || { echo "eco_cases_check: the patched model writes no set $$name"; exit 1; }; \
+	done; \
+	differ=0; \
+	for file in "$$scratch"/*; do \
+	  if ! cmp -s "$$file" tests/cases/$$(basename "$$file"); then \
+	    echo "eco_cases_check: tests/cases/$$(basename "$$file") differs from the patched model"; \
+	    diff "$$file" tests/cases/$$(basename "$$file") | head -n 6; \
+	    differ=$$((differ + 1)); \
+	  fi; \
+	done; \
+	echo "eco_cases_check: $$(ls "$$scratch" | wc -l) files compared, $$differ differ"; \
+	test $$differ -eq 0
+
+eco_model_test: eco_src
+	env PYTHONDONTWRITEBYTECODE=1 CREEK_CASES=$(CURDIR)/tests/cases $(PYTHON) -m unittest discover -s $(ECO_SRC)/model -p 'test_*.py'
+
+# RELEASE 1.1 BENCH ON THE 1.0 RTL
+# The run must fail, and among its error lines must be the clamped wedges of ends_r2, their count
+# and the ID. Any other verdict fails the target, a run that could not be judged among them.
+ECO_BASE_CONFIG ?= eco/creek_eco_base_rtl.toml
+ECO_BASE_OUT := $(BUILD)/eco/bench-base-rtl
+ECO_BASE_MISSES := \
+  'position: ends_r2 wedge 0 (cycle [0-9]*): sv_pos 00000000 consistent 1, expected 00000000 consistent 0$$' \
+  'position: ends_r2 wedge 3 (cycle [0-9]*): sv_pos ffffffff consistent 1, expected ffffffff consistent 0$$' \
+  'ring: ends_r2 COUNT_INCONSISTENT against the case file: read 00000002, expected 00000004 ' \
+  'ring: ID: read 43524b01, expected 43524b02 '
+.PHONY: eco_bench_base_rtl
+
+eco_bench_base_rtl: eco_src
+	@mkdir -p $(BUILD)/eco
+	@status=0; signoff run $(ECO_BASE_CONFIG) --only design,bench --out $(ECO_BASE_OUT) > $(ECO_BASE_OUT).txt 2>&1 || status=$$?; \
+	grep -E '^[A-Z/]+ +(design|bench) ' $(ECO_BASE_OUT).txt || true; \
+	tail -n 1 $(ECO_BASE_OUT).txt; \
+	if [ $$status -ne 1 ] || ! tail -n 1 $(ECO_BASE_OUT).txt | grep -q '^SIGNOFF FAIL' \
+	    || ! grep -q '^PASS  *design ' $(ECO_BASE_OUT).txt || ! grep -q '^FAIL  *bench ' $(ECO_BASE_OUT).txt; then \
+	  echo "eco_bench_base_rtl: expected the design check to pass and the bench to fail (exit $$status)"; exit 1; \
+	fi; \
+	missing=0; \
+	for line in $(ECO_BASE_MISSES); do \
+	  if ! grep -h "$$line" $(ECO_BASE_OUT)/bench/run.*.log | head -n 1 | grep .; then \
+	    echo "eco_bench_base_rtl: no error line matches: $$line"; missing=$$((missing + 1)); \
+	  fi; \
+	done; \
+	test $$missing -eq 0 && echo "eco_bench_base_rtl: the 1.1 bench fails on the 1.0 RTL as expected"
