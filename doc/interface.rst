@@ -12,6 +12,10 @@ which is asynchronous to sclk. Cycle numbers, windows and the arithmetic
 behind each result are defined in *Creek-PSD specification*. Here we give what
 is seen at the ports and registers.
 
+We describe release 1.1. Releases 1.0 and 1.0.1 differ from it only in the
+consistency flag of a clamped position and in the ``ID`` register, and both
+differences are given where they apply.
+
 Ports
 =====
 
@@ -136,8 +140,25 @@ At the ends of the track range:
   below it or with a negative ``OFFSET``, gives ``sv_pos`` = 0.
 - A merged position of 2^32 or more gives ``sv_pos`` = 0xFFFF_FFFF. With 20
   track-ID bits this is reachable at the top track with a positive offset.
-- ``sv_pos_consistent`` is computed from the unsaturated V_A and V_B, so a
-  saturated position can still be flagged consistent.
+- In releases 1.0 and 1.0.1, ``sv_pos_consistent`` is computed from the
+  unsaturated V_A and V_B alone, so a saturated position can still be flagged
+  consistent.
+
+From release 1.1 on, a position whose merged value was clamped always has
+``sv_pos_consistent`` = 0, whatever ``|V_A - V_B|`` is. A merged value of
+exactly 0 or exactly 0xFFFF_FFFF is not clamped and keeps the limit rule.
+``COUNT_INCONSISTENT`` counts the pulses with ``sv_pos_consistent`` = 0 and
+therefore includes clamped positions. Latency, the valid pulse and the hold of
+``sv_pos`` and the flag are the same in every release.
+
+==========================  ==============  ==============================  ==============================
+merged value M              ``sv_pos``      ``sv_pos_consistent``, 1.0      ``sv_pos_consistent``, 1.1
+                                            and 1.0.1
+==========================  ==============  ==============================  ==============================
+M < 0                       0               ``|V_A - V_B| <= CONS_LIMIT``   0
+0 <= M <= 0xFFFF_FFFF       M               ``|V_A - V_B| <= CONS_LIMIT``   ``|V_A - V_B| <= CONS_LIMIT``
+M >= 2^32                   0xFFFF_FFFF     ``|V_A - V_B| <= CONS_LIMIT``   0
+==========================  ==============  ==============================  ==============================
 
 Ring
 ====
@@ -220,7 +241,10 @@ Addresses are 16 bits, one address per 32-bit word.
 =============================  ======================  ======  ===============
 address                        name                    access  content
 =============================  ======================  ======  ===============
-0x0000                         ``ID``                  ro      0x4352_4B01
+0x0000                         ``ID``                  ro      0x4352_4B02
+                                                               (1.1),
+                                                               0x4352_4B01
+                                                               (1.0, 1.0.1)
 0x0001                         ``CONTROL``             rw      see below
 0x0002                         ``STATUS``              ro/w1c  see below
 0x0003                         ``TID_WINDOW``          rw*     7:0 TID_START,
@@ -243,6 +267,8 @@ zone}
 0x2000 + 0x200*r + 2*w + h     capture                 ro      reader r, word
                                                                w, half h
 =============================  ======================  ======  ===============
+
+The low byte of ``ID`` is the design revision.
 
 In the table space (0x1000 to 0x17FF) the table number t is address bits 10:9
 and the entry ``{head, zone}`` bits 8:0. In the capture space (0x2000 to
