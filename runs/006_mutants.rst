@@ -452,3 +452,90 @@ reasons given in the third pass.
 The seen-to-fail and probe benches were built outside signoff, with its
 Verilator options but at ``-O0``, and they and the altered RTL copies were not
 kept. Gate-level simulation of the new sections was not run.
+
+Release 1.1
+===========
+
+Release 1.1 flags every clamped position inconsistent and reads revision 2 in
+``ID``. Its testbench is the base testbench with ``eco/bench.patch`` applied
+to the patched copy, and its case sets are written by the patched model
+(``make eco_cases``). The base testbench and the 1.0 case files are unchanged.
+
+- ``ends_r2`` is the ends set under the 1.1 rule. Wedge 0 (M = -818, readers
+  11 apart) and wedge 3 (M above 2^32, readers equal) expect the flag at 0,
+  and ``COUNT_INCONSISTENT`` reads 4 after the set in place of 2. No other
+  1.0 set changes: every set that the patched model writes equals its file
+  (``make eco_cases_check``).
+- ``edges_r2`` is new. The offset of each zone is solved so that the merged
+  value is exactly 0 and exactly 0xFFFF_FFFF (readers close, and 0.15 track
+  apart), -1 and 2^32 (clamped by one), and 2^33 and 2^34 (one upper bit
+  each). It expects ``COUNT_INCONSISTENT`` 7. The wedge at exactly 0 has
+  V_B = -3 and the one at exactly 0xFFFF_FFFF has V_B = 2^32, so neither
+  reader's own value decides the flag.
+- After each of the two sets the testbench reads ``COUNT_INCONSISTENT``
+  against the count of the flags in the case file. Every wedge of
+  ``edges_r2`` is then replayed at a consistency limit equal to its spread and
+  at one below. A clamped wedge, marked by flag bit 5 in its case file, must
+  stay at 0 at both limits.
+- ``ID`` must read 0x4352_4B02 in every run that reads it.
+
+On the 1.0 RTL (``make eco_bench_base_rtl``) the 1.1 testbench fails
+``test=basic`` with 14 errors, ``test=resets`` with 2 and ``test=ring`` with
+5, all on the flag, its count or ``ID``. Lines from ``test=basic``::
+
+    ERROR 2303.0 ns ring: ID: read 43524b01, expected 43524b02 (mask ffffffff)
+    ERROR 63152.7 ns position: ends_r2 wedge 0 (cycle 7293): sv_pos 00000000 consistent 1, expected 00000000 consistent 0
+    ERROR 66318.4 ns position: ends_r2 wedge 3 (cycle 7665): sv_pos ffffffff consistent 1, expected ffffffff consistent 0
+    ERROR 76023.0 ns ring: ends_r2 COUNT_INCONSISTENT against the case file: read 00000002, expected 00000004 (mask 0000ffff)
+    ERROR 112663.9 ns position: edges_r2 wedge 1 (cycle 13136): sv_pos 00000000 consistent 1, expected 00000000 consistent 0
+    ERROR 122743.0 ns ring: edges_r2 COUNT_INCONSISTENT against the case file: read 00000003, expected 00000007 (mask 0000ffff)
+
+The wedges at exactly 0 and 0xFFFF_FFFF pass on both versions, as the rule
+requires.
+
+Mutants of the patched RTL
+--------------------------
+
+The figures come from ``signoff run signoff/creek_eco.toml --only mutants``
+with the default seed (``-j 4``), ``--seed 2`` and ``--seed 3`` (``-j 2``
+each), on a machine shared with layout runs. The 1.0 column repeats the
+fourth pass.
+
+.. csv-table::
+   :header: "Draw", "All, 1.0", "All, 1.1", "Control, 1.0", "Control, 1.1"
+   :widths: 16, 14, 18, 16, 16
+
+   "default (CI)", "29 of 30", "29 of 30 (pass)", "16 of 20", "16 of 20 (pass)"
+   "``--seed 2``", "29 of 30", "29 of 30 (pass)", "18 of 20", "18 of 20 (pass)"
+   "``--seed 3``", "26 of 30", "26 of 30 (pass, at the bar)", "20 of 20", "20 of 20 (pass)"
+
+The survivors are those of the fourth pass, for the reasons given there:
+``read_ack``, ``snap_ack``, ``u_sync_snap_ack.stage1_q`` and ``field_two``
+never reset and ``decide`` stuck at 1 (default), ``in_tag_q`` never reset,
+``b_shift`` with ``entry_valid`` stuck at 1 and ``decide`` (``--seed 2``),
+``chevron_k`` and ``frac`` never reset, ``difference_a`` outside the window
+and the alignment-buffer read enable stuck at 1 (``--seed 3``). In the third
+draw ``a_men_q`` was set aside again, so it meets the bar exactly. The draws
+touched the merge three times (an inverted bit of ``b_minus_a`` in the flag,
+bit 33 inverted in the saturation test, both caught, and ``merged_q`` never
+reset, proved equivalent), but none landed on the new clamp term.
+
+We therefore tried four altered copies of the clamp term outside the
+repository, each with the whole 1.1 testbench:
+
+.. csv-table::
+   :header: "Clamp term", "Result", "First wedges that catch it"
+   :widths: 34, 12, 40
+
+   "``merged[35]`` alone", "fails", "``ends_r2`` 3, ``edges_r2`` 4, 7 and 8"
+   "without bit 34", "fails", "``edges_r2`` 8 (2^34)"
+   "without bit 33", "fails", "``edges_r2`` 7 (2^33)"
+   "without ``merged[35]``", "passes", "none"
+
+The last copy cannot be told apart. Every reachable merged value lies above
+-2^32, because the offset is at least -2^31 and the unwrapped position lies
+at most half a chevron period below track 0, so bits 34:32 of a negative
+value are all ones. A mutant of the sign bit in the clamp term will survive
+for the same reason.
+
+Not run on the patched RTL: coverage and gate-level simulation.
