@@ -182,14 +182,32 @@ CI_STEPS = \
   "$(MAKE) --no-print-directory scan_sim_place" \
   "$(MAKE) --no-print-directory model_arcs_test"
 
+# Release 1.1 is checked on its patched copy in a second lane beside the base steps, which share no
+# build folder with it.
+CI_ECO_STEPS = \
+  "$(MAKE) --no-print-directory eco_src && signoff run signoff/creek_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-eco" \
+  "$(MAKE) --no-print-directory eco_cases_check" \
+  "$(MAKE) --no-print-directory eco_model_test" \
+  "$(MAKE) --no-print-directory eco_bench_base_rtl"
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if bash -o pipefail -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== FAILED: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@mkdir -p $(BUILD)
+	@lane() { \
+	  name=$$1; shift; passed=0; failed=0; \
+	  for step in "$$@"; do \
+	    echo "== $$step"; begin=$$(date +%s); \
+	    if bash -o pipefail -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== FAILED: $$step"; fi; \
+	    echo "== $$(( $$(date +%s) - begin )) s"; \
+	  done; \
+	  echo "$$name: $$passed passed, $$failed failed"; \
+	  test $$failed -eq 0; \
+	}; \
+	lane base $(CI_STEPS) > $(BUILD)/ci_base.log 2>&1 & base=$$!; \
+	lane eco $(CI_ECO_STEPS) > $(BUILD)/ci_eco.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	cat $(BUILD)/ci_base.log $(BUILD)/ci_eco.log; \
+	tail -n 1 $(BUILD)/ci_base.log; tail -n 1 $(BUILD)/ci_eco.log; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)
