@@ -35,11 +35,12 @@ is the placed standard-cell area without the macros.
    "020c (trial, stopped)", "global route repair", "-1.352 before repair, -0.495 in repair", "not kept", "not reached", "not reached", "not routed", "not measured"
    "020d (trial)", "global route", "+0.103 at global route", "0 at global route", "+0.099 fast", "0 (global route)", "not routed", "not measured"
    "021 (closing run)", "GDS, whole sign-off (SIGNOFF PASS)", "+0.051 / +0.042 extracted", "0 / 0", "+0.049 fast", "0 (global route)", "0 (router and sign-off)", "523,429"
+   "022 (ECO trial)", "GDS of the release 1.1 ECO on run 021's final database, sign-off groups (bench fails on the ID revision)", "+0.027 / +0.041 extracted", "0 / 0", "+0.049 fast", "not measured", "0 (router and sign-off)", "523,450"
 
 Runs 001 and 002 are described in the record First placement, run 003 in the
 record Placement at ten CORDIC iterations, run 004 in First clock tree and
 routing, run 005 in Routable floorplan, runs 007 to 009 in First routed
-layout, runs 010 to 012 in Closure fixes, runs 013 to 015 in Closure runs, runs 016 to 019 in Closing run, and trials 020a to 020d and run 021 in Closing run, second part, all in this folder. From run 007 on, timing at global route is with
+layout, runs 010 to 012 in Closure fixes, runs 013 to 015 in Closure runs, runs 016 to 019 in Closing run, trials 020a to 020d and run 021 in Closing run, second part, and run 022 in ECO trial for release 1.1, all in this folder. From run 007 on, timing at global route is with
 the global routes' parasitics and a propagated tree, and timing after routing
 is extracted at the sign-off corners. The testbench's
 mutant and coverage runs are in Mutants and coverage.

@@ -1,0 +1,608 @@
+source flow/settings.tcl
+set out $::env(STAGE_DIR)
+
+read_db $::env(INPUT)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set changes {}
+
+# CELL FUNCTIONS
+# Each combinational cell's output function from the slow Liberty, as a Tcl expression over its
+# input pins, so that cones of the database can be evaluated.
+set functions [dict create]
+set file [open $slow_lib]
+set cell ""
+set pin ""
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+    set pin ""
+  } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+  } elseif {$pin ne "" && [regexp {^\s*function\s*:\s*"([^"]+)"} $line -> text]} {
+    if {[string match *IQ* $text]} continue
+    set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$value(&)}]
+    dict set functions $cell [list $pin [string map {* " && " + " || "} $expression]]
+  }
+}
+close $file
+
+proc combinational {inst} {
+  global functions
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && [dict exists $functions [$master getName]]}]
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# A net seen through buffers: the net that the buffer tree starts from.
+proc root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# A root net and its buffered copies.
+proc copies {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst]} {
+      lappend nets {*}[copies [[$inst findITerm X] getNet]]
+    }
+  }
+  return $nets
+}
+
+proc output_net {inst} {
+  global functions
+  return [[$inst findITerm [lindex [dict get $functions [[$inst getMaster] getName]] 0]] getNet]
+}
+
+proc driver_inst {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc input_iterms {inst} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# Value of a net for the values given to some root nets (a dict by net name).
+proc evaluate {net given} {
+  global functions
+  set net [root $net]
+  set name [$net getName]
+  if {[dict exists $given $name]} {
+    return [dict get $given $name]
+  }
+  set inst [driver_inst $net]
+  if {$inst eq "" || ![combinational $inst]} {
+    error "patch: $name is free in the evaluation"
+  }
+  lassign [dict get $functions [[$inst getMaster] getName]] output expression
+  foreach iterm [input_iterms $inst] {
+    set value([[$iterm getMTerm] getName]) [evaluate [$iterm getNet] $given]
+  }
+  return [expr $expression]
+}
+
+# Combinational fan-in of a net up to a depth of gates, buffers not counted: a dict of root net
+# name to the gate that drives it.
+proc cone {net depth} {
+  set gates [dict create]
+  set front [list [list [root $net] 0]]
+  while {[llength $front]} {
+    set front [lassign $front item]
+    lassign $item net level
+    set name [$net getName]
+    if {[dict exists $gates $name]} continue
+    set inst [driver_inst $net]
+    dict set gates $name $inst
+    if {$inst eq "" || ![combinational $inst] || $level >= $depth} continue
+    foreach iterm [input_iterms $inst] {
+      lappend front [list [root [$iterm getNet]] [expr {$level + 1}]]
+    }
+  }
+  return $gates
+}
+
+# Registers and root nets that a net depends on.
+proc support {net} {
+  global support_memo
+  set net [root $net]
+  set name [$net getName]
+  if {[info exists support_memo($name)]} {
+    return $support_memo($name)
+  }
+  set inst [driver_inst $net]
+  if {$inst eq "" || ![combinational $inst]} {
+    set support_memo($name) [list $name]
+    return $support_memo($name)
+  }
+  set names {}
+  foreach iterm [input_iterms $inst] {
+    foreach leaf [support [$iterm getNet]] {
+      if {$leaf ni $names} {
+        lappend names $leaf
+      }
+    }
+  }
+  set support_memo($name) [lsort $names]
+  return $support_memo($name)
+}
+
+# Every assignment of 0 and 1 to a list of names, as dicts.
+proc assignments {names} {
+  set result [list [dict create]]
+  foreach name $names {
+    set next {}
+    foreach partial $result {
+      lappend next [dict replace $partial $name 0] [dict replace $partial $name 1]
+    }
+    set result $next
+  }
+  return $result
+}
+
+# REGISTERS BY NAME
+# Registers keep their RTL names through the flow, with the mapper's suffix after the $.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [combinational $inst]} continue
+  set name [regsub {\$.*$} [string map {\\ ""} [$inst getName]] ""]
+  dict set registers $name $inst
+}
+
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name]} {
+    error "patch: no register $name"
+  }
+  return [dict get $registers $name]
+}
+
+proc data_net {name} {
+  return [[[register $name] findITerm D] getNet]
+}
+
+# PLACEMENT
+# A new cell goes to the nearest run of free or filler sites in the rows around its target. The
+# fillers on that run are removed, no other cell moves, and the rest of the gap is filled later.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows [$block getRows]
+
+proc row_cells {row} {
+  global block
+  set box [$row getBBox]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set inst_box [$inst getBBox]
+    if {[$inst_box yMin] >= [$box yMax] || [$inst_box yMax] <= [$box yMin]} continue
+    lappend cells [list [$inst_box xMin] [$inst_box xMax] $inst]
+  }
+  return [lsort -integer -index 0 $cells]
+}
+
+proc is_filler {inst} {
+  return [string match sg13g2_fill_* [[$inst getMaster] getName]]
+}
+
+proc place_near {inst x y} {
+  global rows site_width
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row [lsort -command [list row_distance $y] $rows] {
+    set box [$row getBBox]
+    if {$best ne "" && abs([$box yMin] - $y) > [lindex $best 0]} break
+    # Sites held by cells other than fillers.
+    set held {}
+    foreach cell [row_cells $row] {
+      lassign $cell left right other
+      if {![is_filler $other]} {
+        lappend held [list $left $right]
+      }
+    }
+    lappend held [list [$box xMax] [$box xMax]]
+    set start [$box xMin]
+    foreach span $held {
+      lassign $span left right
+      set gap_end [expr {$left - $width}]
+      if {$gap_end >= $start} {
+        set position [expr {min(max($x - $width / 2, $start), $gap_end)}]
+        set position [expr {[$box xMin] + (($position - [$box xMin]) / $site_width) * $site_width}]
+        if {$position < $start} {
+          incr position $site_width
+        }
+        if {$position <= $gap_end} {
+          set distance [expr {abs($position + $width / 2 - $x) + abs([$box yMin] - $y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row $position]
+          }
+        }
+      }
+      set start [expr {max($start, $right)}]
+    }
+    if {$best ne "" && [lindex $best 0] == 0} break
+  }
+  if {$best eq ""} {
+    error "patch: no room for [$inst getName]"
+  }
+  lassign $best distance row position
+  set box [$row getBBox]
+  foreach cell [row_cells $row] {
+    lassign $cell left right other
+    if {[is_filler $other] && $left < $position + $width && $right > $position} {
+      odb::dbInst_destroy $other
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $position [$box yMin]
+  $inst setPlacementStatus PLACED
+  puts "patch: [$inst getName] at [expr {$position / 1000.0}] [expr {[$box yMin] / 1000.0}], [expr {$distance / 1000.0}] um from its target"
+}
+
+proc row_distance {y first second} {
+  set a [expr {abs([[$first getBBox] yMin] - $y)}]
+  set b [expr {abs([[$second getBBox] yMin] - $y)}]
+  return [expr {$a < $b ? -1 : ($a > $b ? 1 : 0)}]
+}
+
+proc add_cell {master name connections reason} {
+  global db block changes
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  lappend changes [list added $name $master $reason]
+  return $inst
+}
+
+proc remove_cell {inst reason} {
+  global changes
+  set location [$inst getLocation]
+  lappend changes [list removed [$inst getName] [[$inst getMaster] getName] $reason]
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  return $location
+}
+
+# Of a root net and its buffered copies, the one with a pin nearest to a point.
+proc nearest_copy {net x y} {
+  set best ""
+  set front [list $net]
+  while {[llength $front]} {
+    set front [lassign $front current]
+    foreach iterm [$current getITerms] {
+      lassign [$iterm getAvgXY] found px py
+      if {!$found} continue
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $current]
+      }
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        lappend front [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# POSITION CHECK
+# The clamp selects are the nets that every merged_q data input depends on and that drive the
+# per-bit gates in front of the registers. A select is taken as a clamp only if, for every bit, any
+# select at 1 fixes the register's next value and all selects at 0 let the merged bit through.
+set merged {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend merged [root [data_net "u_position_calc.merged_q\[$bit\]"]]
+}
+
+set common ""
+foreach net $merged {
+  set names [dict keys [cone $net 3]]
+  if {$common eq ""} {
+    set common $names
+  } else {
+    set kept {}
+    foreach name $common {
+      if {$name in $names} {
+        lappend kept $name
+      }
+    }
+    set common $kept
+  }
+}
+
+set selects {}
+set local_gates [dict create]
+foreach net $merged {
+  set gates {}
+  set front [list $net]
+  while {[llength $front]} {
+    set front [lassign $front current]
+    set inst [driver_inst $current]
+    if {$inst eq "" || ![combinational $inst]} continue
+    set inputs [lmap iterm [input_iterms $inst] {root [$iterm getNet]}]
+    set shared [lmap input $inputs {expr {[$input getName] in $common ? $input : [continue]}}]
+    if {$current ne $net && ![llength $shared]} continue
+    lappend gates $inst
+    foreach input $inputs {
+      if {[$input getName] in $common} {
+        if {[$input getName] ni [lmap select $selects {$select getName}]} {
+          lappend selects $input
+        }
+      } else {
+        lappend front $input
+      }
+    }
+  }
+  dict set local_gates [$net getName] $gates
+}
+puts "patch: clamp selects [lmap select $selects {$select getName}]"
+if {[llength $selects] < 1 || [llength $selects] > 4} {
+  error "patch: [llength $selects] clamp selects found"
+}
+
+set select_names [lmap select $selects {$select getName}]
+foreach net $merged {
+  set leaves {}
+  foreach inst [dict get $local_gates [$net getName]] {
+    foreach iterm [input_iterms $inst] {
+      set input [root [$iterm getNet]]
+      set name [$input getName]
+      if {$name ni $select_names && $name ni $leaves && [driver_inst $input] ni [dict get $local_gates [$net getName]]} {
+        lappend leaves $name
+      }
+    }
+  }
+  foreach chosen [assignments $select_names] {
+    set clamp [expr {[lsearch [dict values $chosen] 1] >= 0}]
+    set seen {}
+    foreach rest [assignments $leaves] {
+      set value [evaluate $net [dict merge $chosen $rest]]
+      if {$value ni $seen} {
+        lappend seen $value
+      }
+    }
+    if {$clamp != ([llength $seen] == 1)} {
+      error "patch: [$net getName] is not clamped by the OR of its selects at $chosen"
+    }
+  }
+}
+
+# Flag: the old comparison and no clamp
+set flag [register u_position_calc.consistent_q]
+set flag_pin [$flag findITerm D]
+set old_flag [$flag_pin getNet]
+lassign [pin_xy $flag_pin] x y
+set flag_cone [cone $old_flag 3]
+foreach select $selects {
+  if {[dict exists $flag_cone [$select getName]]} {
+    error "patch: consistent_q already depends on the clamp select [$select getName]"
+  }
+}
+set gate [dict get {1 sg13g2_inv_1 2 sg13g2_nor2_1 3 sg13g2_nor3_1 4 sg13g2_nor4_1} [llength $selects]]
+set pins [dict get {1 {A} 2 {A B} 3 {A B C} 4 {A B C D}} [llength $selects]]
+# The incremental global route gives guides to the nets that the edits below create or change.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set unclamped [odb::dbNet_create $block u_position_calc.eco_unclamped]
+set connections {}
+foreach pin $pins select $selects {
+  lappend connections $pin [nearest_copy $select $x $y]
+}
+set touched [list $old_flag $unclamped]
+foreach {pin net} $connections {
+  lappend touched $net
+}
+set nor [add_cell $gate u_position_calc.eco_clamp_nor [concat $connections Y $unclamped] \
+  "clamp selects of merged_q into the consistency flag"]
+$flag_pin disconnect
+set flag_input [odb::dbNet_create $block u_position_calc.eco_consistent]
+set and [add_cell sg13g2_and2_1 u_position_calc.eco_flag_and [list A $old_flag B $unclamped X $flag_input] \
+  "consistent_q is low for a clamped position"]
+$flag_pin connect $flag_input
+lappend touched $flag_input
+place_near $and $x $y
+lassign [pin_xy [$and findITerm B]] x y
+place_near $nor $x $y
+
+# IDENTIFICATION REGISTER
+# Register address 0 reads ID_VALUE, whose bit 0 moves to bit 1. Result bits 0 and 1 are loaded
+# into frame bits 8 and 9, which synthesis names after the table write data that they also drive.
+# The address-0 decode is found by its function over the address registers, and its term in the
+# bit-0 read mux by the gate that it forces.
+set bit0 [root [data_net "u_ring_node.tab_wdata\[8\]"]]
+set bit1 [root [data_net "u_ring_node.tab_wdata\[9\]"]]
+set address {}
+foreach bit {0 1 2 3} {
+  lappend address [[[register "u_ring_node.tab_addr\[$bit\]"] findITerm Q] getNet]
+}
+set address_names [lsort [lmap net $address {[root $net] getName}]]
+
+set cone0 [cone $bit0 12]
+set cone1 [cone $bit1 12]
+set decodes {}
+dict for {name inst} $cone0 {
+  if {$inst eq "" || ![combinational $inst]} continue
+  set net [$block findNet $name]
+  if {[support $net] ne $address_names} continue
+  set zero 1
+  foreach chosen [assignments $address_names] {
+    set expected [expr {[lsearch [dict values $chosen] 1] < 0}]
+    if {[evaluate $net $chosen] != $expected} {
+      set zero 0
+      break
+    }
+  }
+  if {$zero} {
+    lappend decodes $net
+  }
+}
+if {[llength $decodes] != 1} {
+  error "patch: [llength $decodes] address-0 decodes in the bit-0 read mux"
+}
+set decode [lindex $decodes 0]
+
+# Value of a gate's output with one input pin fixed, or "" if the others still matter.
+proc forced {inst pin fixed} {
+  global functions
+  lassign [dict get $functions [[$inst getMaster] getName]] output expression
+  set others [lmap iterm [input_iterms $inst] {
+    expr {[[$iterm getMTerm] getName] eq $pin ? [continue] : [[$iterm getMTerm] getName]}
+  }]
+  set seen {}
+  foreach chosen [assignments $others] {
+    array unset value
+    array set value $chosen
+    set value($pin) $fixed
+    set result [expr $expression]
+    if {$result ni $seen} {
+      lappend seen $result
+    }
+  }
+  return [expr {[llength $seen] == 1 ? [lindex $seen 0] : ""}]
+}
+
+set terms {}
+foreach iterm [concat {*}[lmap copy [copies $decode] {$copy getITerms}]] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![combinational $inst] || [is_buffer $inst]} continue
+  set output [[output_net $inst] getName]
+  if {![dict exists $cone0 $output] || [dict exists $cone1 $output]} continue
+  if {[forced $inst [[$iterm getMTerm] getName] 1] ne ""} {
+    lappend terms [list $inst [[$iterm getMTerm] getName]]
+  }
+}
+if {[llength $terms] != 1} {
+  error "patch: [llength $terms] address-0 terms in the bit-0 read mux"
+}
+lassign [lindex $terms 0] term term_pin
+
+# From the term, up through the gates that the decode still forces, to the gate that qualifies the
+# register value with the register read select.
+set inst $term
+set pin $term_pin
+set value 1
+while {1} {
+  set value [forced $inst $pin $value]
+  if {$value eq ""} break
+  set loads {}
+  foreach iterm [concat {*}[lmap copy [copies [output_net $inst]] {$copy getITerms}]] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [combinational $load] && ![is_buffer $load] && [dict exists $cone0 [[output_net $load] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "patch: the address-0 term of the bit-0 read mux has [llength $loads] loads in the mux"
+  }
+  set qualifier_value $value
+  set inst [[lindex $loads 0] getInst]
+  set pin [[[lindex $loads 0] getMTerm] getName]
+}
+set qualifier $inst
+if {![string match sg13g2_nand2_* [[$qualifier getMaster] getName]]} {
+  error "patch: bit-0 read select is a [[$qualifier getMaster] getName], not a nand2"
+}
+set select [root [[$qualifier findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]]
+puts "patch: address-0 decode [$decode getName], term [$term getName] pin $term_pin, read select [$select getName]"
+
+# The same qualifying gate of bit 1: a nand2 in its mux on the same read select.
+set qualifiers1 {}
+foreach iterm [concat {*}[lmap copy [copies $select] {$copy getITerms}]] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match sg13g2_nand2_* [[$inst getMaster] getName]]} continue
+  if {[dict exists $cone1 [[[$inst findITerm Y] getNet] getName]] && ![dict exists $cone0 [[[$inst findITerm Y] getNet] getName]]} {
+    lappend qualifiers1 $inst
+  }
+}
+if {[llength $qualifiers1] != 1} {
+  error "patch: [llength $qualifiers1] read-select gates in the bit-1 read mux"
+}
+set qualifier1 [lindex $qualifiers1 0]
+set select_pin1 [expr {[root [[$qualifier1 findITerm A] getNet]] eq $select ? "A" : "B"}]
+set value1 [[$qualifier1 findITerm [expr {$select_pin1 eq "A" ? "B" : "A"}]] getNet]
+set select1 [[$qualifier1 findITerm $select_pin1] getNet]
+set output1 [[$qualifier1 findITerm Y] getNet]
+if {$qualifier_value != 1} {
+  error "patch: the address-0 term reaches the bit-0 read select inverted"
+}
+
+# Bit 1: !(value & select) becomes !((value | decode) & select).
+lassign [pin_xy [$qualifier1 findITerm Y]] x y
+remove_cell $qualifier1 "bit-1 read select takes the address-0 decode"
+set new1 [add_cell sg13g2_o21ai_1 u_ring_node.eco_id_bit1 [list A1 $value1 A2 [nearest_copy $decode $x $y] B1 $select1 Y $output1] \
+  "bit-1 read select takes the address-0 decode"]
+place_near $new1 $x $y
+lappend touched $value1 [[$new1 findITerm A2] getNet] $select1 $output1
+
+# Bit 0: the term's gate loses the decode input.
+set master [[$term getMaster] getName]
+if {![regexp {^sg13g2_a21oi_(\d)$} $master -> drive] || $term_pin ne "B1"} {
+  error "patch: address-0 term is pin $term_pin of a $master, expected B1 of an a21oi"
+}
+set first [[$term findITerm A1] getNet]
+set second [[$term findITerm A2] getNet]
+set term_output [[$term findITerm Y] getNet]
+lassign [pin_xy [$term findITerm Y]] x y
+remove_cell $term "ID bit 0 is no longer set at address 0"
+set new0 [add_cell sg13g2_nand2_$drive u_ring_node.eco_id_bit0 [list A $first B $second Y $term_output] \
+  "ID bit 0 is no longer set at address 0"]
+place_near $new0 $x $y
+lappend touched $first $second $term_output $decode
+
+# FILL, SUPPLIES AND GUIDES
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+foreach net $touched {
+  if {![llength [$net getGuides]]} {
+    error "patch: net [$net getName] has no route guides"
+  }
+}
+
+# RESULTS
+set file [open $out/changes.txt w]
+foreach change $changes {
+  puts $file [join $change \t]
+}
+close $file
+set names {}
+foreach net $touched {
+  if {[$net getName] ni $names} {
+    lappend names [$net getName]
+  }
+}
+set file [open $out/nets.txt w]
+puts $file [join $names \n]
+close $file
+puts "patch: [llength $changes] cell changes, [llength $names] nets to route"
+write_db $out/creek.odb
