@@ -59,7 +59,7 @@ output, the script stops, as it must::
 Routing
 =======
 
-The patch touches 13 nets. The first trial dropped only their wires and
+The patch touches 13 nets. The first attempt dropped only their wires and
 routed again. The detailed router then found 1,270 spacing violations,
 and its next iterations removed none::
 
@@ -75,18 +75,18 @@ the base flow's ECO rounds do. The router then converged in six iterations
 (1,091, 74, 17, 2, 2, 0 violations). Sign-off counts 41 nets whose wires
 changed. Most of the 311 came back as they were.
 
-With the port and trunk nets routed too, the repair round of the first
-trial ran, although nothing on the patched nets missed: it counted the trunk
-buffers' fanout of 16 over the limit of 8, which the base has as well. It
-then swapped the pins of one cell, whose nets were not routed again, so that
-trial was stopped. The round now counts only misses on the cells of the
+The second attempt, with the port and trunk nets, routed clean, but its
+repair round ran although nothing on the patched nets missed: it counted the
+trunk buffers' fanout of 16 over the limit of 8, which the base has as well.
+It then swapped the pins of one cell, whose nets were not routed again, so
+that attempt was stopped. The round now counts only misses on the cells of the
 patched nets, runs without pin swaps and clones, and reroutes every cell
-whose master or connections changed. In the final trial it did not run.
+whose master or connections changed. In the final attempt it did not run.
 
-In a second trial the two new nets were left unrouted (sign-off: ``2 of 40697
-signal nets open: u_position_calc.eco_consistent ...``). The incremental
-global route had been started in the routing session, after the nets were
-made, and gave them no guides. It now runs in the patch session around the
+Sign-off on the second attempt's routed database also found the two new nets
+unrouted (``2 of 40697 signal nets open: u_position_calc.eco_consistent
+...``). The incremental global route had been started in the routing
+session, after the nets were made, and gave them no guides. It now runs in the patch session around the
 edits, and the patch stops if a patched net has no guides.
 
 Results
