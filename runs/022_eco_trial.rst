@@ -164,9 +164,9 @@ Failed or unchecked
   The bench and model patches of release 1.1 are not in this trial.
 - Not run in this trial: ``power``, ``ir``, ``gatesim``, ``rtl``,
   ``coverage``, ``mutants``, ``size``, the own scripts (scan shift on the ECO
-  netlist, reset simulation, power ratio) and the views. DRC and LVS were
-  started on the trial GDS in ``build/signoff_eco_decks`` and had not
-  finished when this record was written.
+  netlist, reset simulation, power ratio) and the views. LVS passes on the
+  trial GDS (``12 of 12 items passed``, 1,378 s). DRC was started with it
+  and had not finished when this record was written.
 - Func setup at slow has 27 ps left, against 51 ps in run 021.
 - The ECO reroutes every port and trunk net, so ``base_layers`` cannot be
   kept. A splice of the new nets' wiring into the held layers was not tried.
