@@ -99,6 +99,36 @@ foreach inst [$block getInsts] {
 }
 puts "eco: macro outputs given a buffer: $dout_buffers"
 
+# A register clock pin still over 160 ps at slow after the first rounds hangs on a long wire whose
+# driver is already the largest buffer, and gets a buffer of its own beside it. In run 024 an rclk
+# net from the pin channel reached u_table_store.a_addr_q[0] south of the SLOPE table at 240 ps at
+# slow and 183 ps at typical, from an sg13g2_buf_16.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 0.16} {
+    lappend slow_clock_pins [list [sta::sta_to_db_pin $pin] [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
+set clock_buffers 0
+foreach entry $slow_clock_pins {
+  lassign $entry iterm name slew
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $clock_buffer "clock_pin_buffer_$clock_buffers"]
+  set out_net [odb::dbNet_create $block "clock_pin_buffer_${clock_buffers}_net"]
+  $out_net setSigType CLOCK
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $out_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out_net
+  puts [format "eco: %s at %.3f ns from %s gets clock_pin_buffer_%d" $name $slew [$net getName] $clock_buffers]
+  incr clock_buffers
+}
+puts "eco: clock pins given a buffer: $clock_buffers"
+
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
 set_case_analysis 0 [get_ports scan_mode]
 
