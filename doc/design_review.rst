@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had not written it.
 They worked concrete cases through it step by step, recomputed its budgets and
 reported only faults that they could show. The plan was then fixed, and a
 second review of the changed plan found four more cases (R2-1 to R2-4), which
-were fixed in the same way.
+were fixed in the same way. A rebuild of release 1.0 from its own commit
+gave three findings on the flow (R-1 to R-3), and the findings of the
+release 1.1 change are E-1 to E-5.
 
 Each finding is covered by a testbench run and section, a model test or a
 flow run. DR-9, DR-10 and R2-3 were last run on the routed layout of run 021
@@ -139,6 +141,47 @@ flow run. DR-9, DR-10 and R2-3 were last run on the routed layout of run 021
    never completed and firmware waiting for them hung.", "Serious", "Commands act at once
    when no wedge is open, servo enabled or not, and otherwise at the end of the open
    wedge.", "``test=review``, ``r2_4_commands_idle`` and ``commands_in_wedge``"
+   "R-1", "The database did not repeat: a rebuild of release 1.0's commit at eight threads
+   gave run 021's databases up to placement and a different one from the tree on, and read
+   -0.090 ns at global route where run 021 read +0.076 ns.", "Serious", "The tree script
+   ordered trunk nets by the text of their database handles, which holds memory addresses,
+   so trunk diodes were made in a different order each run. It now keeps them by name in
+   build order.", "runs 024 and 024r, equal stage outputs from synthesis to global route
+   (run record Repeatable closing run)"
+   "R-2", "The closing margins were inside the run-to-run spread (0.17 ns at global route,
+   0.21 ns after the antenna rounds), and the rebuild's repair left ``cos_sum_q[14]`` at
+   global route.", "Serious", "Setup margin 0.3 ns at global route, 0.1 ns setup and
+   0.05 ns hold in the ECO rounds, clock-pin bound 160 ps at slow, and a buffer beside a
+   register clock pin whose driver cannot grow.", "runs 024, 024h and 025; the 0.5 ns
+   drop from global to detailed route on the capture read select stays, and the ECO rounds
+   close it"
+   "R-3", "One Metal5 short of ``offset_entry[4]`` against the SLOPE table's edge stripe
+   stopped the antenna stage, and later targets ran the failed stage twice more.",
+   "Serious", "Metal5 blocked over each macro's north and south edge band, leftover router
+   violations mended by rerouting their nets, and a failed step not rerun within one
+   ``make signoff``.", "runs 024 and 024h (no router violation after detailed route); the
+   mend on run 021's detailed route (one net, no violation left); the failed-step marker
+   on a failing synthesis"
+   "E-1", "The 1.0 case files expect the old flag at the track-range ends.", "Serious",
+   "1.1 sets ``ends_r2`` and ``edges_r2`` from the patched model under their own names, and
+   the 1.1 bench reads them.", "``make eco_cases_check``, creek_eco bench, and
+   ``make eco_bench_base_rtl`` (the 1.1 bench fails on the 1.0 RTL at the flag, the count
+   and the ID)"
+   "E-2", "A new flop would load full clock, reset and scan-enable trees and lengthen a
+   chain.", "Serious", "No flop: the clamp selects enter two gates in front of
+   ``consistent_q``.", "ECO trials 022 and 026, equivalence and frozen pass, chains
+   unchanged"
+   "E-3", "Copied cones would duplicate the merge adder.", "Serious", "The patch is written
+   on the base netlist from the existing clamp selects and the address-0 term, found by
+   query.", "ECO trials 022 and 026: equivalence with the resynthesized patched RTL, 4 cells
+   added and 2 removed"
+   "E-4", "The frozen goals must allow the ECO's round.", "Serious", "Ports, pins, pin
+   order, outline, placement and clock tree kept; removed cells listed under ``except``;
+   the port and trunk nets are routed again with the patched nets, which a trial showed
+   necessary.", "ECO trials 022 and 026, frozen 7 of 7"
+   "E-5", "The closing run must fit a session.", "Serious", "One ECO round measured on the
+   base database (patch 18 to 27 s, route 552 to 715 s).", "pending: the closing run of
+   release 1.1 from an empty build folder has not been made"
 
 Testbench runs
 ==============

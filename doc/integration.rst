@@ -352,7 +352,10 @@ the SoC's flat timing with the netlist and SPEF.
 
 Release 1.0's views are run 021's final database written by commit 9049451
 (``make views abstract_compare`` on run 021's build folder, 386 s), and each
-read back clean.
+read back clean. Run 025 wrote the views of the candidate for release 1.0.1
+(commit e8666b8) from its final database inside ``make signoff``, and each
+read back clean. That release is not made yet, so this document keeps run
+021's figures.
 
 Timing abstract
 ===============
@@ -470,6 +473,10 @@ With the slow model at fast, output hold reads 0.89 to 2.44 ns better than
 flat timing, which would hide hold misses in the SoC. ``scan_en`` and
 ``scan_mode`` are constant in func mode and have no path, and the resets have
 no hold check.
+
+Run 025's models agree with its flat timing within 0.002 ns at every corner
+(``sv_pos[4]`` setup at slow and typical, ``sv_pos_valid`` setup at fast),
+and both self-tests fail at each corner as they must.
 
 Run 021's own slow model, written without the arc corrections, fails the
 same check with 207 problems: ``srst_n`` and ``rrst_n`` setup +1.002 and

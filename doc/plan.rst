@@ -385,6 +385,16 @@ phase units by a shift. ``SLOPE`` of 0x4000 is 1.0, and at that value
 ``cos(2*pi*f*m + ph0 - pi*y/2^K)`` at cross-track position y, so that
 ``D = y / 2^K`` mod one turn.
 
+The rule above describes releases 1.0 and 1.0.1. From release 1.1 a position
+whose M was clamped (M < 0 or M >= 2^32) is flagged inconsistent whatever
+|V_A - V_B| is, and ``ID`` reads 0x4352_4B02::
+
+    sv_pos_consistent = (0 <= M < 2^32) and (|V_A - V_B| <= CONS_LIMIT)
+
+An M of exactly 0 or 2^32 - 1 keeps the first rule. The change is made as an
+ECO on the routed database of release 1.0.1 (interface specification, section
+Position word).
+
 Clocking
 ========
 
@@ -849,14 +859,28 @@ edges of the die, which gives the longest path to the cells that any strap
 pattern across the block can give. ``scripts/power_sources.tcl`` writes these
 106 feed points into ``signoff/creek.power.toml``.
 
+Over a macro, Metal5 between the horizontal stripes can be reached only from
+the macro's east and west ends, because the macro blocks Metal1 to Metal4
+below it. A global route that enters Metal5 in a gcell row across a macro's
+north or south edge leaves the detailed router a wire that must cross the
+outermost stripe. Run 021's detailed route and a rebuild of release 1.0 both
+ended with such a short at the SLOPE table's north edge (Metal5 against the
+VDD stripe at y = 972.82 to 974.82 um, ``scan_hop_34_net`` and
+``offset_entry[4]``). The grid stage therefore blocks Metal5 over each macro
+from its north and south edges to the second stripe inside them (6.8 to
+14.0 um), which leaves the stripes and the east-west tracks between them
+untouched.
+
 Routing
 =======
 
 Signals use Metal2 to Metal5. Global route reduces Metal2 by 65%, Metal3 by
 50% and Metal4 and Metal5 by 15%, which keeps the detailed router out of the
 crowded lower layers. Timing is repaired on the global routes with 0.1 ns of
-setup and hold margin, since the SRAM read and write paths read up to 0.1 ns
-worse once extracted. Slew and capacitance are repaired after the tree and on
+hold margin, since the SRAM read and write paths read up to 0.1 ns worse once
+extracted, and 0.3 ns of setup margin, which adds the spread between runs of
+one commit at this stage (+0.076 and -0.090 ns, see `Repeatability`_).
+Slew and capacitance are repaired after the tree and on
 the global routes with 25% margin (see `Parasitic estimate`_), and global
 route reports the load on every macro output and the slew on every macro
 input against the macros' Liberty limits. Fill cells are placed before detailed routing (no decap
@@ -871,22 +895,30 @@ at most, each round in a session of its own. On a routed database the router
 keeps part of the old wiring, and it cut the sclk port from its net once and
 left trunk nets with unvisited pins once, so every net on a block port and
 every net with a non-default rule is routed afresh in each round, with the
-changed nets.
+changed nets. A router violation that the rounds leave is mended before the
+stage fails: the wires of the signal nets in the router's report are dropped
+and routed again, in two sessions at most, and antennas are repaired once
+more after them. The antenna stage starts from the detailed route's own
+report, so a violation stands until a round routes the net again.
 
 The last violations are repaired by ``flow/eco.tcl`` on the routed database.
 It reads parasitics extracted in a child session, because extraction drops
 the router's patches and the router then cannot read its own pin jogs back.
-It repairs slew, capacitance, setup and hold with 0.03 ns of margin, legalizes
+It repairs slew and capacitance, setup with 0.1 ns and hold with 0.05 ns of
+margin (the spread between runs after the antenna rounds), legalizes
 only the new and resized cells, routes their nets again as above, repairs the
 antennas that the new routes make, and reports both modes at slow and fast on
 its own extraction. Router violations stop the flow there. Slew and
 capacitance are repaired with a 25% margin, a clock buffer whose sink reads
-over 180 ps at slow takes the next drive strength, and ``scan_mode`` is free
+over 160 ps at slow takes the next drive strength, and ``scan_mode`` is free
 during the repair, so the reset ports' bypass paths meet the shift mode's
 8.51 ns bound. A second round (``eco_second``) takes the setup that the first
 round's new routes cost, and a last round (``flow/eco_electrical.tcl``)
-repairs the ``scan_en`` tree with its case analysis lifted and buffers every
-SRAM output whose net spans more than 150 um. Timing in the flow
+repairs the ``scan_en`` tree with its case analysis lifted, buffers every
+SRAM output whose net spans more than 150 um, and gives a register clock pin
+still over 160 ps at slow a buffer of its own beside the register, since its
+driver is then already the largest buffer (run 024,
+``u_table_store.a_addr_q[0]`` behind an rclk net across the SLOPE table). Timing in the flow
 uses the sign-off corners: the nominal extraction with capacitance 12% up at
 slow and 12% down at fast.
 
@@ -941,6 +973,41 @@ at -1.35 ns on global route where the extraction had +0.14 ns, and with it
 the placement and tree repairs added about 470 more buffers, which
 overflowed the north pair's channel mouth at global route (trials 020b and
 020c in the run record Closing run, second part).
+
+Repeatability
+-------------
+
+A rebuild of release 1.0 from its commit, at eight threads on another
+machine, gave the same synthesis, floorplan, scan, grid, placement and repair
+databases byte for byte as run 021, and a different one from the clock tree
+on. Its global route read -0.090 ns of setup at slow where run 021 read
++0.076 ns, its antenna stage -0.620 ns where run 021 read -0.408 ns, and it
+stopped on a router violation that run 021 did not have.
+
+Two runs of the tree stage on run 021's placed database, side by side at
+eight threads on one machine, gave logs that agree line by line and
+databases of equal size that differ in 65 bytes. Written out as DEF, they
+differ only in the names of three trunk antenna diodes. The tree script
+collected the trunk nets as database handles and ordered them with
+``lsort -unique`` before naming a diode at each load. A handle's text holds
+its memory address, which changes from run to run, so the diodes were made
+and named in a different order. The global router, the repair and the
+detailed router take cells in the order the database holds them, and so made
+different choices from there on. The script now keeps the trunk nets by name in the order they are
+built. No other flow script sorts handles (the scripts were searched for
+``lsort``, ``dict`` and ``array`` keys on handles).
+
+With the fix, two runs of one commit from empty build folders at eight
+threads gave equal databases at every stage to global route (run record
+Repeatable closing run). The thread count is part of the result: the same tree
+stage at one thread legalizes the tree differently, so the flow pins
+``THREADS`` at eight.
+
+The two runs above show how far a small change can move the result: 0.17 ns
+at global route and 0.21 ns after the antenna rounds. The setup margins of
+the global-route repair (0.3 ns) and of the ECO rounds (0.1 ns) are taken
+from that spread, so that a round that starts from the worse figure still
+closes.
 
 Scan
 ====

@@ -170,3 +170,39 @@ Failed or unchecked
 - Func setup at slow has 27 ps left, against 51 ps in run 021.
 - The ECO reroutes every port and trunk net, so ``base_layers`` cannot be
   kept. A splice of the new nets' wiring into the held layers was not tried.
+
+Trial on run 024's database
+===========================
+
+Trial 026 ran the same ECO, with the bench and model patches in, on the
+final database of run 024 (the flow of commit 5e9503e from an empty build
+folder), then ``make eco_signoff``, the whole release 1.1 sign-off with
+``--record``. The synthesized netlist is the same as run 021's, so the patch
+found the same clamp selects and removed the same two cells, and the
+``[frozen]`` exceptions held unchanged::
+
+    patch: clamp selects _20683_ _20687_ _20758_
+    patch: address-0 decode _23281_, term u_ring_node.cell_1141 pin B1, read select _23340_
+    patch: 6 cell changes, 13 nets to route
+    SIGNOFF FAIL creek_eco (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+
+The one failure is run 024's own clock pin, ``u_table_store.a_addr_q[0]`` at
+183.38 ps at typical, which the base database carries into the ECO (record
+Repeatable closing run). Bench, equivalence, frozen, the goals, DRC and LVS
+pass.
+
+.. csv-table::
+   :header: "Figure", "Run 024", "Trial 026"
+   :widths: 40, 20, 20
+
+   "setup func slow / typ / fast (ns)", "+0.159 / +3.306 / +3.710", "+0.151 / +3.306 / +3.710"
+   "setup shift slow / typ / fast (ns)", "+0.694 / +3.871 / +5.572", "+0.698 / +3.874 / +5.572"
+   "hold func slow / typ / fast (ns)", "+0.246 / +0.142 / +0.053", "+0.246 / +0.142 / +0.053"
+   "cells added / removed / resized / moved", "", "4 / 2 / 0 / 0"
+   "nets rerouted", "", "23"
+   "position latency (cycles)", "21", "21"
+   "mutants, all / control", "29 of 30 / 16 of 20", "29 of 30 / 16 of 20"
+
+Stage times: patch 18 s, routing 552 s, final 11 s, synthesis of the patched
+RTL 36 s, sign-off about 1,740 s (DRC 1,734 s). The machine was
+shared with run 025.

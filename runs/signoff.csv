@@ -10,16 +10,16 @@ creek,bench_load_end_ns,73424.3
 creek,bench_load_start_ns,25759.8
 creek,bench_position_latency_cycles,21
 creek,bench_position_rate_pct,100
-creek,cell_area_um2,523429
+creek,cell_area_um2,526080
 creek,core_area_um2,2.54403e+06
 creek,die_area_um2,2.61564e+06
-creek,excepted_endpoints,3458
+creek,excepted_endpoints,3456
 creek,exceptions,16
-creek,hold_slack_ns,0.048918
+creek,hold_slack_ns,0.052704
 creek,max_delays_ns,8.51
 creek,period_ns,8.51
-creek,power_mw,36.4585
-creek,setup_slack_ns,0.042095
+creek,power_mw,36.5749
+creek,setup_slack_ns,0.158885
 creek,synth_cells,33214
-creek,timed_endpoints,13611
-creek,wire_length_um,2.63505e+06
+creek,timed_endpoints,13610
+creek,wire_length_um,2.65164e+06

@@ -9,9 +9,9 @@ wedge with a consistency flag. It is built flat in IHP SG13G2 at 117.5 MHz
 (sclk, 8.51 ns) with seven SRAM macros, four gated regional branches of sclk
 and an asynchronous 25 MHz ring clock (rclk) for its control registers.
 
-![Routed layout of run 021](runs/021_closing_run.png)
+![Routed layout of run 025](runs/025_closing_restart.png)
 
-The picture is the final database of run 021 with its fill. Macros: two
+The picture is the final database of run 025 with its fill. Macros: two
 table pairs along the north edge, the alignment buffer in the south-west
 corner and the capture pair stacked on the south edge, both with their pins
 facing north. The ring node fills the north-east corner under the ring pins,
@@ -36,32 +36,33 @@ to half.
 
 ## Targets and results
 
-Run 021 is the closing run: `make signoff THREADS=8` on a clean checkout of
-commit 22a4e3a with an empty build folder. It rebuilt every stage from
-synthesis to GDS, the three ECO rounds included, wrote the views, ran the
-sign-off with `--record` and the own checks, in 18,341 s (run record Closing
-run, second part). Every figure below comes from that run unless the row
-says otherwise.
+The figures below come from run 025, `make signoff THREADS=8` on commit
+e8666b8 (run record Repeatable closing run). Run 025 is not a run from an
+empty build folder: it took a copy of run 024's build folder, and the content
+stamps reran the last ECO round and everything after it, since only that
+round's script had changed. Run 024 was the whole flow on commit 5e9503e from
+an empty build folder, and it failed on one clock pin:
 
-    SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    run 024: SIGNOFF FAIL creek (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+    run 025: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-| target | limit | measured | source |
+| target | limit | measured (run 025) | source |
 |---|---|---|---|
 | position latency, last burst sample to `sv_pos_valid` | 24 cycles | 21 cycles | sign-off bench, workload run |
 | positions returned, back-to-back wedges | 100% | 100% | sign-off bench, workload run |
 | size | about 31,000 cells | 31,688 cells, buffers and ties aside | sign-off size |
-| setup, func, slow / typ / fast, extracted | 0 | +0.051 / +3.339 / +3.716 ns | sign-off slack |
-| setup, shift, slow / typ / fast | 0 | +0.042 / +3.491 / +5.439 ns | sign-off slack |
-| hold, func and shift, slow / typ / fast | 0 | +0.053 / +0.053 / +0.049 ns | sign-off slack |
+| setup, func, slow / typ / fast, extracted | 0 | +0.159 / +3.306 / +3.710 ns | sign-off slack |
+| setup, shift, slow / typ / fast | 0 | +0.688 / +3.869 / +5.572 ns | sign-off slack |
+| hold, func and shift, slow / typ / fast | 0 | +0.246 / +0.142 / +0.053 ns | sign-off slack |
 | TNS, every mode and corner | 0 | 0 | sign-off slack |
-| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.073 to 2.455 / 0.925 to 1.090 ns | `clock_report.tcl`, extracted |
-| skew over all sclk sinks, slow / fast | 0.6 ns | 0.381 / 0.166 ns | `clock_report.tcl` |
-| gate arrival from the sclk pin, slow / fast | 1.0 ns | 0.159 / 0.071 ns | `clock_report.tcl` |
-| port registers about their mean, slow | 300 ps | -66 to +57 ps | `clock_report.tcl` |
-| clock-pin slew at typical | 150 ps | 144.99 ps | sign-off clocks |
-| slew, capacitance, fanout | Liberty | met; worst SRAM input slew 0.529 of 0.595 ns, worst load 294 of 300 fF | sign-off electrical |
-| idle-to-load cell power, slow / typ / fast | 15% | 14.0% / 14.0% / 14.0% (11.7% to 11.8% with the SRAMs) | `power_ratio.sh`, final netlist, extracted |
-| static IR drop, VDD / VSS | 3% per rail | 0.363% / 0.355% | sign-off ir |
+| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.018 to 2.430 / 0.897 to 1.056 ns | `clock_report.tcl`, extracted |
+| skew over all sclk sinks, slow / fast | 0.6 ns | 0.411 / 0.159 ns | `clock_report.tcl` |
+| gate arrival from the sclk pin, slow / fast | 1.0 ns | 0.150 / 0.066 ns | `clock_report.tcl` |
+| port registers about their mean, slow | 300 ps | -32 to +40 ps | `clock_report.tcl` |
+| clock-pin slew at typical | 150 ps | 94.17 ps | sign-off clocks |
+| slew, capacitance, fanout | Liberty | met; worst SRAM input slew 0.502 of 0.595 ns, worst load 295.9 of 300 fF | sign-off electrical |
+| idle-to-load cell power, slow / typ / fast | 15% | 14.0% / 14.0% / 13.9% (11.7% with the SRAMs) | `power_ratio.sh`, final netlist, extracted |
+| static IR drop, VDD | 3% per rail | 0.359% | sign-off ir |
 | global-route overflow | 0 | 0 | flow |
 | router violations, antenna nets | 0 | 0, 0 | sign-off routing, antenna |
 | DRC and LVS | clean | clean | sign-off drc, lvs |
@@ -69,37 +70,70 @@ says otherwise.
 | RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | sign-off coverage |
 | sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
-Own checks of run 021, all passing: four-state reset simulation, floorplan
+Own checks of run 025, all passing: four-state reset simulation, floorplan
 check, clock report on the routed trunk, scan shift through all nine chains
-of the final netlist, and the power ratio. The commits after 22a4e3a change
-no design, constraint or layout-flow file; on commit 9049451 with run 021's
-build folder, the new testbench passed on the RTL and the netlists and
-`make views abstract_compare` rewrote only the views.
+of the final netlist, and the power ratio. The timing abstract agrees with
+flat timing within 0.002 ns on every port at slow, typical and fast (limit
+50 ps).
 
-The verdict lines of the earlier closing runs, which reused build folders:
+Two runs of commit 5e9503e from empty build folders gave equal databases at
+every stage from synthesis to global route (runs 024 and 024r). The runs
+before, a rebuild of release 1.0 among them, parted at the clock tree,
+because the tree script ordered trunk nets by the text of their database
+handles (plan, section Repeatability).
+
+The verdict lines of the earlier closing runs:
 
     run 016: SIGNOFF FAIL creek (not signed off): 25 passed; failed: rtl, slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
     run 017: SIGNOFF FAIL creek (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
     run 018: SIGNOFF FAIL creek (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
     run 019: SIGNOFF FAIL creek (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+    run 021: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message begins "Release 1.0", and it rests
-on run 021's database. The
-commits after 22a4e3a change the testbench, the interface specification,
-the timing-model script and the documents, not the design or the layout
-flow. The hand-off views are rebuilt from run 021's final database with
-`make views abstract_compare` (doc/integration.rst, section Hand-off views).
-None of them is committed. The Liberty abstract at slow agrees with the flat
-design's extracted timing within 0.001 ns on every port (limit 50 ps).
+Release 1.0 is the commit whose message begins "Release 1.0" (c87c1d1), and
+it rests on run 021 (`make signoff` on commit 22a4e3a from an empty build
+folder, SIGNOFF PASS). A rebuild of its commit from an empty build folder on
+a second machine failed at the antenna stage, so the release cannot be
+reproduced from its own commit:
+
+    Error: antenna.tcl, 73 antenna: 1 router violations, see build/creek/antenna/route_drc.rpt
+    SIGNOFF FAIL creek (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The causes and fixes are in the run record Rebuild of release 1.0. The
+timing models handed out with release 1.0 also carry falling-edge clock tree
+paths that are half a period short and negative (sclk minimum -2.349 ns at
+slow). Every register is clocked on the rising edge, so no port's timing
+changes, but the models are corrected from commit 9918fc0 on.
+
+## Release 1.0.1 (not yet made)
+
+Release 1.0.1 is to be the commit that rebuilds to SIGNOFF PASS from an empty
+build folder. Commit e8666b8 is the candidate: the flow repeats to global
+route, and run 025 signs its database off, but a whole `make signoff` of
+e8666b8 from an empty build folder has not been run, so release 1.0.1 is not
+made and no commit is marked as it.
+
+## Release 1.1 (in progress)
+
+Release 1.1 flags every clamped position inconsistent and reads `ID` as
+0x4352_4B02 (doc/interface.rst, section Position word). It is made as a
+functional ECO on the routed database of the base flow: eco/ holds the RTL,
+model and testbench patches, the hand-written netlist patch and its stages,
+and signoff/creek_eco.toml is its sign-off configuration. On run 024's final
+database the ECO added 4 cells, removed 2, rerouted 23 nets and moved none;
+equivalence with the resynthesized patched RTL, frozen and the bench passed,
+and its sign-off failed only on the clock pin that run 024 itself missed
+(run record ECO trial for release 1.1). The closing run of release 1.1 needs
+the database of release 1.0.1 and has not been made.
 
 ## Status
 
 Closed:
 
 - Specification (doc/plan.rst), interface (doc/interface.rst), integration
-  notes (doc/integration.rst) and the design review with both sets of
+  notes (doc/integration.rst) and the design review with every set of
   findings (doc/design_review.rst).
 - Bit-accurate reference model and case generator (model/), with the case sets
   in tests/cases/.
@@ -107,37 +141,38 @@ Closed:
 - Self-checking testbench (tb/): nine runs, passing on the RTL and on the
   synthesized and final netlists.
 - Constraints for both modes (constraints/) and the flow from synthesis to GDS
-  (Makefile, flow/), with the capture pair stacked and both its macros facing
-  north, the global-route estimate per layer and the macro-pin report.
-- Sign-off: run 021 gives SIGNOFF PASS from an empty build folder, and its
-  own checks pass.
-- Hand-off views of release 1.0, each read back clean, and the timing
-  abstract against flat timing.
+  (Makefile, flow/), which repeats from its commit at eight threads to global
+  route.
+- Sign-off: run 025 gives SIGNOFF PASS for commit e8666b8, with its own
+  checks passing, the views read back and the abstract compared at three
+  corners.
+- Release 1.1 patches, case sets, testbench, mutant draws on the patched RTL
+  (29 of 30 and 16 of 20 by default) and the netlist ECO with its stages.
 
 Open:
 
-- The global-route estimate still reads long nets about 30% low (median
-  1.32 over nets above 100 fF in run 021), so the ECO still repaired a class
-  of slew and capacitance misses at its margin (131 capacitance, 36 slew in
-  its first round) and setup read 0.45 ns worse after detailed routing than
-  on the global routes. A per-layer fit taken from one run does not carry to
-  the next.
-- Several sign-off figures pass with little room: clock-pin slew 144.99 of
-  150 ps at typical, one register output at 294 of 300 fF, setup +0.042 ns
-  in shift mode at slow.
+- No run of commit e8666b8 from an empty build folder, so release 1.0.1 is
+  not made. Run 024, the last run from an empty build folder, fails on one
+  clock pin (183.38 ps at typical), which the last ECO round of e8666b8
+  buffers.
+- Equality between two runs is shown to global route only.
+- Setup still reads about 0.5 ns worse after detailed routing than at global
+  route on the capture read select, whose `sg13g2_nor2_1` drives a long
+  detour out of the capture channel (197 fF extracted in run 024). The ECO
+  rounds close it, and the 0.3 ns global-route margin did not carry.
+- One load still passes with little room: 295.9 of 300 fF at slow.
 - Mutants: the `--seed 3` draw reaches the bar of 26 of 30 only when one
-  survivor is set aside; the survivors and their reasons are in the run
-  record Mutants and coverage.
-- The keep-out beyond 1,990 um of the mid-west sclk pin stays: a trunk that
-  reaches the whole core met the clock limits, but placement then spread east
-  and setup at global route fell to -1.046 ns (run 014, plan section Trunk
-  budget).
+  survivor is set aside, on the base and on the patched RTL. A mutant that
+  drops the sign bit from the release 1.1 clamp term would survive, because
+  no reachable merged value has the sign without the overflow bits.
+- Release 1.1: its closing run, from an empty build folder with both
+  configurations, has not been made.
+- The keep-out beyond 1,990 um of the mid-west sclk pin stays (plan, section
+  Trunk budget).
 - The IR drop assumes feed points at both ends of every TopMetal1 stripe,
   since the SoC's TopMetal2 straps are not known.
-- The timing abstract is compared with flat timing at slow, typical and fast
-  on every port, but its clock tree paths are not. Release 1.0's models have
-  falling-edge clock tree paths half a period short; views written now carry
-  the right ones (integration notes, section Abstract against flat timing).
+- The timing models' clock tree paths are not compared with flat clock
+  arrivals.
 - The SRAM models for simulation and timing are the kit's; every figure that
   rests on them is an estimate.
 
@@ -152,16 +187,26 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/creek.toml --only lock,design,bench,mutants,coverage`, the
-model's self-tests, the flow through detailed placement with timing reports in
-both modes, `signoff run --early` on the placed database, the floorplan
-check, the four-state reset simulation and the scan shift on the placed
-netlist.
+It runs two lanes side by side. The base lane runs `signoff run
+signoff/creek.toml --only lock,design,bench,mutants,coverage`, the model's
+self-tests, the flow through detailed placement with timing reports in both
+modes, `signoff run --early` on the placed database, the floorplan check, the
+four-state reset simulation, the scan shift on the placed netlist and the
+timing-model script's self-test (`make model_arcs_test`). The release 1.1
+lane makes the patched copy and runs `signoff run signoff/creek_eco.toml
+--only lock,design,bench,mutants`, checks the 1.1 case sets against the
+patched model (`make eco_cases_check`), runs the patched model's tests and
+runs the 1.1 bench on the 1.0 RTL, which must fail at the clamped wedges,
+their count and the ID (`make eco_bench_base_rtl`).
 
-`make signoff` rebuilds everything to GDS, writes the hand-off views, runs
-`signoff run signoff/creek.toml --record` and then the own checks (reset simulation,
-floorplan check, clock report on the routed trunk, scan shift on the final
-netlist, power ratio). Other targets: the stages `make synth floorplan scan
+`make signoff` rebuilds everything to GDS, writes the hand-off views and
+compares the timing abstract with flat timing at slow, typical and fast,
+runs `signoff run signoff/creek.toml --record` and then the own checks (reset
+simulation, floorplan check, clock report on the routed trunk, scan shift on
+the final netlist, power ratio). A step that fails in it is reported, not
+run again, by later steps of the same run. The release 1.1 ECO runs on the
+base flow's final database with `make eco_patch eco_route eco_final` and
+`make eco_signoff`. Other targets: the stages `make synth floorplan scan
 pdn global_place scan_stitch repair place cts global_route detail_route antenna eco
 eco_second eco_electrical final`, `make views`, `make timing`, `make check`, `make clock_cts`,
 `make clock_route`, `make scan_sim`, `make power_ratio`, `make power_sources`,
