@@ -169,18 +169,18 @@ flow run. DR-9, DR-10 and R2-3 were last run on the routed layout of run 021
    and the ID)"
    "E-2", "A new flop would load full clock, reset and scan-enable trees and lengthen a
    chain.", "Serious", "No flop: the clamp selects enter two gates in front of
-   ``consistent_q``.", "ECO trials 022 and 026, equivalence and frozen pass, chains
+   ``consistent_q``.", "ECO trials 022, 026 and 027, equivalence and frozen pass, chains
    unchanged"
    "E-3", "Copied cones would duplicate the merge adder.", "Serious", "The patch is written
    on the base netlist from the existing clamp selects and the address-0 term, found by
-   query.", "ECO trials 022 and 026: equivalence with the resynthesized patched RTL, 4 cells
-   added and 2 removed"
+   query.", "ECO trials 022, 026 and 027: equivalence with the resynthesized patched RTL, 4 cells
+   added and 2 removed; trial 027 gives SIGNOFF PASS for creek_eco"
    "E-4", "The frozen goals must allow the ECO's round.", "Serious", "Ports, pins, pin
    order, outline, placement and clock tree kept; removed cells listed under ``except``;
    the port and trunk nets are routed again with the patched nets, which a trial showed
-   necessary.", "ECO trials 022 and 026, frozen 7 of 7"
+   necessary.", "ECO trials 022, 026 and 027, frozen 7 of 7"
    "E-5", "The closing run must fit a session.", "Serious", "One ECO round measured on the
-   base database (patch 18 to 27 s, route 552 to 715 s).", "pending: the closing run of
+   base database (patch 18 to 27 s, route 478 to 715 s).", "pending: the closing run of
    release 1.1 from an empty build folder has not been made"
 
 Testbench runs

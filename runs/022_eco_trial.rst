@@ -206,3 +206,34 @@ pass.
 Stage times: patch 18 s, routing 552 s, final 11 s, synthesis of the patched
 RTL 36 s, sign-off about 1,740 s (DRC 1,734 s). The machine was
 shared with run 025.
+
+Trial on run 025's database
+===========================
+
+Trial 027 ran ``make eco_final eco_signoff`` on the final database of run 025,
+the signed-off database of commit e8666b8, in a copy of its final folder::
+
+    SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. csv-table::
+   :header: "Figure", "Run 025", "Trial 027"
+   :widths: 40, 20, 20
+
+   "setup func slow / typ / fast (ns)", "+0.159 / +3.306 / +3.710", "+0.158 / +3.306 / +3.710"
+   "setup shift slow / typ / fast (ns)", "+0.688 / +3.869 / +5.572", "+0.688 / +3.869 / +5.572"
+   "hold func slow / typ / fast (ns)", "+0.246 / +0.142 / +0.053", "+0.246 / +0.142 / +0.053"
+   "clock-pin slew at typical (ps)", "94.17", "94.17"
+   "worst load, slow (fF)", "295.9 of 300", "295.9 of 300"
+   "cells added / removed / resized / moved", "", "4 / 2 / 0 / 0"
+   "nets rerouted", "", "20"
+   "position latency (cycles)", "21", "21"
+   "mutants, all / control", "29 of 30 / 16 of 20", "29 of 30 / 16 of 20"
+
+The patch found the same selects and removed the same two cells as on runs
+021 and 024. Stage times: patch 18 s, routing 478 s, final 11 s, synthesis of
+the patched RTL 36 s, sign-off about 1,790 s (DRC 1,760 s), 2,310 s in all.
+The own checks (reset simulation, floorplan check, clock report, scan shift,
+power ratio) were not run on the ECO database: their make rules take the
+base flow's folder. This is a trial on a database that is not yet a release,
+and the sign-off record figures of ``creek_eco`` in ``runs/signoff.csv`` come
+from it.

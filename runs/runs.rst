@@ -42,11 +42,12 @@ is the placed standard-cell area without the macros.
    "024h (global-route margin 0.1 ns)", "GDS, sign-off stopped in DRC (clocks fail on the same pin)", "+0.084 / +0.720 (flow's extraction)", "0 / 0", "+0.062 fast", "0 (global route)", "0 (router)", "not measured"
    "025 (restart from the last ECO round)", "GDS, whole sign-off (SIGNOFF PASS)", "+0.159 / +0.688 extracted", "0 / 0", "+0.053 fast", "0 (global route)", "0 (router and sign-off)", "526,080"
    "026 (ECO trial on run 024)", "GDS of the release 1.1 ECO, whole creek_eco sign-off (clocks fail on run 024's pin)", "+0.151 / +0.698 extracted", "0 / 0", "+0.053 fast", "not measured", "0 (router and sign-off)", "526,064"
+   "027 (ECO trial on run 025)", "GDS of the release 1.1 ECO, whole creek_eco sign-off (SIGNOFF PASS)", "+0.158 / +0.688 extracted", "0 / 0", "+0.053 fast", "not measured", "0 (router and sign-off)", "526,098"
 
 Runs 001 and 002 are described in the record First placement, run 003 in the
 record Placement at ten CORDIC iterations, run 004 in First clock tree and
 routing, run 005 in Routable floorplan, runs 007 to 009 in First routed
-layout, runs 010 to 012 in Closure fixes, runs 013 to 015 in Closure runs, runs 016 to 019 in Closing run, trials 020a to 020d and run 021 in Closing run, second part, runs 022 and 026 in ECO trial for release 1.1, run 023 in Rebuild of
+layout, runs 010 to 012 in Closure fixes, runs 013 to 015 in Closure runs, runs 016 to 019 in Closing run, trials 020a to 020d and run 021 in Closing run, second part, runs 022, 026 and 027 in ECO trial for release 1.1, run 023 in Rebuild of
 release 1.0, and runs 024 to 025 in Repeatable closing run, all in this
 folder. From run 007 on, timing at global route is with
 the global routes' parasitics and a propagated tree, and timing after routing

@@ -124,9 +124,16 @@ model and testbench patches, the hand-written netlist patch and its stages,
 and signoff/creek_eco.toml is its sign-off configuration. On run 024's final
 database the ECO added 4 cells, removed 2, rerouted 23 nets and moved none;
 equivalence with the resynthesized patched RTL, frozen and the bench passed,
-and its sign-off failed only on the clock pin that run 024 itself missed
-(run record ECO trial for release 1.1). The closing run of release 1.1 needs
-the database of release 1.0.1 and has not been made.
+and its sign-off failed only on the clock pin that run 024 itself missed. On
+run 025's final database (trial 027) the same ECO gives
+
+    trial 027: SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with 4 cells added, 2 removed, 20 nets rerouted, none moved, func setup
++0.158 ns at slow and the latency at 21 cycles (run record ECO trial for
+release 1.1). The closing run of release 1.1 needs the database of release
+1.0.1 and has not been made, and the own checks have not been run on an ECO
+database.
 
 ## Status
 
