@@ -232,8 +232,19 @@ the signed-off database of commit e8666b8, in a copy of its final folder::
 The patch found the same selects and removed the same two cells as on runs
 021 and 024. Stage times: patch 18 s, routing 478 s, final 11 s, synthesis of
 the patched RTL 36 s, sign-off about 1,790 s (DRC 1,760 s), 2,310 s in all.
-The own checks (reset simulation, floorplan check, clock report, scan shift,
-power ratio) were not run on the ECO database: their make rules take the
-base flow's folder. This is a trial on a database that is not yet a release,
+Three own checks were run on the ECO database by hand, with the base rules
+pointed at the ECO's folder and its final files marked as made::
+
+    make DESIGN_JSON=eco/design.json OUT=build/creek_eco clock_route reset_sim power_ratio \
+      -o build/creek_eco/final/creek.odb -o build/creek_eco/final/creek.gds \
+      -o build/creek_eco/final/creek.v -o build/creek_eco/final/creek_lvs.v -o build/creek_eco/synth/creek.v
+
+The reset simulation passes on the patched netlist and RTL (160 samples
+each), the clock report meets every limit with the same figures as run 025
+(slow 2.018 to 2.430 ns, skew 0.411 ns, fast skew 0.159 ns), and the
+idle-to-load cell power is 14.0% at every corner. The floorplan check and
+the scan shift were not run on the ECO database, since their rules need the
+base flow's placement and stitch stages in the same folder, and no make
+target runs these checks on an ECO database yet. This is a trial on a database that is not yet a release,
 and the sign-off record figures of ``creek_eco`` in ``runs/signoff.csv`` come
 from it.

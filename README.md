@@ -132,8 +132,9 @@ run 025's final database (trial 027) the same ECO gives
 with 4 cells added, 2 removed, 20 nets rerouted, none moved, func setup
 +0.158 ns at slow and the latency at 21 cycles (run record ECO trial for
 release 1.1). The closing run of release 1.1 needs the database of release
-1.0.1 and has not been made, and the own checks have not been run on an ECO
-database.
+1.0.1 and has not been made. On trial 027 the reset simulation, clock report
+and power ratio pass; the floorplan check and scan shift have not been run
+on an ECO database.
 
 ## Status
 
