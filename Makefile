@@ -15,7 +15,24 @@ PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 export FLOW_HOME PDK_ROOT THREADS CORDIC_ITERATIONS TIMING_DRIVEN ROUTABILITY_DRIVEN
 
+# CONFIGURATION
+# CONFIG = eco points the checks, views and sign-off targets at release 1.1: the patched copy's design
+# description and the ECO's folder, whose final database eco/eco.mk makes from the base's. The base
+# stages after synthesis have no rule there, so no target of that configuration rebuilds them.
+CONFIG ?= base
+BASE_OUT := $(BUILD)/creek
+ifeq ($(CONFIG),eco)
+DESIGN_JSON := eco/design.json
+OUT := $(BUILD)/creek_eco
+CHECK_DB := $(OUT)/final/creek.odb
+else ifeq ($(CONFIG),base)
 OUT := $(BUILD)/creek
+CHECK_DB := $(OUT)/place/creek.odb
+else
+$(error CONFIG is base or eco, not $(CONFIG))
+endif
+# The ECO adds no flop and keeps the placement, so both configurations shift the base's chains.
+CHAINS := $(BASE_OUT)/scan_stitch/chains.txt
 LOGS := $(OUT)/logs
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 RTL_INC := $(shell jq -r '(.inc // [])[]' $(DESIGN_JSON))
@@ -52,7 +69,7 @@ INPUTS_scan_stitch = $(OUT)/global_place/creek.odb flow/scan_stitch.tcl flow/set
 INPUTS_repair = $(OUT)/scan_stitch/creek.odb flow/repair_design.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_place = $(OUT)/repair/creek.odb flow/detail_place.tcl flow/settings.tcl
 INPUTS_report = $(OUT)/place/creek.odb flow/report_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
-INPUTS_check = $(OUT)/place/creek.odb scripts/check_floorplan.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_check = $(CHECK_DB) scripts/check_floorplan.tcl flow/settings.tcl constraints/func.sdc
 
 $(OUT)/floorplan/inputs.sha: $(OUT)/synth/creek.v
 $(OUT)/scan/inputs.sha: $(OUT)/floorplan/creek.odb
@@ -62,7 +79,7 @@ $(OUT)/scan_stitch/inputs.sha: $(OUT)/global_place/creek.odb
 $(OUT)/repair/inputs.sha: $(OUT)/scan_stitch/creek.odb
 $(OUT)/place/inputs.sha: $(OUT)/repair/creek.odb
 $(OUT)/report/inputs.sha: $(OUT)/place/creek.odb
-$(OUT)/check/inputs.sha: $(OUT)/place/creek.odb
+$(OUT)/check/inputs.sha: $(CHECK_DB)
 
 $(OUT)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -94,6 +111,7 @@ endef
 $(OUT)/synth/creek.v: $(OUT)/synth/inputs.sha
 	$(call run,synth,env STAGE_DIR=$(OUT)/synth RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" $(YOSYS) -c flow/synth.tcl)
 
+ifeq ($(CONFIG),base)
 $(OUT)/floorplan/creek.odb: $(OUT)/floorplan/inputs.sha
 	$(call run,floorplan,env STAGE_DIR=$(OUT)/floorplan NETLIST=$(OUT)/synth/creek.v $(OPENROAD) flow/floorplan.tcl)
 
@@ -116,12 +134,13 @@ $(OUT)/repair/creek.odb: $(OUT)/repair/inputs.sha
 
 $(OUT)/place/creek.odb: $(OUT)/place/inputs.sha
 	$(call run,place,env STAGE_DIR=$(OUT)/place INPUT=$(OUT)/repair/creek.odb $(OPENROAD) flow/detail_place.tcl)
+endif
 
 $(OUT)/report/timing_%.summary: $(OUT)/report/inputs.sha
 	$(call run,timing_$*,env STAGE_DIR=$(OUT)/report MODE=$* INPUT=$(OUT)/place/creek.odb $(OPENROAD) flow/report_timing.tcl)
 
 $(OUT)/check/floorplan_check.txt: $(OUT)/check/inputs.sha
-	$(call run,check,env STAGE_DIR=$(OUT)/check INPUT=$(OUT)/place/creek.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call run,check,env STAGE_DIR=$(OUT)/check INPUT=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl)
 
 # BACKEND
 # Clock tree, routing and the final views have their own rules, which reuse the stamps and run macro.
@@ -133,16 +152,16 @@ $(OUT)/check/floorplan_check.txt: $(OUT)/check/inputs.sha
 # SCAN SHIFT
 # Every chain is shifted on the placed netlist in CI and on the final netlist at sign-off. The
 # script's self-test first breaks a chain list and a netlist and expects both to fail.
-scan_sim: $(OUT)/final/creek.gds $(OUT)/scan_stitch/chains.txt
-	DESIGN_JSON=$(DESIGN_JSON) scripts/scan_shift.sh --self-test $(OUT)/final/creek.v $(OUT)/scan_stitch/chains.txt $(OUT)/scan_sim
+scan_sim: $(OUT)/final/creek.gds $(CHAINS)
+	DESIGN_JSON=$(DESIGN_JSON) scripts/scan_shift.sh --self-test $(OUT)/final/creek.v $(CHAINS) $(OUT)/scan_sim
 
-scan_sim_place: $(OUT)/place/creek.odb $(OUT)/scan_stitch/chains.txt
-	DESIGN_JSON=$(DESIGN_JSON) scripts/scan_shift.sh --self-test $(OUT)/place/creek.v $(OUT)/scan_stitch/chains.txt $(OUT)/scan_sim_place
+scan_sim_place: $(OUT)/place/creek.odb $(CHAINS)
+	DESIGN_JSON=$(DESIGN_JSON) scripts/scan_shift.sh --self-test $(OUT)/place/creek.v $(CHAINS) $(OUT)/scan_sim_place
 
 # POWER
 # Cell power with servo gate low against back-to-back wedges, on the final netlist at three corners.
 power_ratio: $(OUT)/final/creek.gds
-	scripts/power_ratio.sh $(OUT)/final/creek.odb $(OUT)/final/creek.v --out $(OUT)/power
+	DESIGN_JSON=$(DESIGN_JSON) scripts/power_ratio.sh $(OUT)/final/creek.odb $(OUT)/final/creek.v --out $(OUT)/power
 
 # The feed points of the static drop, written into the sign-off configuration from the final grid.
 power_sources: $(OUT)/final/creek.gds

@@ -22,7 +22,7 @@ eco_src:
 # SYNTHESIS OF THE PATCHED RTL
 # The reference for equivalence with the ECO database, made by the base flow's synthesis script.
 eco_synth: eco_src
-	@$(MAKE) --no-print-directory DESIGN_JSON=eco/design.json OUT=$(BUILD)/creek_eco $(BUILD)/creek_eco/synth/creek.v
+	@$(MAKE) --no-print-directory CONFIG=eco $(BUILD)/creek_eco/synth/creek.v
 
 # RELEASE 1.1 CASE SETS
 # The sets whose expectations change in release 1.1, written by the patched model under names of
@@ -86,12 +86,26 @@ eco_bench_base_rtl: eco_src
 	test $$missing -eq 0 && echo "eco_bench_base_rtl: the 1.1 bench fails on the 1.0 RTL as expected"
 
 # ECO ON THE BASE DATABASE
-# The base flow's final database is a plain file here, with no rule, so that no base stage is rebuilt
-# from these targets: a missing database stops make instead.
-.PHONY: eco_patch eco_route eco_final eco_signoff
+# The base flow's final database is a plain file here, so that no base stage is rebuilt from these
+# targets. In the ECO's configuration a missing base file stops make with its name; its rule runs
+# only then (make -n prints it and goes on).
+.PHONY: eco_patch eco_route eco_final
 ECO_OUT := $(BUILD)/creek_eco
-ECO_BASE := $(OUT)/final/creek.odb
+ECO_BASE := $(BASE_OUT)/final/creek.odb
 ECO_STAGES := patch route final
+
+ifeq ($(CONFIG),eco)
+$(ECO_BASE) $(CHAINS):
+	@echo "eco: $@ is missing: the base configuration's make final makes it"; exit 1
+endif
+
+# A base final stage that failed under this make signoff's RUN_ID may have left a database behind:
+# the patch then reports it and does not run.
+define base_final_check
+	@if [ -n "$(RUN_ID)" ] && [ -f $(BASE_OUT)/logs/final.failed ] && [ "$$(cat $(BASE_OUT)/logs/final.failed)" = "$(RUN_ID)" ]; then \
+	  echo "eco_patch: the base final stage FAILED earlier in this run, not run"; exit 1; \
+	fi
+endef
 
 eco_patch: $(ECO_OUT)/patch/creek.odb
 eco_route: $(ECO_OUT)/route/creek.odb
@@ -116,19 +130,25 @@ $(ECO_OUT)/final/inputs.sha: $(ECO_OUT)/route/creek.odb
 
 # STAGES
 # The ECO logs its stages and their times under its own folder.
-$(ECO_OUT)/patch/creek.odb $(ECO_OUT)/route/creek.odb $(ECO_OUT)/final/creek.gds: LOGS = $(ECO_OUT)/logs
+$(ECO_OUT)/patch/creek.odb $(ECO_OUT)/route/creek.odb $(ECO_OUT)/final/creek.gds $(ECO_OUT)/final/creek.odb \
+  $(ECO_OUT)/final/creek.v $(ECO_OUT)/final/creek_lvs.v: LOGS = $(ECO_OUT)/logs
 
 $(ECO_OUT)/patch/creek.odb: $(ECO_OUT)/patch/inputs.sha
+	$(base_final_check)
 	$(call run,eco_patch,env STAGE_DIR=$(ECO_OUT)/patch INPUT=$(ECO_BASE) $(OPENROAD) eco/patch.tcl)
 
 $(ECO_OUT)/route/creek.odb: $(ECO_OUT)/route/inputs.sha
 	$(call run,eco_route,env STAGE_DIR=$(ECO_OUT)/route INPUT=$(ECO_OUT)/patch/creek.odb NETS=$(ECO_OUT)/patch/nets.txt \
 	  $(OPENROAD) eco/route.tcl)
 
-$(ECO_OUT)/final/creek.gds: $(ECO_OUT)/final/inputs.sha
+$(ECO_OUT)/final/creek.gds $(ECO_OUT)/final/creek.odb $(ECO_OUT)/final/creek.v $(ECO_OUT)/final/creek_lvs.v &: $(ECO_OUT)/final/inputs.sha
 	$(call run,eco_final,env STAGE_DIR=$(ECO_OUT)/final INPUT=$(ECO_OUT)/route/creek.odb $(OPENROAD) flow/final.tcl)
 
 # SIGN-OFF OF RELEASE 1.1
-# The configuration names the patched copy, its synthesis and the ECO's final files under build/.
-eco_signoff: $(ECO_OUT)/final/creek.gds eco_synth
-	signoff run signoff/creek_eco.toml --record --out $(BUILD)/signoff_eco
+# The sign-off run itself is make CONFIG=eco signoff_run (flow/views.mk), which make signoff calls
+# after this target. The configuration names the patched copy, its synthesis and the ECO's final
+# files under build/.
+.PHONY: eco_signoff
+eco_signoff: eco_synth
+	@$(MAKE) --no-print-directory CONFIG=eco final
+	@$(MAKE) --no-print-directory CONFIG=eco signoff_run

@@ -13,6 +13,8 @@ clock_cts: $(OUT)/clock_cts/clock_slow.txt $(OUT)/clock_cts/clock_fast.txt
 clock_route: $(OUT)/clock_route/clock_slow.txt $(OUT)/clock_route/clock_fast.txt
 
 # INPUT STAMPS
+# The stages belong to the base configuration; release 1.1's final database comes from eco/eco.mk.
+ifeq ($(CONFIG),base)
 ROUTE_ITERATIONS ?=
 INPUTS_cts = $(OUT)/place/creek.odb flow/cts.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_global_route = $(OUT)/cts/creek.odb flow/global_route.tcl flow/settings.tcl constraints/func.sdc scripts/macro_pins.tcl
@@ -25,9 +27,11 @@ INPUTS_eco_second = $(OUT)/eco/creek.odb flow/eco.tcl flow/extract.tcl flow/para
 # The last round repairs the scan_en tree and buffers long SRAM read-data nets (run 018).
 INPUTS_eco_electrical = $(OUT)/eco_second/creek.odb flow/eco_electrical.tcl flow/extract.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl flow/mend_round.tcl
 INPUTS_final = $(OUT)/eco_electrical/creek.odb flow/final.tcl flow/settings.tcl
+endif
 INPUTS_clock_cts = $(OUT)/cts/creek.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_clock_route = $(OUT)/final/creek.odb scripts/clock_report.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
 
+ifeq ($(CONFIG),base)
 $(OUT)/cts/inputs.sha: $(OUT)/place/creek.odb
 $(OUT)/global_route/inputs.sha: $(OUT)/cts/creek.odb
 $(OUT)/detail_route/inputs.sha: $(OUT)/global_route/creek.odb
@@ -36,10 +40,12 @@ $(OUT)/eco/inputs.sha: $(OUT)/antenna/creek.odb
 $(OUT)/eco_second/inputs.sha: $(OUT)/eco/creek.odb
 $(OUT)/eco_electrical/inputs.sha: $(OUT)/eco_second/creek.odb
 $(OUT)/final/inputs.sha: $(OUT)/eco_electrical/creek.odb
+endif
 $(OUT)/clock_cts/inputs.sha: $(OUT)/cts/creek.odb
 $(OUT)/clock_route/inputs.sha: $(OUT)/final/creek.odb
 
 # STAGES
+ifeq ($(CONFIG),base)
 $(OUT)/cts/creek.odb: $(OUT)/cts/inputs.sha
 	$(call run,cts,env STAGE_DIR=$(OUT)/cts INPUT=$(OUT)/place/creek.odb $(OPENROAD) flow/cts.tcl)
 
@@ -61,8 +67,10 @@ $(OUT)/eco_second/creek.odb: $(OUT)/eco_second/inputs.sha
 $(OUT)/eco_electrical/creek.odb: $(OUT)/eco_electrical/inputs.sha
 	$(call run,eco_electrical,env STAGE_DIR=$(OUT)/eco_electrical INPUT=$(OUT)/eco_second/creek.odb $(OPENROAD) flow/eco_electrical.tcl)
 
-$(OUT)/final/creek.gds: $(OUT)/final/inputs.sha
+# The final stage writes the database and both netlists with the GDS.
+$(OUT)/final/creek.gds $(OUT)/final/creek.odb $(OUT)/final/creek.v $(OUT)/final/creek_lvs.v &: $(OUT)/final/inputs.sha
 	$(call run,final,env STAGE_DIR=$(OUT)/final INPUT=$(OUT)/eco_electrical/creek.odb $(OPENROAD) flow/final.tcl)
+endif
 
 # CLOCK TREE REPORTS
 # After the tree with estimated wires, and on the routed tree with extracted parasitics.

@@ -82,28 +82,84 @@ $(VIEWS)/check/abstract_compare_%.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)
 model_arcs_test:
 	$(PYTHON) scripts/test_model_arcs.py
 
-# SIGN-OFF
-# The whole flow to GDS, the views, the sign-off run and the project's own checks. Every step runs, a
-# failed one fails the target, and the last lines count them and give the elapsed time.
+# SIGN-OFF RUN
+# One configuration's sign-off run with its own folder; the last line of its output is the verdict.
 # The sign-off configuration names its files under build/, so with another BUILD the run would judge
-# other files: that step then fails at once.
-SIGNOFF_OWN_CHECKS = reset_sim check clock_route scan_sim power_ratio
-SIGNOFF_STEPS = \
-  "$(MAKE) --no-print-directory final" \
-  "$(MAKE) --no-print-directory views abstract_compare" \
-  "if [ ! $(BUILD) -ef build ]; then echo 'signoff/creek.toml reads build/, not $(BUILD)'; exit 1; fi; \
-    signoff run signoff/creek.toml --record --out $(BUILD)/signoff" \
-  $(foreach target,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory $(target)")
+# other files: the target then fails at once.
+.PHONY: signoff_run stage_hashes
+SIGNOFF_CONFIG_base := signoff/creek.toml
+SIGNOFF_CONFIG_eco := signoff/creek_eco.toml
+SIGNOFF_OUT_base := $(BUILD)/signoff
+SIGNOFF_OUT_eco := $(BUILD)/signoff_eco
 
+signoff_run:
+	@if [ ! $(BUILD) -ef build ]; then echo '$(SIGNOFF_CONFIG_$(CONFIG)) reads build/, not $(BUILD)'; exit 1; fi
+	signoff run $(SIGNOFF_CONFIG_$(CONFIG)) --record --out $(SIGNOFF_OUT_$(CONFIG)) 2>&1 | tee $(SIGNOFF_OUT_$(CONFIG)).txt
+
+# STAGE OUTPUTS BY CONTENT
+# The first 16 hex digits of the SHA-256 of every stage's database and netlist in both folders, so
+# that runs can be compared stage by stage.
+stage_hashes:
+	scripts/stage_hashes.sh $(BUILD) | tee $(BUILD)/stage_hashes.txt
+
+# SIGN-OFF
+# The whole flow to GDS of both configurations, their views, sign-off runs and the project's own
+# checks. After the base final stage, release 1.1's ECO, views and sign-off run on the critical path
+# with THREADS, and the base's views, sign-off and checks beside them with SIDE_THREADS. Every step
+# runs, a failed one fails the target, and a step whose input failed in the same run reports that
+# and is not rebuilt (RUN_ID). The last lines count the steps of each configuration, give both verdict
+# lines and the elapsed time.
+SIDE_THREADS ?= 4
+SIGNOFF_OWN_CHECKS = reset_sim check clock_route scan_sim power_ratio
+SIGNOFF_FIRST_STEPS = "$(MAKE) --no-print-directory final"
+SIGNOFF_BASE_STEPS = \
+  "$(MAKE) --no-print-directory THREADS=$(SIDE_THREADS) views abstract_compare" \
+  "$(MAKE) --no-print-directory signoff_run" \
+  $(foreach target,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory THREADS=$(SIDE_THREADS) $(target)")
+SIGNOFF_ECO_STEPS = \
+  "$(MAKE) --no-print-directory eco_synth" \
+  "$(MAKE) --no-print-directory CONFIG=eco final" \
+  "$(MAKE) --no-print-directory CONFIG=eco views abstract_compare" \
+  "$(MAKE) --no-print-directory CONFIG=eco signoff_run" \
+  $(foreach target,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory CONFIG=eco $(target)")
+
+# lane NAME STEP...: runs the steps in order and ends on the line 'NAME: P passed, F failed'.
+LANE = lane() { \
+  name=$$1; shift; passed=0; failed=0; \
+  for step in "$$@"; do \
+    echo "== $$step"; begin=$$(date +%s); \
+    if bash -o pipefail -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== FAILED: $$step"; fi; \
+    echo "== $$(( $$(date +%s) - begin )) s"; \
+  done; \
+  echo "$$name: $$passed passed, $$failed failed"; \
+  test $$failed -eq 0; \
+}
+
+.PHONY: signoff signoff_base signoff_eco
 signoff:
-	@start=$$(date +%s); passed=0; failed=0; \
-	export RUN_ID=$$(date +%s%N); \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  begin=$$(date +%s); \
-	  if bash -o pipefail -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== FAILED: $$step"; fi; \
-	  echo "== $$(( $$(date +%s) - begin )) s"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
+	@mkdir -p $(BUILD); start=$$(date +%s); rm -f $(SIGNOFF_OUT_base).txt $(SIGNOFF_OUT_eco).txt; \
+	export RUN_ID=$${RUN_ID:-$$(date +%s%N)}; \
+	$(LANE); \
+	status=0; lane first $(SIGNOFF_FIRST_STEPS) | tee $(BUILD)/signoff_first.log || status=1; \
+	echo "== base and release 1.1 lanes in parallel, logs in $(BUILD)/signoff_base.log and $(BUILD)/signoff_eco.log"; \
+	lane base $(SIGNOFF_BASE_STEPS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	lane eco $(SIGNOFF_ECO_STEPS) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat $(BUILD)/signoff_base.log $(BUILD)/signoff_eco.log; \
+	$(MAKE) --no-print-directory stage_hashes || status=1; \
+	counts() { sed -n 's/^[a-z]*: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' "$$@" | \
+	  awk '{p += $$1; f += $$2; n++} END {if (n == 0) print "no step count"; else printf "%d passed, %d failed\n", p, f}'; }; \
+	verdict() { if [ -s $$1 ]; then tail -n 1 $$1; else echo "no sign-off output $$1"; fi; }; \
+	echo "base (release 1.0.1): $$(counts $(BUILD)/signoff_first.log $(BUILD)/signoff_base.log)"; \
+	echo "eco (release 1.1): $$(counts $(BUILD)/signoff_eco.log)"; \
+	echo "base verdict: $$(verdict $(SIGNOFF_OUT_base).txt)"; \
+	echo "eco verdict: $$(verdict $(SIGNOFF_OUT_eco).txt)"; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
-	test $$failed -eq 0
+	exit $$status
+
+# One lane alone on a final base database already at hand, each with the make signoff's thread share.
+signoff_base:
+	@export RUN_ID=$${RUN_ID:-$$(date +%s%N)}; $(LANE); lane base $(SIGNOFF_BASE_STEPS)
+
+signoff_eco:
+	@export RUN_ID=$${RUN_ID:-$$(date +%s%N)}; $(LANE); lane eco $(SIGNOFF_ECO_STEPS)

@@ -394,6 +394,7 @@ if {$top_signal > [[[$block getTech] findLayer Metal5] getRoutingLevel]} {
   fail "signals may route up to $max_routing_layer, above Metal5"
 }
 set top_metal2 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
@@ -402,10 +403,20 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A routed database: every path, and every via whose top layer is TopMetal2, counts.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer ""
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [[$decoder getLayer] getName]
+      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set layer [[[$decoder getTechVia] getTopLayer] getName]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+        set layer [[[$decoder getVia] getTopLayer] getName]
+      }
+      if {$layer eq "TopMetal2"} {
         incr top_metal2
       }
     }
