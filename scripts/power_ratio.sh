@@ -38,6 +38,9 @@ root=$PWD
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 THREADS=${THREADS:-3}
+# The design description names the bench; release 1.1 passes its patched copy's.
+design_json=${DESIGN_JSON:-design.json}
+[[ -r $design_json ]] || fail "cannot read $design_json"
 export FLOW_HOME PDK_ROOT
 
 # INPUTS
@@ -47,16 +50,16 @@ for tool in verilator yosys openroad python3 jq; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
 models=()
-for macro in $(jq -r '.macros[]' design.json); do
+for macro in $(jq -r '.macros[]' "$design_json"); do
   models+=("$sram_models/$macro.v")
 done
 models+=("$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 bench=()
-for file in $(jq -r '.bench.files[]' design.json); do
+for file in $(jq -r '.bench.files[]' "$design_json"); do
   bench+=("$root/$file")
 done
 includes=()
-for folder in $(jq -r '(.bench.inc // [])[]' design.json); do
+for folder in $(jq -r '(.bench.inc // [])[]' "$design_json"); do
   includes+=("-I$root/$folder")
 done
 for file in "$database" "$netlist" "$cell_liberty" "${models[@]}" "${bench[@]}" tb/power/power_probe.sv tb/power/clock_gate_cells.v; do
@@ -65,8 +68,8 @@ done
 if [[ $parasitics == spef ]]; then
   [[ -r $spef ]] || fail "cannot read $spef"
 fi
-period_ns=$(jq -r '.clocks[0].period_ns' design.json)
-timescale=$(jq -r '.bench.timescale // "1ns/1ps"' design.json)
+period_ns=$(jq -r '.clocks[0].period_ns' "$design_json")
+timescale=$(jq -r '.bench.timescale // "1ns/1ps"' "$design_json")
 
 started=$(date +%s)
 step() {
@@ -87,7 +90,7 @@ python3 scripts/power_ratio.py probe --netlist "$netlist" --bind "$sim/probe_bin
 # over ten minutes and at -O0 in under two, while the simulation runs about three times slower.
 step "building the gate-level bench"
 verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-assign 0 --x-initial 0 --top-module "$(jq -r '.bench.top' design.json)" \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-assign 0 --x-initial 0 --top-module "$(jq -r '.bench.top' "$design_json")" \
   -o bench --Mdir "$sim/obj" -j "$THREADS" --output-split 20000 --output-split-cfuncs 2000 \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "${includes[@]}" \
   "$sim/cells.v" "$root/tb/power/clock_gate_cells.v" "${models[@]}" "$netlist" "${bench[@]}" \
