@@ -207,17 +207,28 @@ patched model (`make eco_cases_check`), runs the patched model's tests and
 runs the 1.1 bench on the 1.0 RTL, which must fail at the clamped wedges,
 their count and the ID (`make eco_bench_base_rtl`).
 
-`make signoff` rebuilds everything to GDS, writes the hand-off views and
-compares the timing abstract with flat timing at slow, typical and fast,
-runs `signoff run signoff/creek.toml --record` and then the own checks (reset
-simulation, floorplan check, clock report on the routed trunk, scan shift on
-the final netlist, power ratio). A step that fails in it is reported, not
-run again, by later steps of the same run. The release 1.1 ECO runs on the
-base flow's final database with `make eco_patch eco_route eco_final` and
-`make eco_signoff`. Other targets: the stages `make synth floorplan scan
-pdn global_place scan_stitch repair place cts global_route detail_route antenna eco
-eco_second eco_electrical final`, `make views`, `make timing`, `make check`, `make clock_cts`,
-`make clock_route`, `make scan_sim`, `make power_ratio`, `make power_sources`,
+`make signoff` rebuilds everything to GDS and signs off both releases. After
+the base final stage, two lanes run side by side: release 1.1's ECO (patched
+synthesis, `eco_patch`, `eco_route`, `eco_final`), its views, the abstract
+against flat timing at slow, typical and fast, `signoff run
+signoff/creek_eco.toml --record` and the own checks on the ECO database run at
+`THREADS`; the base views, abstract comparison, `signoff run
+signoff/creek.toml --record` and the own checks on the base database run
+beside them at `SIDE_THREADS` (default 4). The own checks are the reset
+simulation, the floorplan check, the clock report on the routed trunk, the
+scan shift through every chain and the power ratio. A step whose input failed
+in the same run reports that and is not run again. The last lines count each
+configuration's steps and give both verdict lines; `build/stage_hashes.txt`
+lists every stage's database and netlist by content (`make stage_hashes`).
+`make signoff_base` and `make signoff_eco` run one lane alone on a final base
+database at hand. `CONFIG=eco` points `views`, `abstract_compare`,
+`signoff_run`, `reset_sim`, `check`, `clock_route`, `scan_sim` and
+`power_ratio` at the ECO database. Other targets: the stages `make synth
+floorplan scan pdn global_place scan_stitch repair place cts global_route
+detail_route antenna eco eco_second eco_electrical final`, `make eco_patch
+eco_route eco_final`, `make views`, `make timing`, `make check`, `make
+clock_cts`, `make clock_route`, `make scan_sim`, `make power_ratio`, `make
+power_sources`,
 `make gap_report`, `make reset_sim`, `make image` and `make image_final`.
 `THREADS` (default 8) pins the thread count, and `CORDIC_ITERATIONS`
 (default 10) sizes the CORDIC. A stage is redone when the content of its
