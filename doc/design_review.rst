@@ -147,7 +147,10 @@ flow run. DR-9, DR-10 and R2-3 were last run on the routed layout of run 021
    ordered trunk nets by the text of their database handles, which holds memory addresses,
    so trunk diodes were made in a different order each run. It now keeps them by name in
    build order.", "runs 024 and 024r, equal stage outputs from synthesis to global route
-   (run record Repeatable closing run)"
+   (run record Repeatable closing run); closing run 029 from an empty build folder, equal
+   to run 024 at every stage from synthesis to the second ECO round and to run 025 at the
+   last ECO round and the final stage, and to trial 027 in the ECO's stages (the routed
+   database as DEF) (run record Closing run of releases 1.0.1 and 1.1)"
    "R-2", "The closing margins were inside the run-to-run spread (0.17 ns at global route,
    0.21 ns after the antenna rounds), and the rebuild's repair left ``cos_sum_q[14]`` at
    global route.", "Serious", "Setup margin 0.3 ns at global route, 0.1 ns setup and
@@ -180,8 +183,13 @@ flow run. DR-9, DR-10 and R2-3 were last run on the routed layout of run 021
    the port and trunk nets are routed again with the patched nets, which a trial showed
    necessary.", "ECO trials 022, 026 and 027, frozen 7 of 7"
    "E-5", "The closing run must fit a session.", "Serious", "One ECO round measured on the
-   base database (patch 18 to 27 s, route 478 to 715 s).", "pending: the closing run of
-   release 1.1 from an empty build folder has not been made"
+   base database (patch 18 to 27 s, route 478 to 715 s). ``make signoff`` runs the ECO,
+   its views, sign-off and own checks on the critical path at eight threads, with the
+   base's views, sign-off and own checks beside them at four.", "closing run 029: 11,068 s
+   in all; 7,026 s to the base final database, then the release 1.1 lane 4,024 s (patched
+   synthesis 52, ECO stages 755, views 347, sign-off 2,239, own checks 631) beside the base
+   lane 3,108 s (views 380, sign-off 2,025, own checks 703); both SIGNOFF PASS (run record
+   Closing run of releases 1.0.1 and 1.1)"
 
 Testbench runs
 ==============

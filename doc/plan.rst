@@ -387,7 +387,7 @@ phase units by a shift. ``SLOPE`` of 0x4000 is 1.0, and at that value
 
 The rule above describes releases 1.0 and 1.0.1. From release 1.1 a position
 whose M was clamped (M < 0 or M >= 2^32) is flagged inconsistent whatever
-|V_A - V_B| is, and ``ID`` reads 0x4352_4B02::
+``|V_A - V_B|`` is, and ``ID`` reads 0x4352_4B02::
 
     sv_pos_consistent = (0 <= M < 2^32) and (|V_A - V_B| <= CONS_LIMIT)
 
@@ -999,7 +999,15 @@ built. No other flow script sorts handles (the scripts were searched for
 
 With the fix, two runs of one commit from empty build folders at eight
 threads gave equal databases at every stage to global route (run record
-Repeatable closing run). The thread count is part of the result: the same tree
+Repeatable closing run). The closing run of releases 1.0.1 and 1.1 (run 029)
+then gave run 024's databases byte for byte at every stage from synthesis to
+the second ECO round, and run 025's at the last ECO round and the final
+stage, so detailed routing, the antenna rounds and the ECO rounds repeat as
+well. The release 1.1 ECO's route stage is the one exception seen: its
+database differs as a file from run to run, while the DEF written from it,
+its timing and its reports are equal, since the router fills the database's
+wire tables in thread order. ``make stage_hashes`` therefore lists each
+database by its file and by its DEF. The thread count is part of the result: the same tree
 stage at one thread legalizes the tree differently, so the flow pins
 ``THREADS`` at eight.
 

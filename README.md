@@ -9,10 +9,10 @@ wedge with a consistency flag. It is built flat in IHP SG13G2 at 117.5 MHz
 (sclk, 8.51 ns) with seven SRAM macros, four gated regional branches of sclk
 and an asynchronous 25 MHz ring clock (rclk) for its control registers.
 
-![Routed layout of run 025](runs/025_closing_restart.png)
+![Routed layout of release 1.1, run 029](runs/029_release_1_1.png)
 
-The picture is the final database of run 025 with its fill. Macros: two
-table pairs along the north edge, the alignment buffer in the south-west
+The picture is release 1.1's final database of run 029 with its fill. Macros:
+two table pairs along the north edge, the alignment buffer in the south-west
 corner and the capture pair stacked on the south edge, both with their pins
 facing north. The ring node fills the north-east corner under the ring pins,
 and the empty south-east strip is the keep-out beyond the sclk trunk's reach,
@@ -36,51 +36,56 @@ to half.
 
 ## Targets and results
 
-The figures below come from run 025, `make signoff THREADS=8` on commit
-e8666b8 (run record Repeatable closing run). Run 025 is not a run from an
-empty build folder: it took a copy of run 024's build folder, and the content
-stamps reran the last ECO round and everything after it, since only that
-round's script had changed. Run 024 was the whole flow on commit 5e9503e from
-an empty build folder, and it failed on one clock pin:
+The figures below come from run 029, one `make signoff THREADS=8` on commit
+6aff125 from a clean checkout and an empty build folder, with nothing else
+on the machine (run record Closing run of releases 1.0.1 and 1.1). It built
+the base flow to GDS, then release 1.1's functional ECO on the base's final
+database, and signed off both:
 
-    run 024: SIGNOFF FAIL creek (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
-    run 025: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    run 029, base (release 1.0.1): SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    run 029, ECO (release 1.1):    SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-| target | limit | measured (run 025) | source |
-|---|---|---|---|
-| position latency, last burst sample to `sv_pos_valid` | 24 cycles | 21 cycles | sign-off bench, workload run |
-| positions returned, back-to-back wedges | 100% | 100% | sign-off bench, workload run |
-| size | about 31,000 cells | 31,688 cells, buffers and ties aside | sign-off size |
-| setup, func, slow / typ / fast, extracted | 0 | +0.159 / +3.306 / +3.710 ns | sign-off slack |
-| setup, shift, slow / typ / fast | 0 | +0.688 / +3.869 / +5.572 ns | sign-off slack |
-| hold, func and shift, slow / typ / fast | 0 | +0.246 / +0.142 / +0.053 ns | sign-off slack |
-| TNS, every mode and corner | 0 | 0 | sign-off slack |
-| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.018 to 2.430 / 0.897 to 1.056 ns | `clock_report.tcl`, extracted |
-| skew over all sclk sinks, slow / fast | 0.6 ns | 0.411 / 0.159 ns | `clock_report.tcl` |
-| gate arrival from the sclk pin, slow / fast | 1.0 ns | 0.150 / 0.066 ns | `clock_report.tcl` |
-| port registers about their mean, slow | 300 ps | -32 to +40 ps | `clock_report.tcl` |
-| clock-pin slew at typical | 150 ps | 94.17 ps | sign-off clocks |
-| slew, capacitance, fanout | Liberty | met; worst SRAM input slew 0.502 of 0.595 ns, worst load 295.9 of 300 fF | sign-off electrical |
-| idle-to-load cell power, slow / typ / fast | 15% | 14.0% / 14.0% / 13.9% (11.7% with the SRAMs) | `power_ratio.sh`, final netlist, extracted |
-| static IR drop, VDD | 3% per rail | 0.359% | sign-off ir |
-| global-route overflow | 0 | 0 | flow |
-| router violations, antenna nets | 0 | 0, 0 | sign-off routing, antenna |
-| DRC and LVS | clean | clean | sign-off drc, lvs |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 (default draw) | sign-off mutants |
-| RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | sign-off coverage |
-| sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| target | limit | release 1.0.1 | release 1.1 | source |
+|---|---|---|---|---|
+| position latency, last burst sample to `sv_pos_valid` | 24 cycles | 21 cycles | 21 cycles | sign-off bench, workload run |
+| positions returned, back-to-back wedges | 100% | 100% | 100% | sign-off bench, workload run |
+| size | about 31,000 cells | 31,688 cells, buffers and ties aside | 31,876 (resynthesized patched RTL) | sign-off size |
+| setup, func, slow / typ / fast, extracted | 0 | +0.159 / +3.306 / +3.710 ns | +0.158 / +3.306 / +3.710 ns | sign-off slack |
+| setup, shift, slow / typ / fast | 0 | +0.688 / +3.869 / +5.572 ns | same | sign-off slack |
+| hold, func and shift, slow / typ / fast | 0 | +0.246 / +0.142 / +0.053 ns | same | sign-off slack |
+| TNS, every mode and corner | 0 | 0 | 0 | sign-off slack |
+| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.018 to 2.430 / 0.897 to 1.056 ns | same | `clock_report.tcl`, extracted |
+| skew over all sclk sinks, slow / fast | 0.6 ns | 0.411 / 0.159 ns | same | `clock_report.tcl` |
+| gate arrival from the sclk pin, slow / fast | 1.0 ns | 0.150 / 0.066 ns | same | `clock_report.tcl` |
+| port registers about their mean, slow | 300 ps | -32 to +40 ps | same | `clock_report.tcl` |
+| clock-pin slew at typical | 150 ps | 94.17 ps | 94.17 ps | sign-off clocks |
+| slew, capacitance, fanout | Liberty | met; worst SRAM input slew 0.502 of 0.595 ns, worst load 295.9 of 300 fF | same | sign-off electrical |
+| idle-to-load cell power, slow / typ / fast | 15% | 14.0% / 14.0% / 14.0% (11.7% with the SRAMs) | same | `power_ratio.sh`, final netlist, extracted |
+| power, workload, typical | none | 36.57 mW | 36.58 mW | sign-off power |
+| static IR drop, VDD | 3% per rail | 0.359% | 0.359% | sign-off ir |
+| cell area | none | 526,080 um2 | 526,098 um2 | sign-off |
+| global-route overflow | 0 | 0 | no global route: the patch gives guides to its nets | flow |
+| router violations, antenna nets | 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
+| DRC and LVS | clean | clean | clean | sign-off drc, lvs |
+| ECO: cells added, removed, resized, moved; nets rerouted | at most 4 added, 0 moved, 50 nets | | 4, 2, 0, 0; 20 | sign-off frozen, goals |
+| frozen ports, pins, pin order, outline, placement, clock tree | no change | | no change | sign-off frozen |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 (default draw) | 29 of 30, 16 of 20 (patched RTL) | sign-off mutants |
+| RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | 100%, 100% | sign-off coverage |
+| sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
-Own checks of run 025, all passing: four-state reset simulation, floorplan
-check, clock report on the routed trunk, scan shift through all nine chains
-of the final netlist, and the power ratio. The timing abstract agrees with
-flat timing within 0.002 ns on every port at slow, typical and fast (limit
-50 ps).
+Own checks of run 029 on both databases, all passing: four-state reset
+simulation, floorplan check, clock report on the routed trunk, scan shift
+through all nine chains of the final netlist, and the power ratio. The
+timing abstract agrees with flat timing within 0.002 ns on every port at
+slow, typical and fast for both releases (limit 50 ps).
 
-Two runs of commit 5e9503e from empty build folders gave equal databases at
-every stage from synthesis to global route (runs 024 and 024r). The runs
-before, a rebuild of release 1.0 among them, parted at the clock tree,
-because the tree script ordered trunk nets by the text of their database
-handles (plan, section Repeatability).
+Run 029's databases equal run 024's byte for byte at every stage from
+synthesis to the second ECO round, and run 025's at the last ECO round and
+the final stage, so the whole base flow, detailed routing and the ECO rounds
+included, repeats from an empty build folder at eight threads. The release
+1.1 stages equal trial 027's, the routed database as DEF (its file differs
+from run to run in the order of its wire tables, while its DEF, timing and
+reports are equal; plan, section Repeatability).
 
 The verdict lines of the earlier closing runs:
 
@@ -89,6 +94,14 @@ The verdict lines of the earlier closing runs:
     run 018: SIGNOFF FAIL creek (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
     run 019: SIGNOFF FAIL creek (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
     run 021: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    run 024: SIGNOFF FAIL creek (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+    run 025: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    trial 027: SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Run 024 was the whole flow of commit 5e9503e from an empty build folder and
+missed one clock pin; run 025 restarted from its last ECO round with the fix
+(commit e8666b8); trial 027 was the ECO on run 025's database (run records
+Repeatable closing run and ECO trial for release 1.1).
 
 ## Release 1.0
 
@@ -107,34 +120,38 @@ paths that are half a period short and negative (sclk minimum -2.349 ns at
 slow). Every register is clocked on the rising edge, so no port's timing
 changes, but the models are corrected from commit 9918fc0 on.
 
-## Release 1.0.1 (not yet made)
+## Release 1.0.1
 
-Release 1.0.1 is to be the commit that rebuilds to SIGNOFF PASS from an empty
-build folder. Commit e8666b8 is the candidate: the flow repeats to global
-route, and run 025 signs its database off, but a whole `make signoff` of
-e8666b8 from an empty build folder has not been run, so release 1.0.1 is not
-made and no commit is marked as it.
+Release 1.0.1 is commit 6aff125 with its base database, as run 029 built it
+from an empty build folder and signed it off (SIGNOFF PASS creek, own checks
+passing). The commit whose message begins "Release 1.0.1" marks it; the
+commits after 6aff125 change documents and `scripts/report_figures.py` (which
+lists sign-off figures for the records), no file that a stage, a view or a
+sign-off configuration reads. Its function is release 1.0's; it repeats from its
+own commit, and its timing models carry the corrected falling-edge clock tree
+paths. Its hand-off is `build/creek/final/` (GDS, database, netlists) and
+`build/creek/views/` (LEF, Liberty at slow, typical and fast, netlist, LVS
+netlist, SPEF per corner, SDC for func and shift, pin order), each read back
+clean in run 029 (doc/integration.rst). What stays open for it is listed
+under Status.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 flags every clamped position inconsistent and reads `ID` as
-0x4352_4B02 (doc/interface.rst, section Position word). It is made as a
-functional ECO on the routed database of the base flow: eco/ holds the RTL,
-model and testbench patches, the hand-written netlist patch and its stages,
-and signoff/creek_eco.toml is its sign-off configuration. On run 024's final
-database the ECO added 4 cells, removed 2, rerouted 23 nets and moved none;
-equivalence with the resynthesized patched RTL, frozen and the bench passed,
-and its sign-off failed only on the clock pin that run 024 itself missed. On
-run 025's final database (trial 027) the same ECO gives
-
-    trial 027: SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-
-with 4 cells added, 2 removed, 20 nets rerouted, none moved, func setup
-+0.158 ns at slow and the latency at 21 cycles (run record ECO trial for
-release 1.1). The closing run of release 1.1 needs the database of release
-1.0.1 and has not been made. On trial 027 the reset simulation, clock report
-and power ratio pass; the floorplan check and scan shift have not been run
-on an ECO database.
+0x4352_4B02 (doc/interface.rst, section Position word). It is commit 6aff125
+with its ECO database: a functional ECO on release 1.0.1's routed database
+(eco/ holds the RTL, model and testbench patches, the hand-written netlist
+patch and its stages; signoff/creek_eco.toml is its sign-off configuration).
+Run 029 built and signed it off in the same `make signoff` as release 1.0.1
+(SIGNOFF PASS creek_eco, own checks passing). The commit whose message begins
+"Release 1.1" marks it, after the one of release 1.0.1. The ECO added 4 cells,
+removed 2, resized and moved none, and rerouted 20 nets, with ports, pins,
+pin order, outline, placement and clock tree unchanged; func setup is
++0.158 ns at slow and the latency stays at 21 cycles. Its hand-off is
+`build/creek_eco/final/` and `build/creek_eco/views/`, the same set as release
+1.0.1's, each read back clean in run 029; the pin order is equal to release
+1.0.1's. Every figure that moved from release 1.0.1 is in doc/integration.rst,
+section Release 1.1.
 
 ## Status
 
@@ -149,32 +166,30 @@ Closed:
 - Self-checking testbench (tb/): nine runs, passing on the RTL and on the
   synthesized and final netlists.
 - Constraints for both modes (constraints/) and the flow from synthesis to GDS
-  (Makefile, flow/), which repeats from its commit at eight threads to global
-  route.
-- Sign-off: run 025 gives SIGNOFF PASS for commit e8666b8, with its own
-  checks passing, the views read back and the abstract compared at three
-  corners.
+  (Makefile, flow/), which repeats from its commit at eight threads at every
+  stage (run 029 against runs 024 and 025).
+- Sign-off: run 029, one `make signoff` of commit 6aff125 from an empty build
+  folder, gives SIGNOFF PASS for release 1.0.1 and for release 1.1, with the
+  own checks passing on both databases, the views read back and the abstract
+  compared at three corners for both.
 - Release 1.1 patches, case sets, testbench, mutant draws on the patched RTL
   (29 of 30 and 16 of 20 by default) and the netlist ECO with its stages.
 
 Open:
 
-- No run of commit e8666b8 from an empty build folder, so release 1.0.1 is
-  not made. Run 024, the last run from an empty build folder, fails on one
-  clock pin (183.38 ps at typical), which the last ECO round of e8666b8
-  buffers.
-- Equality between two runs is shown to global route only.
 - Setup still reads about 0.5 ns worse after detailed routing than at global
-  route on the capture read select, whose `sg13g2_nor2_1` drives a long
-  detour out of the capture channel (197 fF extracted in run 024). The ECO
-  rounds close it, and the 0.3 ns global-route margin did not carry.
+  route on the capture read select (+0.238 ns at global route, -0.325 ns after
+  detailed routing in run 029), whose `sg13g2_nor2_1` drives a long detour out
+  of the capture channel (197 fF extracted in run 024). The ECO rounds close
+  it, and the 0.3 ns global-route margin did not carry.
 - One load still passes with little room: 295.9 of 300 fF at slow.
 - Mutants: the `--seed 3` draw reaches the bar of 26 of 30 only when one
   survivor is set aside, on the base and on the patched RTL. A mutant that
   drops the sign bit from the release 1.1 clamp term would survive, because
   no reachable merged value has the sign without the overflow bits.
-- Release 1.1: its closing run, from an empty build folder with both
-  configurations, has not been made.
+- The ECO's routed database differs as a file from run to run while its DEF,
+  timing and reports are equal, so the ECO repeats in layout only (run
+  record Closing run of releases 1.0.1 and 1.1).
 - The keep-out beyond 1,990 um of the mid-west sclk pin stays (plan, section
   Trunk budget).
 - The IR drop assumes feed points at both ends of every TopMetal1 stripe,
