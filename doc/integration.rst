@@ -9,11 +9,15 @@ sits between the read channel on its west edge and the servo controller on its
 east edge, with the register ring on its north edge and test on its south
 edge.
 
-Every figure below names the run that made it. Run 021 is the closing run,
-one ``make signoff`` from an empty build folder that gives SIGNOFF PASS
-(run record Closing run, second part), and release 1.0 rests on its
-database. Figures marked (estimate) rest on the kit's SRAM models or on the
-typical corner alone.
+Every figure below names the run that made it. Run 029 is the closing run of
+releases 1.0.1 and 1.1, one ``make signoff`` of commit 6aff125 from an empty
+build folder that builds both and gives SIGNOFF PASS for both (run record
+Closing run of releases 1.0.1 and 1.1). Release 1.0.1 rests on its base
+database and release 1.1 on its ECO database; the figures below are release
+1.0.1's, and section `Release 1.1`_ gives every figure that moved. Release
+1.0 rested on run 021's database (run record Closing run, second part).
+Figures marked (estimate) rest on the kit's SRAM models or on the typical
+corner alone.
 
 Outline
 =======
@@ -23,10 +27,10 @@ The outline was fixed at RTL freeze and is set as numbers in the flow.
 =============================  ==========================  =======
 figure                         value                       run
 =============================  ==========================  =======
-die                            2,035.20 x 1,285.20 um      021
-die area                       2,615,639 um2               021
-core                           2,015.04 x 1,262.52 um      021
-core origin in the die         (10.08, 11.34) um           021
+die                            2,035.20 x 1,285.20 um      029
+die area                       2,615,639 um2               029
+core                           2,015.04 x 1,262.52 um      029
+core origin in the die         (10.08, 11.34) um           029
 =============================  ==========================  =======
 
 The core margin is 10 um rounded up to the site width (0.48 um) and the row
@@ -67,7 +71,7 @@ Order on each edge, as ``flow/floorplan.tcl`` places it:
 - South, west to east: ``scan_en``, ``scan_mode``, ``scan_in[0..8]``,
   ``scan_out[0..8]``.
 
-In run 021's pin-order view ``sclk`` sits at y = 642.60 um, the west pins
+In run 029's pin-order views, equal for both releases, ``sclk`` sits at y = 642.60 um, the west pins
 span y = 542.64 to 778.68 um, the east pins y = 576.66 to 708.54 um, the ring
 pins x = 1,757.28 to 1,908.96 um and the scan pins x = 773.28 to 849.60 um.
 
@@ -98,12 +102,12 @@ north to south over the whole die height. Over the macros a Metal5 grid
 (2.0 um stripes at a 15 um pitch) joins the macros' Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins to TopMetal1. The TopMetal1 stripes are 2.2 um
 wide and alternate ``VSS`` and ``VDD`` every 37.8 um, starting with ``VSS``
-13.6 um from the core's west edge. Run 021 has 27 ``VSS`` and 26 ``VDD``
+13.6 um from the core's west edge. Run 029 has 27 ``VSS`` and 26 ``VDD``
 stripes, and each stripe is a supply pin.
 
 The SoC must connect every TopMetal1 stripe at both its north end and its
 south end. These are the 106 feed points of the sign-off IR analysis, 1 um
-inside the die edge in run 021, and the drop below assumes nothing else.
+inside the die edge in run 029, and the drop below assumes nothing else.
 Straps from TopMetal2 that also reach the stripes along their length can only
 lower the block's drop.
 
@@ -112,14 +116,14 @@ whole limit from its own feed points, but in the SoC the drop of the SoC's
 grid down to those points adds to the block's drop, so the SoC has the rest.
 
 ====  ==============  =============================  ==================
-rail  limit           block, run 021 (estimate)      left for the SoC
+rail  limit           block, run 029 (estimate)      left for the SoC
 ====  ==============  =============================  ==================
-VDD   36 mV (3%)      4.35 mV (0.363%)               31.65 mV (2.64%)
-VSS   36 mV (3%)      4.26 mV (0.355%)               31.74 mV (2.65%)
+VDD   36 mV (3%)      4.31 mV (0.359%)               31.69 mV (2.64%)
+VSS   36 mV (3%)      4.22 mV (0.352%)               31.78 mV (2.65%)
 ====  ==============  =============================  ==================
 
-The block's drop is static, at the workload's power at typical (36.46 mW,
-run 021), with the SRAM power from the kit's models.
+The block's drop is static, at the workload's power at typical (36.57 mW,
+run 029), with the SRAM power from the kit's models.
 
 Clocks
 ======
@@ -144,14 +148,14 @@ so it needs the block's insertion:
 ==================================  ===================  ===================  =====
 figure                              slow                 fast                 run
 ==================================  ===================  ===================  =====
-sclk pin to every sclk sink         2.073 to 2.455 ns    0.925 to 1.090 ns    021
-skew over all sclk sinks            0.381 ns             0.166 ns             021
-sclk pin to the macro clock pins    2.073 to 2.207 ns    0.925 to 0.975 ns    021
-sclk pin to the clock gates         0.158 to 0.159 ns    0.070 to 0.071 ns    021
-mean at the west port registers     2.228 ns             0.944 ns             021
-west port registers about the mean  -0.044 to +0.051 ns  -0.021 to +0.042 ns  021
-mean at the east port registers     2.199 ns             1.005 ns             021
-east port registers about the mean  -0.066 to +0.057 ns  -0.038 to +0.032 ns  021
+sclk pin to every sclk sink         2.018 to 2.430 ns    0.897 to 1.056 ns    029
+skew over all sclk sinks            0.411 ns             0.159 ns             029
+sclk pin to the macro clock pins    2.018 to 2.160 ns    0.897 to 0.969 ns    029
+sclk pin to the clock gates         0.149 to 0.150 ns    0.066 ns             029
+mean at the west port registers     2.237 ns             0.943 ns             029
+west port registers about the mean  -0.032 to +0.040 ns  -0.014 to +0.021 ns  029
+mean at the east port registers     2.176 ns             0.973 ns             029
+east port registers about the mean  -0.026 to +0.023 ns  -0.007 to +0.011 ns  029
 ==================================  ===================  ===================  =====
 
 The limits are 2.7 ns of insertion, 0.6 ns of skew, 1.0 ns to the gates and
@@ -168,8 +172,8 @@ rclk and the crossings
 ``rclk`` (25 MHz, 40 ns) enters on the north edge among the ring pins and is
 asynchronous to sclk, so the SoC can take it from any source. It clocks the
 ring node and the tables' write ports. At the 85 ring port registers its
-mean arrival is 1.149 ns at slow, 0.720 ns at typical and 0.480 ns at fast,
-with the registers within 0.128, 0.079 and 0.051 ns of it (run 021,
+mean arrival is 1.164 ns at slow, 0.731 ns at typical and 0.488 ns at fast,
+with the registers within 0.132, 0.099 and 0.079 ns of it (run 029,
 sign-off clocks).
 
 Every crossing between the two clocks is inside the block. Single-bit levels
@@ -270,14 +274,14 @@ The SDC of both modes assumes:
   uncertainty on both,
 - early and late derates of 0.95 and 1.05 on cells and nets.
 
-In run 021 every port met its budget in both modes at every corner, the
-least output setup slack being 3.536 ns at slow on ``sv_pos_valid``.
+In run 029 every port met its budget in both modes at every corner, the
+least output setup slack being 3.461 ns at slow on ``sv_pos[16]``.
 
 Scan
 ====
 
 =====  ======================  =====  ========================
-chain  ports                   clock  flops, run 021
+chain  ports                   clock  flops, run 029
 =====  ======================  =====  ========================
 0-7    ``scan_in[0..7]``,      sclk   279 or 280 each, 2,236
        ``scan_out[0..7]``             in all
@@ -294,7 +298,7 @@ Both are constant in each SDC mode, so the SoC treats them as static test
 signals.
 
 ``scan_en`` has its own buffer tree. A scan hop longer than 100 um has a
-buffer beside the launching flop (35 in run 021), so no functional output
+buffer beside the launching flop (35 in run 029), so no functional output
 carries a long scan wire.
 
 Power
@@ -307,15 +311,15 @@ and gates, the ring node at 25 MHz and leakage draw power.
 =========================================  ===========  =====  ============
 figure                                     value        run    note
 =========================================  ===========  =====  ============
-load, cells and SRAMs, typical (sign-off)  35.87 mW     016    estimate
-load, cells, slow / typ / fast             23.760 /     016
-                                           29.722 /
-                                           36.939 mW
-idle, cells, slow / typ / fast             3.324 /      016
-                                           4.167 /
-                                           5.166 mW
-idle to load, cells, slow / typ / fast     14.0% each   016    limit 15%
-idle to load, cells and SRAMs              11.7% each   016    estimate
+load, cells and SRAMs, typical (sign-off)  36.57 mW     029    estimate
+load, cells, slow / typ / fast             24.317 /     029
+                                           30.429 /
+                                           37.839 mW
+idle, cells, slow / typ / fast             3.395 /      029
+                                           4.256 /
+                                           5.279 mW
+idle to load, cells, slow / typ / fast     14.0% each   029    limit 15%
+idle to load, cells and SRAMs              11.7% each   029    estimate
 =========================================  ===========  =====  ============
 
 Hand-off views
@@ -323,7 +327,9 @@ Hand-off views
 
 ``make views`` builds the views from the final database, after running the
 stages up to ``make final`` where their inputs have changed. Paths are under
-``$(BUILD)/creek`` (``build/creek`` by default).
+``$(BUILD)/creek`` (``build/creek`` by default) for release 1.0.1 and under
+``$(BUILD)/creek_eco`` for release 1.1, whose views ``make CONFIG=eco views``
+builds from the ECO's final database.
 
 ========================  ====================================  ========================
 view                      file                                  script
@@ -350,12 +356,10 @@ The written SDC names, for each port budget, the register whose clock arrival
 lies nearest the mean at every corner, so the budgets keep their reference in
 the SoC's flat timing with the netlist and SPEF.
 
-Release 1.0's views are run 021's final database written by commit 9049451
-(``make views abstract_compare`` on run 021's build folder, 386 s), and each
-read back clean. Run 025 wrote the views of the candidate for release 1.0.1
-(commit e8666b8) from its final database inside ``make signoff``, and each
-read back clean. That release is not made yet, so this document keeps run
-021's figures.
+The views of releases 1.0.1 and 1.1 are run 029's, written from each final
+database inside its ``make signoff`` (commit 6aff125), and each read back
+clean. Release 1.0's views are run 021's final database written by commit
+9049451 (``make views abstract_compare`` on run 021's build folder, 386 s).
 
 Timing abstract
 ===============
@@ -448,35 +452,40 @@ Each report also holds two self-tests, which must fail:
   slow at typical and at fast), as a session with several corners loaded
   would write it.
 
-Run 021's models, written from its final database, give these figures. Slacks
-are in ns, and a difference is abstract minus flat.
+Run 029's models of both releases, written from their final databases, give
+these figures. Slacks are in ns, a difference is abstract minus flat, and the
+two releases' columns are equal at every corner.
 
-======  ===========  ===========  ==========  ==========  ======================  ============
-corner  setup flat   setup        hold flat   hold        largest difference      another
-                     abstract                 abstract                            corner's
-                                                                                  model
-======  ===========  ===========  ==========  ==========  ======================  ============
-slow    2.640        2.640        0.310       0.309       +0.001                  fails, 258
-                                                          (``ring_out_data[3]``   problems
-                                                          setup)
-typ     3.339        3.340        0.181       0.181       +0.001                  fails, 257
-                                                          (``sv_pos[28]`` setup)  problems
-fast    3.716        3.716        0.105       0.105       -0.001                  fails, 257
-                                                          (``ring_in_data[0]``    problems
-                                                          hold)
-======  ===========  ===========  ==========  ==========  ======================  ============
+=======  ======  ===========  ===========  ==========  ==========  ========================  ============
+release  corner  setup flat   setup        hold flat   hold        largest difference        another
+                              abstract                 abstract                              corner's
+                                                                                             model
+=======  ======  ===========  ===========  ==========  ==========  ========================  ============
+1.0.1    slow    2.573        2.573        0.396       0.396       +0.002 (``sv_pos[4]``     fails, 256
+                                                                   setup)                    problems
+1.0.1    typ     3.306        3.305        0.201       0.201       +0.002 (``sv_pos[4]``     fails, 256
+                                                                   setup)                    problems
+1.0.1    fast    3.710        3.709        0.085       0.086       +0.002                    fails, 256
+                                                                   (``sv_pos_valid`` setup)  problems
+1.1      slow    2.573        2.573        0.396       0.396       +0.002 (``sv_pos[4]``     fails, 256
+                                                                   setup)                    problems
+1.1      typ     3.306        3.305        0.201       0.201       +0.002 (``sv_pos[4]``     fails, 256
+                                                                   setup)                    problems
+1.1      fast    3.710        3.709        0.085       0.086       +0.002                    fails, 256
+                                                                   (``sv_pos_valid`` setup)  problems
+=======  ======  ===========  ===========  ==========  ==========  ========================  ============
 
-The slack columns give the worst port, which is ``rc_sample_a[4]`` in setup
-and ``rc_sample_a[1]`` in hold at every corner. Every corner passes, and the
-lengthened budget fails by 0.099 ns in setup and in hold at each of them.
-With the slow model at fast, output hold reads 0.89 to 2.44 ns better than
-flat timing, which would hide hold misses in the SoC. ``scan_en`` and
+The slack columns give the worst port: ``rc_sample_a[19]`` in setup at every
+corner, ``rc_head[0]`` in hold at slow and ``scan_in[5]`` in hold at typical and
+fast. Every corner passes, and the lengthened budget fails by 0.099 ns in
+setup and in hold at each of them. Another corner's model reads up to 8.6 ns
+away from flat timing, which would hide misses in the SoC. ``scan_en`` and
 ``scan_mode`` are constant in func mode and have no path, and the resets have
 no hold check.
 
-Run 025's models agree with its flat timing within 0.002 ns at every corner
-(``sv_pos[4]`` setup at slow and typical, ``sv_pos_valid`` setup at fast),
-and both self-tests fail at each corner as they must.
+Run 021's models (release 1.0) agreed with its flat timing within 0.001 ns at
+every corner (run record Closing run, second part), and run 025's within
+0.002 ns.
 
 Run 021's own slow model, written without the arc corrections, fails the
 same check with 207 problems: ``srst_n`` and ``rrst_n`` setup +1.002 and
@@ -491,12 +500,60 @@ see them, since every register of the block is clocked on the rising edge.
 Written again from run 021's database, the slow model gives 1.906 ns there,
 and every other arc is unchanged in each model.
 
+Release 1.1
+===========
+
+Release 1.1 flags every clamped position inconsistent: a merged value below 0
+or of 2^32 or more gives ``sv_pos_consistent`` = 0 whatever ``|V_A - V_B|``
+is, and ``COUNT_INCONSISTENT`` counts those positions too. ``ID`` reads
+0x4352_4B02 (0x4352_4B01 in releases 1.0 and 1.0.1). Ports, pins, pin order,
+outline, placement, clock tree, latency and every budget are release 1.0.1's
+(*Creek-PSD interface*, section Position word).
+
+It is a functional ECO on release 1.0.1's routed database: two cells in front
+of ``u_position_calc.consistent_q`` take the existing clamp selects, and two
+cells of the ring node's read data change for the ID; 4 cells added, 2
+removed, none resized or moved, 20 nets rerouted (run 029). The figures that
+moved from release 1.0.1 to release 1.1, both from run 029:
+
+=======================================  ==================  ==================
+figure                                   release 1.0.1       release 1.1
+=======================================  ==================  ==================
+setup, func, slow                        +0.159 ns           +0.158 ns
+cell area                                526,080 um2         526,098 um2
+placed cells                             40,826              40,828
+wire length                              2,651,640 um        2,651,700 um
+vias                                     270,169             270,179
+power, workload, typical (sign-off)      36.57 mW            36.58 mW
+rclk port registers about their mean,    0.132 / 0.099 /     0.132 / 0.099 /
+slow / typ / fast (sign-off clocks)      0.079 ns            0.079 ns (0.13187,
+                                         (0.13202, 0.09945,  0.09937, 0.07942)
+                                         0.07946)
+load, cells and SRAMs, typical           36.540 mW           36.541 mW
+(power ratio)
+cells, buffers and ties aside            31,688              31,876 (the
+(sign-off size)                                              resynthesized
+                                                             patched RTL)
+=======================================  ==================  ==================
+
+The changed registers' worst paths in the ECO (func mode, setup at slow, hold
+at fast): ``consistent_q`` +0.567 / +0.569 ns, ``tab_wdata[8]`` +2.897 /
++0.638 ns, ``tab_wdata[9]`` +3.230 / +0.616 ns. Every other figure in this
+document is the same for both releases at the precision given: slack in
+every mode and corner apart from the line above, hold, clock insertion,
+skew and gate arrival, the electrical worst cases, the IR drop, the idle to
+load ratios, the pins and the abstract against flat timing. The timing models
+of release 1.1 name other reference registers for some budgets (rclk at
+typical ``u_ring_node.sticky[3]`` for ``u_ring_node.cons_limit[13]``, at fast
+``u_ring_node.state[4]`` for ``u_ring_node.counts[32]``, sclk at slow
+``...u_y_first.a[7]`` for ``a[4]``), each at the same arrival within 1 ps.
+
 Open items
 ==========
 
-- Some sign-off figures of run 021 pass with little room: clock-pin slew
-  144.99 ps at typical against 150 ps, one register output at 294 fF against
-  300 fF, and setup +0.042 ns in shift mode at slow.
+- Some sign-off figures pass with little room: the worst load at 295.9 of
+  300 fF at slow (``place40008/X``, both releases), and setup +0.158 ns in
+  func mode at slow in release 1.1.
 - The clock tree paths of the timing models are not compared with the flat
   clock arrivals.
 - The IR drop assumes feed points only at both ends of every TopMetal1
