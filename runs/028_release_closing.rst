@@ -388,6 +388,12 @@ typ     +0.002 ns (``sv_pos[4]`` setup)       +0.002 ns (``sv_pos[4]`` setup)
 fast    +0.002 ns (``sv_pos_valid`` setup)    +0.002 ns (``sv_pos_valid`` setup)
 ======  ====================================  ====================================
 
+Excerpts
+--------
+
+``runs/029_excerpts.txt`` holds the last lines of the run, each sign-off
+run's check lines and the stage list as the run wrote them.
+
 Picture
 -------
 
