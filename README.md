@@ -151,7 +151,10 @@ pin order, outline, placement and clock tree unchanged; func setup is
 `build/creek_eco/final/` and `build/creek_eco/views/`, the same set as release
 1.0.1's, each read back clean in run 029; the pin order is equal to release
 1.0.1's. Every figure that moved from release 1.0.1 is in doc/integration.rst,
-section Release 1.1.
+section Release 1.1. Open for it: the items under Status that concern the
+base database hold for it too, and besides them its routed database repeats
+in layout but not as a file, and no reachable input catches a clamp mutant
+that drops the sign bit.
 
 ## Status
 
