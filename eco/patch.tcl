@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_check.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(INPUT)
@@ -179,108 +180,131 @@ proc data_net {name} {
   return [[[register $name] findITerm D] getNet]
 }
 
-# PLACEMENT
-# A new cell goes to the nearest run of free or filler sites in the rows around its target. The
-# fillers on that run are removed, no other cell moves, and the rest of the gap is filled later.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set rows [$block getRows]
-
-proc row_cells {row} {
-  global block
-  set box [$row getBBox]
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} continue
-    set inst_box [$inst getBBox]
-    if {[$inst_box yMin] >= [$box yMax] || [$inst_box yMax] <= [$box yMin]} continue
-    lappend cells [list [$inst_box xMin] [$inst_box xMax] $inst]
+# SPARES
+set spares {}
+dict for {cluster insts} [spare_instances $block] {
+  if {$cluster eq "-"} {
+    error "patch: spare [[lindex $insts 0] getName] is named after no cluster"
   }
-  return [lsort -integer -index 0 $cells]
+  foreach inst $insts {
+    lappend spares [list $inst $cluster]
+  }
+}
+if {![llength $spares]} {
+  error "patch: no spare cells in $::env(INPUT)"
+}
+set taken {}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc is_filler {inst} {
-  return [string match sg13g2_fill_* [[$inst getMaster] getName]]
+proc um {value} {
+  return [format %.2f [expr {$value / 1000.0}]]
 }
 
-proc place_near {inst x y} {
-  global rows site_width
-  set width [[$inst getMaster] getWidth]
+proc pin_list {connections} {
+  return [join [lmap {pin net} $connections {string cat $pin " " [$net getName]}] ", "]
+}
+
+# Tie net of an input pin of a master, by the spares' tie map.
+proc tie_net {cluster master pin} {
+  global block spare_ties
+  regsub {_\d+$} $master _1 master
+  if {![dict exists $spare_ties $master $pin]} {
+    error "patch: no tie for $master pin $pin"
+  }
+  return [$block findNet [spare_tie_net_name {*}$cluster [dict get $spare_ties $master $pin]]]
+}
+
+# The unused spare of a master nearest to a target point, released and with its inputs taken off
+# its ties. A spare is unused while its inputs are on its own ties and its output is free.
+proc take_spare {master x y target reason} {
+  global spares taken changes
   set best ""
-  foreach row [lsort -command [list row_distance $y] $rows] {
-    set box [$row getBBox]
-    if {$best ne "" && abs([$box yMin] - $y) > [lindex $best 0]} break
-    # Sites held by cells other than fillers.
-    set held {}
-    foreach cell [row_cells $row] {
-      lassign $cell left right other
-      if {![is_filler $other]} {
-        lappend held [list $left $right]
-      }
+  foreach spare $spares {
+    lassign $spare inst cluster
+    if {[[$inst getMaster] getName] ne $master || $inst in $taken} continue
+    lassign [centre $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst $cluster]
     }
-    lappend held [list [$box xMax] [$box xMax]]
-    set start [$box xMin]
-    foreach span $held {
-      lassign $span left right
-      set gap_end [expr {$left - $width}]
-      if {$gap_end >= $start} {
-        set position [expr {min(max($x - $width / 2, $start), $gap_end)}]
-        set position [expr {[$box xMin] + (($position - [$box xMin]) / $site_width) * $site_width}]
-        if {$position < $start} {
-          incr position $site_width
-        }
-        if {$position <= $gap_end} {
-          set distance [expr {abs($position + $width / 2 - $x) + abs([$box yMin] - $y)}]
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $row $position]
-          }
-        }
-      }
-      set start [expr {max($start, $right)}]
-    }
-    if {$best ne "" && [lindex $best 0] == 0} break
   }
   if {$best eq ""} {
-    error "patch: no room for [$inst getName]"
+    error "patch: no spare $master left"
   }
-  lassign $best distance row position
-  set box [$row getBBox]
-  foreach cell [row_cells $row] {
-    lassign $cell left right other
-    if {[is_filler $other] && $left < $position + $width && $right > $position} {
-      odb::dbInst_destroy $other
+  lassign $best distance inst cluster
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne [tie_net $cluster $master [[$iterm getMTerm] getName]]} {
+      error "patch: spare $name is not tied"
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      error "patch: spare $name drives [$net getName]"
     }
   }
-  $inst setOrient [$row getOrient]
-  $inst setLocation $position [$box yMin]
-  $inst setPlacementStatus PLACED
-  puts "patch: [$inst getName] at [expr {$position / 1000.0}] [expr {[$box yMin] / 1000.0}], [expr {$distance / 1000.0}] um from its target"
-}
-
-proc row_distance {y first second} {
-  set a [expr {abs([[$first getBBox] yMin] - $y)}]
-  set b [expr {abs([[$second getBBox] yMin] - $y)}]
-  return [expr {$a < $b ? -1 : ($a > $b ? 1 : 0)}]
-}
-
-proc add_cell {master name connections reason} {
-  global db block changes
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  foreach {pin net} $connections {
-    [$inst findITerm $pin] connect $net
+  lappend taken $inst
+  lassign [centre $inst] cx cy
+  puts "patch: spare $name at [um $cx] [um $cy], [um $distance] um from its target ($target)"
+  $inst setDoNotTouch 0
+  puts "patch: released $name"
+  foreach iterm [input_iterms $inst] {
+    $iterm disconnect
   }
-  lappend changes [list added $name $master $reason]
+  lappend changes [list used $name $master $reason]
   return $inst
 }
 
-proc remove_cell {inst reason} {
-  global changes
-  set location [$inst getLocation]
-  lappend changes [list removed [$inst getName] [[$inst getMaster] getName] $reason]
-  foreach iterm [$inst getITerms] {
-    $iterm disconnect
+proc rewire {inst connections} {
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
   }
-  odb::dbInst_destroy $inst
-  return $location
+  puts "patch: rewired [$inst getName]: [pin_list $connections]"
+}
+
+# A start cell that a spare replaces keeps its place: its output is cut and its inputs go to the
+# ties of the cluster whose tielo is nearest, as the tie map ties a spare of its type.
+proc cut {inst reason} {
+  global spares changes
+  lassign [centre $inst] x y
+  set best ""
+  foreach spare $spares {
+    lassign $spare tie cluster
+    if {[[$tie getMaster] getName] ne "sg13g2_tielo"} continue
+    lassign [centre $tie] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $cluster]
+    }
+  }
+  lassign $best distance cluster
+  [$inst findITerm Y] disconnect
+  set connections {}
+  foreach iterm [input_iterms $inst] {
+    set pin [[$iterm getMTerm] getName]
+    set net [tie_net $cluster [[$inst getMaster] getName] $pin]
+    $iterm disconnect
+    $iterm connect $net
+    lappend connections $pin $net
+  }
+  puts "patch: cut [$inst getName] at [um $x] [um $y]: [pin_list $connections], [um $distance] um from the tie"
+  lappend changes [list cut [$inst getName] [[$inst getMaster] getName] $reason]
+}
+
+# Each signal net's pins, to find the nets that the edits change.
+proc net_pins {} {
+  global block
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
 }
 
 # Of a root net and its buffered copies, the one with a pin nearest to a point.
@@ -302,7 +326,9 @@ proc nearest_copy {net x y} {
       }
     }
   }
-  return [lindex $best 1]
+  lassign $best distance copy
+  puts "patch: [$net getName] taken from [$copy getName], whose nearest pin is [um $distance] um away"
+  return $copy
 }
 
 proc pin_xy {iterm} {
@@ -411,27 +437,37 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+set pins_before [net_pins]
 
-set unclamped [odb::dbNet_create $block u_position_calc.eco_unclamped]
+# dont_touch on a tie net stops every connect to it and disconnect from it (ODB-0372, ODB-0373), so
+# the tie nets are released for the edits and protected again after them.
+set tie_nets {}
+foreach cluster [spare_clusters $block] {
+  lassign $cluster column row
+  foreach side {lo hi} {
+    set net [$block findNet [spare_tie_net_name $column $row $side]]
+    if {$net eq "NULL"} {
+      error "patch: no tie net [spare_tie_net_name $column $row $side]"
+    }
+    $net setDoNotTouch 0
+    lappend tie_nets $net
+  }
+}
+
+set and [take_spare sg13g2_and2_1 $x $y "consistent_q D" "consistent_q is low for a clamped position"]
+lassign [pin_xy [$and findITerm B]] x y
+set nor [take_spare $gate $x $y "[$and getName] B" "clamp selects of merged_q into the consistency flag"]
+lassign [centre $nor] x y
 set connections {}
 foreach pin $pins select $selects {
   lappend connections $pin [nearest_copy $select $x $y]
 }
-set touched [list $old_flag $unclamped]
-foreach {pin net} $connections {
-  lappend touched $net
-}
-set nor [add_cell $gate u_position_calc.eco_clamp_nor [concat $connections Y $unclamped] \
-  "clamp selects of merged_q into the consistency flag"]
+set unclamped [odb::dbNet_create $block u_position_calc.eco_unclamped]
+rewire $nor [concat $connections Y $unclamped]
 $flag_pin disconnect
 set flag_input [odb::dbNet_create $block u_position_calc.eco_consistent]
-set and [add_cell sg13g2_and2_1 u_position_calc.eco_flag_and [list A $old_flag B $unclamped X $flag_input] \
-  "consistent_q is low for a clamped position"]
+rewire $and [list A $old_flag B $unclamped X $flag_input]
 $flag_pin connect $flag_input
-lappend touched $flag_input
-place_near $and $x $y
-lassign [pin_xy [$and findITerm B]] x y
-place_near $nor $x $y
 
 # IDENTIFICATION REGISTER
 # Register address 0 reads ID_VALUE, whose bit 0 moves to bit 1. Result bits 0 and 1 are loaded
@@ -555,36 +591,57 @@ if {$qualifier_value != 1} {
   error "patch: the address-0 term reaches the bit-0 read select inverted"
 }
 
+
 # Bit 1: !(value & select) becomes !((value | decode) & select).
 lassign [pin_xy [$qualifier1 findITerm Y]] x y
-remove_cell $qualifier1 "bit-1 read select takes the address-0 decode"
-set new1 [add_cell sg13g2_o21ai_1 u_ring_node.eco_id_bit1 [list A1 $value1 A2 [nearest_copy $decode $x $y] B1 $select1 Y $output1] \
-  "bit-1 read select takes the address-0 decode"]
-place_near $new1 $x $y
-lappend touched $value1 [[$new1 findITerm A2] getNet] $select1 $output1
+set new1 [take_spare sg13g2_o21ai_1 $x $y "[$qualifier1 getName] Y" "bit-1 read select takes the address-0 decode"]
+cut $qualifier1 "bit-1 read select, replaced by [$new1 getName]"
+lassign [centre $new1] x y
+rewire $new1 [list A1 $value1 A2 [nearest_copy $decode $x $y] B1 $select1 Y $output1]
 
 # Bit 0: the term's gate loses the decode input.
 set master [[$term getMaster] getName]
-if {![regexp {^sg13g2_a21oi_(\d)$} $master -> drive] || $term_pin ne "B1"} {
+if {![regexp {^sg13g2_a21oi_\d$} $master] || $term_pin ne "B1"} {
   error "patch: address-0 term is pin $term_pin of a $master, expected B1 of an a21oi"
 }
 set first [[$term findITerm A1] getNet]
 set second [[$term findITerm A2] getNet]
 set term_output [[$term findITerm Y] getNet]
 lassign [pin_xy [$term findITerm Y]] x y
-remove_cell $term "ID bit 0 is no longer set at address 0"
-set new0 [add_cell sg13g2_nand2_$drive u_ring_node.eco_id_bit0 [list A $first B $second Y $term_output] \
-  "ID bit 0 is no longer set at address 0"]
-place_near $new0 $x $y
-lappend touched $first $second $term_output $decode
+set new0 [take_spare sg13g2_nand2_1 $x $y "[$term getName] Y" "ID bit 0 is no longer set at address 0"]
+cut $term "ID bit-0 term of address 0, replaced by [$new0 getName]"
+rewire $new0 [list A $first B $second Y $term_output]
 
-# FILL, SUPPLIES AND GUIDES
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+
+# CHANGED NETS AND TIES
+# A tie cell whose net gains or loses pins counts as used.
+set pins_after [net_pins]
+set changed {}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend changed [$block findNet $name]
+  }
+}
+foreach net $changed {
+  if {$net ni $tie_nets} continue
+  set before [dict get $pins_before [$net getName]]
+  set after [dict get $pins_after [$net getName]]
+  set lost [lmap pin $before {expr {$pin in $after ? [continue] : $pin}}]
+  set gained [lmap pin $after {expr {$pin in $before ? [continue] : $pin}}]
+  set tie [[$net getFirstOutput] getInst]
+  set reason "tie net [$net getName] loses [llength $lost] pins, gains [llength $gained]"
+  puts "patch: used tie [$tie getName]: $reason: lost [join $lost], gained [join $gained]"
+  lappend changes [list used [$tie getName] [[$tie getMaster] getName] $reason]
+}
+
+# GUIDES
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-foreach net $touched {
-  if {![llength [$net getGuides]]} {
+foreach net $changed {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
     error "patch: net [$net getName] has no route guides"
   }
 }
@@ -595,14 +652,10 @@ foreach change $changes {
   puts $file [join $change \t]
 }
 close $file
-set names {}
-foreach net $touched {
-  if {[$net getName] ni $names} {
-    lappend names [$net getName]
-  }
-}
+set names [lsort [lmap net $changed {$net getName}]]
 set file [open $out/nets.txt w]
 puts $file [join $names \n]
 close $file
 puts "patch: [llength $changes] cell changes, [llength $names] nets to route"
+spare_check eco_patch [lmap change $changes {expr {[lindex $change 0] eq "used" ? [lindex $change 1] : [continue]}}]
 write_db $out/creek.odb
