@@ -114,9 +114,10 @@ eco_final: $(ECO_OUT)/final/creek.gds
 # INPUT STAMPS
 # The base stamp rule serves build/creek alone, so the ECO's stages have an explicit rule of the
 # same form.
-INPUTS_eco_patch = $(ECO_BASE) eco/patch.tcl flow/settings.tcl
-INPUTS_eco_route = $(ECO_OUT)/patch/creek.odb eco/route.tcl flow/reroute.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_check.tcl \
-  flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco_patch = $(ECO_BASE) eco/patch.tcl flow/spare_check.tcl flow/settings.tcl
+INPUTS_eco_route = $(ECO_OUT)/patch/creek.odb $(ECO_OUT)/patch/nets.txt $(ECO_OUT)/patch/changes.txt eco/route.tcl \
+  flow/spare_check.tcl flow/reroute.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_check.tcl flow/settings.tcl \
+  constraints/func.sdc constraints/shift.sdc
 INPUTS_eco_final = $(ECO_OUT)/route/creek.odb flow/final.tcl flow/settings.tcl
 
 $(foreach stage,$(ECO_STAGES),$(ECO_OUT)/$(stage)/inputs.sha): $(ECO_OUT)/%/inputs.sha: FORCE
@@ -139,7 +140,7 @@ $(ECO_OUT)/patch/creek.odb: $(ECO_OUT)/patch/inputs.sha
 
 $(ECO_OUT)/route/creek.odb: $(ECO_OUT)/route/inputs.sha
 	$(call run,eco_route,env STAGE_DIR=$(ECO_OUT)/route INPUT=$(ECO_OUT)/patch/creek.odb NETS=$(ECO_OUT)/patch/nets.txt \
-	  $(OPENROAD) eco/route.tcl)
+	  CHANGES=$(ECO_OUT)/patch/changes.txt $(OPENROAD) eco/route.tcl)
 
 $(ECO_OUT)/final/creek.gds $(ECO_OUT)/final/creek.odb $(ECO_OUT)/final/creek.v $(ECO_OUT)/final/creek_lvs.v &: $(ECO_OUT)/final/inputs.sha
 	$(call run,eco_final,env STAGE_DIR=$(ECO_OUT)/final INPUT=$(ECO_OUT)/route/creek.odb $(OPENROAD) flow/final.tcl)
