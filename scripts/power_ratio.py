@@ -276,11 +276,15 @@ def write_table(args):
         try:
             cells = {}
             totals = {}
+            bare = {}
+            spare_count = int(values["spare_cells"][0])
             for window in ("idle", "load"):
                 internal, switching, leakage, cell_total = (float(value) * 1e3 for value in values[f"cells_{window}"])
                 macro = float(values[f"macros_{window}"][3]) * 1e3
+                spares = float(values[f"spares_{window}"][3]) * 1e3
                 cells[window] = cell_total
                 totals[window] = cell_total + macro
+                bare[window] = cell_total - spares
                 print(f"{corner:<6} {window:<6} {internal:9.3f} {switching:9.3f} {leakage:9.4f} "
                       f"{cell_total:9.3f} {macro:9.3f} {cell_total + macro:9.3f}")
             shares = []
@@ -294,19 +298,24 @@ def write_table(args):
             failures.append(f"{corner}: no load power")
             continue
         worst = max(shares, key=lambda share: share[2])
-        rows.append((corner, cells["idle"] / cells["load"], totals["idle"] / totals["load"], worst))
+        rows.append((corner, cells["idle"] / cells["load"], totals["idle"] / totals["load"], bare["idle"] / bare["load"],
+                     spare_count, (cells["idle"] - bare["idle"], cells["load"] - bare["load"]), worst))
     print()
-    print(f"{'corner':<6} {'cells idle/load':>16} {'with SRAMs':>11} {'simulated':>10} {'held low':>9} {'unannotated':>12}")
-    for corner, ratio, with_macros, (simulated, held, missing) in rows:
-        print(f"{corner:<6} {100 * ratio:15.1f}% {100 * with_macros:10.1f}% {100 * simulated:9.1f}% "
-              f"{100 * held:8.1f}% {100 * missing:11.2f}%")
+    print(f"{'corner':<6} {'cells idle/load':>16} {'with SRAMs':>11} {'without spares':>15} {'simulated':>10} "
+          f"{'held low':>9} {'unannotated':>12}")
+    for corner, ratio, with_macros, without_spares, spare_count, spare_power, (simulated, held, missing) in rows:
+        print(f"{corner:<6} {100 * ratio:15.1f}% {100 * with_macros:10.1f}% {100 * without_spares:14.1f}% "
+              f"{100 * simulated:9.1f}% {100 * held:8.1f}% {100 * missing:11.2f}%")
         if ratio > args.limit / 100.0:
             failures.append(f"{corner}: cell power ratio {100 * ratio:.1f}% over the limit of {args.limit:g}%")
         if missing > args.unannotated / 100.0:
             failures.append(f"{corner}: {100 * missing:.2f}% of the pins have no activity, over {args.unannotated:g}%")
     print()
     print("Shares of pins: simulated from the workload, held low as unconnected inputs, and left to the")
-    print("tool's propagated default.")
+    print("tool's propagated default. The spare cells' power is counted in the cell power; the column")
+    print("without spares leaves it out of both windows.")
+    for corner, _, _, _, spare_count, (idle, load), _ in rows:
+        print(f"{corner}: {spare_count} spare cells, {1e3 * idle:.3f} uW idle, {1e3 * load:.3f} uW load")
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")

@@ -84,11 +84,15 @@ if {[llength $floating]} {
   set_power_activity -pins $floating -density 0 -duty 0
 }
 
+# SPARES
+set spare_cells [get_cells -quiet spare_*]
+
 # WINDOWS
 set results [open $out/power_$corner.txt w]
 puts $results "corner $corner"
 puts $results "parasitics $parasitics"
 puts $results "floating_inputs [llength $floating]"
+puts $results "spare_cells [llength $spare_cells]"
 array set keys {}
 set scene [sta::parse_scene keys]
 foreach window {idle load} {
@@ -125,6 +129,13 @@ foreach window {idle load} {
     lappend cells [expr {$total - $macro - $pad}]
   }
   puts $results "cells_$window [join $cells]"
+
+  # Spare cells, tied and unloaded, so their power is leakage and is listed apart.
+  set spare_power {0.0 0.0 0.0 0.0}
+  foreach inst $spare_cells {
+    set spare_power [lmap sum $spare_power part [lrange [sta::instance_power $inst $scene] 0 3] {expr {$sum + $part}}]
+  }
+  puts $results "spares_$window [join $spare_power]"
 }
 close $results
 puts "power: $corner corner written to $out/power_$corner.txt"
