@@ -39,7 +39,7 @@ RTL_INC := $(shell jq -r '(.inc // [])[]' $(DESIGN_JSON))
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn global_place scan_stitch repair place timing check image scan_sim scan_sim_place power_ratio power_sources gap_report image_final ci clean FORCE
+.PHONY: all synth floorplan scan pdn global_place spares scan_stitch repair place timing check image scan_sim scan_sim_place power_ratio power_sources gap_report image_final ci clean FORCE
 all: timing
 
 synth: $(OUT)/synth/creek.v
@@ -47,6 +47,7 @@ floorplan: $(OUT)/floorplan/creek.odb
 scan: $(OUT)/scan/creek.odb
 pdn: $(OUT)/pdn/creek.odb
 global_place: $(OUT)/global_place/creek.odb
+spares: $(OUT)/spares/creek.odb
 scan_stitch: $(OUT)/scan_stitch/creek.odb
 repair: $(OUT)/repair/creek.odb
 place: $(OUT)/place/creek.odb
@@ -65,9 +66,10 @@ INPUTS_scan = $(OUT)/floorplan/creek.odb flow/scan.tcl flow/settings.tcl constra
 INPUTS_pdn = $(OUT)/scan/creek.odb flow/pdn.tcl flow/settings.tcl
 INPUTS_global_place = $(OUT)/pdn/creek.odb flow/global_place.tcl flow/settings.tcl constraints/func.sdc
 PARAMS_global_place = TIMING_DRIVEN=$(TIMING_DRIVEN) ROUTABILITY_DRIVEN=$(ROUTABILITY_DRIVEN)
-INPUTS_scan_stitch = $(OUT)/global_place/creek.odb flow/scan_stitch.tcl flow/settings.tcl
-INPUTS_repair = $(OUT)/scan_stitch/creek.odb flow/repair_design.tcl flow/settings.tcl constraints/func.sdc
-INPUTS_place = $(OUT)/repair/creek.odb flow/detail_place.tcl flow/settings.tcl
+INPUTS_spares = $(OUT)/global_place/creek.odb flow/spares.tcl flow/spare_check.tcl flow/settings.tcl
+INPUTS_scan_stitch = $(OUT)/spares/creek.odb flow/scan_stitch.tcl flow/spare_check.tcl flow/settings.tcl
+INPUTS_repair = $(OUT)/scan_stitch/creek.odb flow/repair_design.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_place = $(OUT)/repair/creek.odb flow/detail_place.tcl flow/spare_check.tcl flow/settings.tcl
 INPUTS_report = $(OUT)/place/creek.odb flow/report_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_check = $(CHECK_DB) scripts/check_floorplan.tcl flow/settings.tcl constraints/func.sdc
 
@@ -75,7 +77,8 @@ $(OUT)/floorplan/inputs.sha: $(OUT)/synth/creek.v
 $(OUT)/scan/inputs.sha: $(OUT)/floorplan/creek.odb
 $(OUT)/pdn/inputs.sha: $(OUT)/scan/creek.odb
 $(OUT)/global_place/inputs.sha: $(OUT)/pdn/creek.odb
-$(OUT)/scan_stitch/inputs.sha: $(OUT)/global_place/creek.odb
+$(OUT)/spares/inputs.sha: $(OUT)/global_place/creek.odb
+$(OUT)/scan_stitch/inputs.sha: $(OUT)/spares/creek.odb
 $(OUT)/repair/inputs.sha: $(OUT)/scan_stitch/creek.odb
 $(OUT)/place/inputs.sha: $(OUT)/repair/creek.odb
 $(OUT)/report/inputs.sha: $(OUT)/place/creek.odb
@@ -124,8 +127,11 @@ $(OUT)/pdn/creek.odb: $(OUT)/pdn/inputs.sha
 $(OUT)/global_place/creek.odb: $(OUT)/global_place/inputs.sha
 	$(call run,global_place,env STAGE_DIR=$(OUT)/global_place INPUT=$(OUT)/pdn/creek.odb $(OPENROAD) flow/global_place.tcl)
 
+$(OUT)/spares/creek.odb: $(OUT)/spares/inputs.sha
+	$(call run,spares,env STAGE_DIR=$(OUT)/spares INPUT=$(OUT)/global_place/creek.odb $(OPENROAD) flow/spares.tcl)
+
 $(OUT)/scan_stitch/creek.odb: $(OUT)/scan_stitch/inputs.sha
-	$(call run,scan_stitch,env STAGE_DIR=$(OUT)/scan_stitch INPUT=$(OUT)/global_place/creek.odb $(OPENROAD) flow/scan_stitch.tcl)
+	$(call run,scan_stitch,env STAGE_DIR=$(OUT)/scan_stitch INPUT=$(OUT)/spares/creek.odb $(OPENROAD) flow/scan_stitch.tcl)
 
 $(OUT)/scan_stitch/chains.txt: $(OUT)/scan_stitch/creek.odb
 
