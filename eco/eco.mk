@@ -117,7 +117,7 @@ eco_final: $(ECO_OUT)/final/creek.gds
 INPUTS_eco_patch = $(ECO_BASE) eco/patch.tcl flow/settings.tcl
 INPUTS_eco_route = $(ECO_OUT)/patch/creek.odb eco/route.tcl flow/reroute.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_check.tcl \
   flow/settings.tcl constraints/func.sdc constraints/shift.sdc
-INPUTS_eco_final = $(ECO_OUT)/route/creek.odb flow/final.tcl flow/settings.tcl
+INPUTS_eco_final = $(ECO_OUT)/route/creek.odb flow/final.tcl flow/spare_check.tcl flow/settings.tcl
 
 $(foreach stage,$(ECO_STAGES),$(ECO_OUT)/$(stage)/inputs.sha): $(ECO_OUT)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_check.tcl
 source flow/parasitics.tcl
 source flow/reroute.tcl
 set out $::env(STAGE_DIR)
@@ -38,6 +39,7 @@ foreach net [[ord::get_db_block] getNets] {
     lappend orphans [$net getName]
   }
 }
+spare_check antenna
 # The database is written ahead of the checks and the extraction, under a name that make does not
 # delete when the stage fails, and copied to the stage's result only once every check has passed.
 write_db $out/repaired.odb

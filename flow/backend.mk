@@ -16,17 +16,17 @@ clock_route: $(OUT)/clock_route/clock_slow.txt $(OUT)/clock_route/clock_fast.txt
 # The stages belong to the base configuration; release 1.1's final database comes from eco/eco.mk.
 ifeq ($(CONFIG),base)
 ROUTE_ITERATIONS ?=
-INPUTS_cts = $(OUT)/place/creek.odb flow/cts.tcl flow/settings.tcl constraints/func.sdc
-INPUTS_global_route = $(OUT)/cts/creek.odb flow/global_route.tcl flow/settings.tcl constraints/func.sdc scripts/macro_pins.tcl
-INPUTS_detail_route = $(OUT)/global_route/creek.odb flow/detail_route.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_cts = $(OUT)/place/creek.odb flow/cts.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_global_route = $(OUT)/cts/creek.odb flow/global_route.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc scripts/macro_pins.tcl
+INPUTS_detail_route = $(OUT)/global_route/creek.odb flow/detail_route.tcl flow/parasitics.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc
 PARAMS_detail_route = ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
-INPUTS_antenna = $(OUT)/detail_route/creek.odb flow/antenna.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc flow/reroute.tcl flow/antenna_round.tcl flow/mend_round.tcl
-INPUTS_eco = $(OUT)/antenna/creek.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl flow/mend_round.tcl
+INPUTS_antenna = $(OUT)/detail_route/creek.odb flow/antenna.tcl flow/parasitics.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc flow/reroute.tcl flow/antenna_round.tcl flow/mend_round.tcl
+INPUTS_eco = $(OUT)/antenna/creek.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl flow/mend_round.tcl
 # A second ECO round takes the setup that the first round's new routes cost (run 017: -0.098 ns).
-INPUTS_eco_second = $(OUT)/eco/creek.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl flow/mend_round.tcl
+INPUTS_eco_second = $(OUT)/eco/creek.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl flow/mend_round.tcl
 # The last round repairs the scan_en tree and buffers long SRAM read-data nets (run 018).
-INPUTS_eco_electrical = $(OUT)/eco_second/creek.odb flow/eco_electrical.tcl flow/extract.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl flow/mend_round.tcl
-INPUTS_final = $(OUT)/eco_electrical/creek.odb flow/final.tcl flow/settings.tcl
+INPUTS_eco_electrical = $(OUT)/eco_second/creek.odb flow/eco_electrical.tcl flow/extract.tcl flow/parasitics.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl flow/mend_round.tcl
+INPUTS_final = $(OUT)/eco_electrical/creek.odb flow/final.tcl flow/spare_check.tcl flow/settings.tcl
 endif
 INPUTS_clock_cts = $(OUT)/cts/creek.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_clock_route = $(OUT)/final/creek.odb scripts/clock_report.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_check.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
@@ -653,4 +654,5 @@ puts $summary [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative
 puts $summary [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 close $summary
 
+spare_check cts
 write_db $out/creek.odb

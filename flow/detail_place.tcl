@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_check.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
@@ -54,5 +55,6 @@ foreach net {VDD VSS} {
 }
 
 report_design_area
+spare_check place
 write_db $out/creek.odb
 write_verilog $out/creek.v

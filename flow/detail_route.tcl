@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_check.tcl
 source flow/parasitics.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
@@ -41,6 +42,7 @@ detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log -verbos
 set antenna_nets [check_antennas -report_file $out/antenna_routed.rpt]
 puts "antenna nets after routing: $antenna_nets"
 
+spare_check detail_route
 # The router's patches are lost in extraction, so the database is written first.
 write_db $out/creek.odb
 

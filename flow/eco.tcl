@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_check.tcl
 source flow/parasitics.tcl
 source flow/reroute.tcl
 set out $::env(STAGE_DIR)
@@ -119,6 +120,7 @@ if {$changed} {
   global_connect
 }
 check_placement -verbose
+spare_check [file tail $out]
 write_db $out/eco_routed.odb
 set result [antenna_rounds $out $out/eco_routed.odb $out/antenna.rpt]
 set mended [mend_rounds $out $result]
@@ -126,6 +128,9 @@ if {$mended ne $result} {
   set result [antenna_rounds $out $mended $out/antenna.rpt]
 }
 set antenna_nets [check_antenna_file $result $out/antenna.rpt]
+if {$result ne "$out/eco_routed.odb"} {
+  spare_check_file "[file tail $out] antenna rounds" $result
+}
 # The result is kept under a name that make does not delete when the stage fails, and copied to the
 # stage's result at the end.
 file copy -force $result $out/routed.odb

@@ -1,8 +1,17 @@
 source flow/settings.tcl
+source flow/spare_check.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
 read_db $::env(INPUT)
+
+# SPARES
+# A metal-only change names the spares that it used in its change list.
+set used {}
+if {[info exists ::env(CHANGES)]} {
+  set used [spare_used_list $::env(CHANGES)]
+}
+spare_check final $used
 
 # VIEWS
 write_db $out/creek.odb

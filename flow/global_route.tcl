@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_check.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
@@ -100,5 +101,6 @@ if {[file exists $out/congestion.rpt]} {
 puts $summary "overflow $overflow"
 close $summary
 
+spare_check global_route
 write_guides $out/route.guide
 write_db $out/creek.odb

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_check.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
@@ -29,4 +30,5 @@ repair_tie_fanout -max_fanout 8 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1
 repair_tie_fanout -max_fanout 8 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 
 report_design_area
+spare_check repair
 write_db $out/creek.odb

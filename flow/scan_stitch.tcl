@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_check.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
@@ -609,4 +610,5 @@ foreach chain $chains {
 }
 close $file
 
+spare_check scan_stitch
 write_db $out/creek.odb
