@@ -65,11 +65,11 @@ set cluster_width [tcl::mathfunc::max {*}$row_widths]
 set cluster_height [expr {2 * $row_height}]
 
 # PLACEMENT RULES
-# Every keep-out is cleared by a margin, which leaves room for legalization to shift the cells.
-# Clusters stand apart by the same margin.
+# Every keep-out is cleared by a margin, and clusters stand apart by the same margin, because
+# legalization moves spares by up to 11 um.
 set keepouts [spare_keepouts $block]
 set guides [spare_guides $block]
-set margin [dbu 5.0]
+set margin [dbu 10.0]
 set taken {}
 
 # The cluster whose rows are nearest to centre X Y (dbu): {left bottom}, snapped to sites and rows.

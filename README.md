@@ -242,7 +242,7 @@ lists every stage's database and netlist by content (`make stage_hashes`).
 database at hand. `CONFIG=eco` points `views`, `abstract_compare`,
 `signoff_run`, `reset_sim`, `check`, `clock_route`, `scan_sim` and
 `power_ratio` at the ECO database. Other targets: the stages `make synth
-floorplan scan pdn global_place scan_stitch repair place cts global_route
+floorplan scan pdn global_place spares scan_stitch repair place cts global_route
 detail_route antenna eco eco_second eco_electrical final`, `make eco_patch
 eco_route eco_final`, `make views`, `make timing`, `make check`, `make
 clock_cts`, `make clock_route`, `make scan_sim`, `make power_ratio`, `make
