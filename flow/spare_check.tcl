@@ -252,10 +252,10 @@ proc spare_check {stage {used {}}} {
       if {![$inst isPlaced]} {
         lappend problems "$name is not placed"
       }
-      foreach {pin kind net} {VDD POWER VDD VSS GROUND VSS} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
-          lappend problems "$name/$pin is not on $net"
+      foreach supply {VDD VSS} {
+        set iterm [$inst findITerm $supply]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $supply} {
+          lappend problems "$name/$supply is not on $supply"
         }
       }
       if {$name in $used} continue
