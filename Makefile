@@ -13,6 +13,8 @@ ROUTABILITY_DRIVEN ?= 0
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
+# The floorplan check expects spare clusters, and SPARES=0 checks a database built without them.
+SPARES ?= 1
 export FLOW_HOME PDK_ROOT THREADS CORDIC_ITERATIONS TIMING_DRIVEN ROUTABILITY_DRIVEN
 
 # CONFIGURATION
@@ -25,6 +27,7 @@ ifeq ($(CONFIG),eco)
 DESIGN_JSON := eco/design.json
 OUT := $(BUILD)/creek_eco
 CHECK_DB := $(OUT)/final/creek.odb
+CHECK_CHANGES := $(OUT)/patch/changes.txt
 else ifeq ($(CONFIG),base)
 OUT := $(BUILD)/creek
 CHECK_DB := $(OUT)/place/creek.odb
@@ -69,7 +72,8 @@ INPUTS_scan_stitch = $(OUT)/global_place/creek.odb flow/scan_stitch.tcl flow/set
 INPUTS_repair = $(OUT)/scan_stitch/creek.odb flow/repair_design.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_place = $(OUT)/repair/creek.odb flow/detail_place.tcl flow/settings.tcl
 INPUTS_report = $(OUT)/place/creek.odb flow/report_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
-INPUTS_check = $(CHECK_DB) scripts/check_floorplan.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_check = $(CHECK_DB) $(CHECK_CHANGES) scripts/check_floorplan.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc
+PARAMS_check = SPARES=$(SPARES)
 
 $(OUT)/floorplan/inputs.sha: $(OUT)/synth/creek.v
 $(OUT)/scan/inputs.sha: $(OUT)/floorplan/creek.odb
@@ -140,7 +144,8 @@ $(OUT)/report/timing_%.summary: $(OUT)/report/inputs.sha
 	$(call run,timing_$*,env STAGE_DIR=$(OUT)/report MODE=$* INPUT=$(OUT)/place/creek.odb $(OPENROAD) flow/report_timing.tcl)
 
 $(OUT)/check/floorplan_check.txt: $(OUT)/check/inputs.sha
-	$(call run,check,env STAGE_DIR=$(OUT)/check INPUT=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call run,check,env STAGE_DIR=$(OUT)/check INPUT=$(CHECK_DB) SPARES=$(SPARES) $(if $(CHECK_CHANGES),CHANGES=$(CHECK_CHANGES)) \
+	  $(OPENROAD) scripts/check_floorplan.tcl)
 
 # BACKEND
 # Clock tree, routing and the final views have their own rules, which reuse the stamps and run macro.

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_check.tcl
 set out $::env(STAGE_DIR)
 set report_name $out/floorplan_check.txt
 
@@ -157,6 +158,17 @@ proc covered {boxes px py} {
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
     if {$px > $x1 && $px < $x2 && $py > $y1 && $py < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc overlapping {boxes cell} {
+  lassign $cell cx1 cy1 cx2 cy2
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$cx1 < $x2 && $x1 < $cx2 && $cy1 < $y2 && $y1 < $cy2} {
       return 1
     }
   }
@@ -544,6 +556,328 @@ if {$stitched == 0} {
   set shortest [tcl::mathfunc::min {*}$sclk_lengths]
   if {$longest - $shortest > max(1, $longest / 10)} {
     fail "sclk chains run from $shortest to $longest flops"
+  }
+}
+
+# SPARES
+# Release 1.2 carries spare clusters, and SPARES=0 declares a database without them. A change list
+# (CHANGES) names the spares that a metal-only change has used.
+set spares_expected [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : 1}]
+set found_spares [spare_instances $block]
+set spare_insts [concat {*}[dict values $found_spares]]
+if {!$spares_expected} {
+  note "spares: none expected (SPARES=0)"
+  if {[odb::dbStringProperty_find $block "spare clusters"] ne "NULL" || [llength $spare_insts]} {
+    fail "spares: SPARES=0, but the database holds [llength $spare_insts] spare cells"
+  }
+} elseif {[catch {spare_clusters $block} spare_records]} {
+  fail $spare_records
+} else {
+  # CLUSTER CONTENT
+  set clusters {}
+  set spare_area 0.0
+  foreach record $spare_records {
+    lassign $record column row
+    set insts [expr {[dict exists $found_spares "$column $row"] ? [dict get $found_spares "$column $row"] : {}}]
+    dict set clusters "$column $row" $insts
+    set held {}
+    foreach inst $insts {
+      dict set held [$inst getName] [[$inst getMaster] getName]
+      set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+    set cells [spare_cluster_cells $column $row]
+    set wrong {}
+    foreach cell $cells {
+      lassign $cell name master
+      if {![dict exists $held $name]} {
+        lappend wrong "$name missing"
+      } elseif {[dict get $held $name] ne $master} {
+        lappend wrong "$name is a [dict get $held $name]"
+      }
+    }
+    if {[llength $insts] != [llength $cells] || [llength $wrong]} {
+      fail "spares: cluster ${column}_$row holds [llength $insts] cells, not the [llength $cells] of the convention ([join $wrong {, }])"
+    }
+  }
+  set stray 0
+  dict for {key insts} $found_spares {
+    if {![dict exists $clusters $key]} {
+      incr stray [llength $insts]
+    }
+  }
+  if {$stray} {
+    fail "spares: $stray spare cells belong to no recorded cluster"
+  }
+  note [format "spare clusters: %d, %d cells, %.0f um2 (%.2f points of utilization)" [dict size $clusters] \
+    [llength $spare_insts] $spare_area [expr {100 * $spare_area / $core_area}]]
+
+  # GUIDE REGIONS
+  # A cluster counts in the smallest guide region that holds the mean of its cells' centres.
+  set guides [spare_guides $block]
+  if {![llength $guides]} {
+    fail "spares: the database has no guide regions"
+  }
+  set counts {}
+  foreach guide $guides {
+    dict set counts [lindex $guide 0] 0
+  }
+  dict for {key insts} $clusters {
+    if {![llength $insts]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    dict incr counts [spare_region $guides [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+  }
+  note "spare clusters per guide region: [join [lmap {region count} $counts {list $region $count}] {, }]"
+  foreach guide $guides {
+    if {![dict get $counts [lindex $guide 0]]} {
+      fail "spares: guide region [lindex $guide 0] holds no cluster"
+    }
+  }
+
+  # KEEP-OUTS FOR SPARES
+  # No spare cell overlaps a macro halo, a pin channel or its exit (pin guides and the partial
+  # blockages), a hard keep-out, or the gate radius around the sclk pin.
+  set halos {}
+  foreach {role master pattern} $macro_roles {
+    if {![info exists macro($role)]} continue
+    set box [$macro($role) getBBox]
+    lappend halos [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+      [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+  }
+  set channels [lmap box $partial {lrange $box 0 3}]
+  foreach property [odb::dbProperty_getProperties $block] {
+    if {[string match "pins *" [$property getName]]} {
+      lappend channels [lmap value [[odb::dbStringProperty_find $block [$property getName]] getValue] {expr {round($value * $dbu)}}]
+    }
+  }
+  set gate_radius_dbu [expr {$gate_radius * $dbu}]
+  dict for {key insts} $clusters {
+    set inside {}
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      foreach {zone boxes} [list "in a macro halo" $halos "in a pin channel or its exit" $channels "in a hard keep-out" $hard] {
+        if {[overlapping $boxes $cell]} {
+          dict incr inside $zone
+        }
+      }
+      set dx [expr {max([$box xMin] - $clock_x, $clock_x - [$box xMax], 0)}]
+      set dy [expr {max([$box yMin] - $clock_y, $clock_y - [$box yMax], 0)}]
+      if {hypot($dx, $dy) < $gate_radius_dbu} {
+        dict incr inside [format "within %.0f um of the sclk pin" $gate_radius]
+      }
+    }
+    dict for {zone count} $inside {
+      fail "spares: cluster [join $key _] has $count cells $zone"
+    }
+  }
+
+  # CHANGE LIST
+  set listed {}
+  if {[info exists ::env(CHANGES)]} {
+    if {![file readable $::env(CHANGES)]} {
+      fail "spares: change list $::env(CHANGES) is missing"
+    } else {
+      set file [open $::env(CHANGES)]
+      set number 0
+      set cuts 0
+      while {[gets $file line] >= 0} {
+        incr number
+        if {[string trim $line] eq ""} continue
+        lassign [split $line \t] kind name master reason
+        set inst [$block findInst $name]
+        if {[llength [split $line \t]] != 4 || $kind ni {used cut}} {
+          fail "spares: change list line $number not understood: $line"
+        } elseif {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+          fail "spares: change list line $number names $name ($master), which the database does not hold"
+        } elseif {$kind eq "used"} {
+          if {$inst ni $spare_insts} {
+            fail "spares: change list line $number uses $name, which is no spare"
+          }
+          dict set listed $name $reason
+        } else {
+          incr cuts
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+              fail "spares: cut cell $name still drives net [[$iterm getNet] getName]"
+            }
+          }
+        }
+      }
+      close $file
+      note "spare change list $::env(CHANGES): [dict size $listed] used, $cuts cut"
+    }
+  }
+
+  # TIES AND LOADS
+  # A spare is used once an input leaves its tie net, an output is connected or dont_touch is
+  # cleared. A tie cell is used once its net gains or loses a pin.
+  set tie_masters {}
+  foreach {side tie} $spare_tie_cells {
+    dict set tie_masters [lindex $tie 0] $side
+  }
+  set used {}
+  dict for {key insts} $clusters {
+    lassign $key column row
+    set expected [dict create lo {} hi {}]
+    foreach inst $insts {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $tie_masters $master] || ![dict exists $spare_ties $master]} continue
+      set reasons {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL"} {
+            lappend reasons "$pin drives $net_name"
+          }
+        } elseif {![dict exists $spare_ties $master $pin]} {
+          fail "spares: the tie map has no entry for $master pin $pin"
+        } else {
+          set tie_net [spare_tie_net_name $column $row [dict get $spare_ties $master $pin]]
+          dict lappend expected [dict get $spare_ties $master $pin] [$inst getName]/$pin
+          if {$net_name ne $tie_net} {
+            lappend reasons "$pin on $net_name"
+          }
+        }
+      }
+      if {![$inst isDoNotTouch]} {
+        lappend reasons "dont_touch cleared"
+      }
+      if {[llength $reasons]} {
+        dict set used [$inst getName] [join $reasons {, }]
+      }
+    }
+    foreach inst $insts {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $tie_masters $master]} continue
+      set side [dict get $tie_masters $master]
+      set tie_net [spare_tie_net_name $column $row $side]
+      set net [[$inst findITerm [lindex [dict get $spare_tie_cells $side] 1]] getNet]
+      set reasons {}
+      if {$net eq "NULL" || [$net getName] ne $tie_net} {
+        lappend reasons "does not drive $tie_net"
+      } else {
+        set loads {}
+        set outside 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] eq $inst} continue
+          lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+          if {[$iterm getInst] ni $insts} {
+            incr outside
+          }
+        }
+        if {[lsort $loads] ne [lsort [dict get $expected $side]]} {
+          lappend reasons "$tie_net has [llength $loads] loads, [llength [dict get $expected $side]] by the tie map"
+        }
+        if {$outside} {
+          lappend reasons "$outside of them outside the cluster"
+        }
+        if {[llength [$net getBTerms]]} {
+          lappend reasons "$tie_net reaches a port"
+        }
+        if {![$net isDoNotTouch]} {
+          lappend reasons "$tie_net without dont_touch"
+        }
+      }
+      if {![$inst isDoNotTouch]} {
+        lappend reasons "dont_touch cleared"
+      }
+      if {[llength $reasons]} {
+        dict set used [$inst getName] [join $reasons {, }]
+      }
+    }
+  }
+  dict for {name reasons} $used {
+    if {![dict exists $listed $name]} {
+      fail "spares: $name is used but not listed as used ($reasons)"
+    }
+  }
+  dict for {name reason} $listed {
+    if {![dict exists $used $name]} {
+      fail "spares: $name is listed as used ($reason) but is tied and unloaded"
+    }
+  }
+  note "spares used: [dict size $used], listed as used: [dict size $listed]"
+
+  # The stage check holds every other spare to its existence, master, placement and supplies.
+  if {[catch {spare_check check [lsort -unique [concat [dict keys $used] [dict keys $listed]]]} message]} {
+    fail $message
+  }
+
+  # DISTANCE TO SPARES
+  # Sampled on a 10 um grid over the core outside macros, halos and the keep-outs of the spares, to
+  # the nearest unused spare of each type. Clusters on a square grid leave at most pitch / sqrt(2)
+  # from a point to the nearest one. The bound allows a quarter more for clusters moved off their
+  # lattice point by a keep-out, and 20 um for the legalizer's spread of a cluster. The pin channels
+  # and their exits, with a halo's width around them, hold the macros' read and request registers
+  # and no cluster, so their largest distance is reported without a bound.
+  set reach_bound [expr {$spare_pitch * 0.75 * sqrt(2) + 20.0}]
+  set positions {}
+  foreach inst $spare_insts {
+    if {[dict exists $used [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend positions [[$inst getMaster] getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach master [dict keys $spare_content] {
+    if {![dict exists $positions $master]} {
+      fail "spares: no unused $master is left"
+      dict set positions $master {}
+    }
+  }
+  set exits {}
+  foreach box $channels {
+    lassign $box x1 y1 x2 y2
+    lappend exits [list [expr {$x1 - $halo_dbu}] [expr {$y1 - $halo_dbu}] [expr {$x2 + $halo_dbu}] [expr {$y2 + $halo_dbu}]]
+  }
+  set step [expr {10 * $dbu}]
+  set worst [dict create area {0 {}} channel {0 {}}]
+  set beyond 0
+  set sampled 0
+  for {set px [expr {[$core xMin] + $step / 2}]} {$px < [$core xMax]} {incr px $step} {
+    for {set py [expr {[$core yMin] + $step / 2}]} {$py < [$core yMax]} {incr py $step} {
+      if {[covered $halos $px $py] || [covered $hard $px $py]} continue
+      set area [expr {[covered $exits $px $py] ? "channel" : "area"}]
+      set point_worst 0
+      dict for {master count} $spare_content {
+        set nearest Inf
+        foreach {sx sy} [dict get $positions $master] {
+          set distance [expr {hypot($px - $sx, $py - $sy)}]
+          if {$distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        set nearest [um $nearest]
+        if {$nearest > [lindex [dict get $worst $area] 0]} {
+          dict set worst $area [list $nearest [format "%s from (%.0f, %.0f)" $master \
+            [um [expr {$px - [$core xMin]}]] [um [expr {$py - [$core yMin]}]]]]
+        }
+        set point_worst [expr {max($point_worst, $nearest)}]
+      }
+      if {$area eq "area"} {
+        incr sampled
+        if {$point_worst > $reach_bound} {
+          incr beyond
+        }
+      }
+    }
+  }
+  lassign [dict get $worst area] largest largest_at
+  note [format "spare reach: largest distance to the nearest unused spare of a type %.0f um (%s) over %d sample points, bound %.0f um" \
+    $largest $largest_at $sampled $reach_bound]
+  lassign [dict get $worst channel] largest_channel channel_at
+  note [format "spare reach in pin channels and exits: largest %.0f um (%s)" $largest_channel $channel_at]
+  if {$beyond} {
+    fail [format "spares: %d of %d sample points lie more than %.0f um from the nearest unused spare of a type (worst %.0f um, %s)" \
+      $beyond $sampled $reach_bound $largest $largest_at]
   }
 }
 
