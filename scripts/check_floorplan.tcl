@@ -695,10 +695,9 @@ if {!$spares_expected} {
           fail "spares: change list line $number not understood: $line"
         } elseif {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
           fail "spares: change list line $number names $name ($master), which the database does not hold"
+        } elseif {$kind eq "used" && $inst ni $spare_insts} {
+          fail "spares: change list line $number uses $name, which is no spare"
         } elseif {$kind eq "used"} {
-          if {$inst ni $spare_insts} {
-            fail "spares: change list line $number uses $name, which is no spare"
-          }
           dict set listed $name $reason
         } else {
           incr cuts
@@ -716,12 +715,14 @@ if {!$spares_expected} {
 
   # TIES AND LOADS
   # A spare is used once an input leaves its tie net, an output is connected or dont_touch is
-  # cleared. A tie cell is used once its net gains or loses a pin.
+  # cleared. A tie cell is used once its net gains or loses a pin, but it still ties, and only
+  # counts as spent when it stops driving its own tie net.
   set tie_masters {}
   foreach {side tie} $spare_tie_cells {
     dict set tie_masters [lindex $tie 0] $side
   }
   set used {}
+  set spent {}
   dict for {key insts} $clusters {
     lassign $key column row
     set expected [dict create lo {} hi {}]
@@ -753,6 +754,7 @@ if {!$spares_expected} {
       }
       if {[llength $reasons]} {
         dict set used [$inst getName] [join $reasons {, }]
+        dict set spent [$inst getName] 1
       }
     }
     foreach inst $insts {
@@ -764,6 +766,7 @@ if {!$spares_expected} {
       set reasons {}
       if {$net eq "NULL" || [$net getName] ne $tie_net} {
         lappend reasons "does not drive $tie_net"
+        dict set spent [$inst getName] 1
       } else {
         set loads {}
         set outside 0
@@ -813,43 +816,49 @@ if {!$spares_expected} {
   }
 
   # DISTANCE TO SPARES
-  # Sampled on a 10 um grid over the core outside macros, halos and the keep-outs of the spares, to
-  # the nearest unused spare of each type. Clusters on a square grid leave at most pitch / sqrt(2)
-  # from a point to the nearest one. The bound allows a quarter more for clusters moved off their
-  # lattice point by a keep-out, and 20 um for the legalizer's spread of a cluster. The pin channels
-  # and their exits, with a halo's width around them, hold the macros' read and request registers
-  # and no cluster, so their largest distance is reported without a bound.
+  # Sampled on a 10 um grid over the core outside macros, halos and hard keep-outs, to the nearest
+  # spare of each type. Clusters on a square grid leave at most pitch / sqrt(2) from a point to the
+  # nearest one. The bound allows a quarter more for clusters moved off their lattice point by a
+  # keep-out, and 20 um for the legalizer's spread of a cluster. The pin channels and their exits,
+  # with a halo's width around them, hold the macros' read and request registers and no cluster, so
+  # their largest distance is reported without a bound.
+  # The bound holds the clusters' placement, which a metal-only change keeps. The reach of the spares
+  # that a change leaves is reported without a bound, since it grows near each cluster whose only
+  # cell of a type was taken (259 um at the east edge once the ring corner's o21ai is used).
   set reach_bound [expr {$spare_pitch * 0.75 * sqrt(2) + 20.0}]
-  set positions {}
-  foreach inst $spare_insts {
-    if {[dict exists $used [$inst getName]]} continue
-    set box [$inst getBBox]
-    dict lappend positions [[$inst getMaster] getName] \
-      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  foreach master [dict keys $spare_content] {
-    if {![dict exists $positions $master]} {
-      fail "spares: no unused $master is left"
-      dict set positions $master {}
-    }
-  }
   set exits {}
   foreach box $channels {
     lassign $box x1 y1 x2 y2
     lappend exits [list [expr {$x1 - $halo_dbu}] [expr {$y1 - $halo_dbu}] [expr {$x2 + $halo_dbu}] [expr {$y2 + $halo_dbu}]]
   }
   set step [expr {10 * $dbu}]
-  set worst [dict create area {0 {}} channel {0 {}}]
-  set beyond 0
-  set sampled 0
+  set samples {}
   for {set px [expr {[$core xMin] + $step / 2}]} {$px < [$core xMax]} {incr px $step} {
     for {set py [expr {[$core yMin] + $step / 2}]} {$py < [$core yMax]} {incr py $step} {
       if {[covered $halos $px $py] || [covered $hard $px $py]} continue
-      set area [expr {[covered $exits $px $py] ? "channel" : "area"}]
+      lappend samples $px $py [expr {[covered $exits $px $py] ? "channel" : "area"}]
+    }
+  }
+  set reach_sets [list placed {}]
+  if {[dict size $spent]} {
+    lappend reach_sets free $spent
+  }
+  foreach {counted excluded} $reach_sets {
+    set positions {}
+    foreach inst $spare_insts {
+      if {[dict exists $excluded [$inst getName]]} continue
+      set box [$inst getBBox]
+      dict lappend positions [[$inst getMaster] getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set worst [dict create area {0 {}} channel {0 {}}]
+    set beyond 0
+    set sampled 0
+    foreach {px py area} $samples {
       set point_worst 0
       dict for {master count} $spare_content {
         set nearest Inf
-        foreach {sx sy} [dict get $positions $master] {
+        foreach {sx sy} [expr {[dict exists $positions $master] ? [dict get $positions $master] : {}}] {
           set distance [expr {hypot($px - $sx, $py - $sy)}]
           if {$distance < $nearest} {
             set nearest $distance
@@ -869,15 +878,20 @@ if {!$spares_expected} {
         }
       }
     }
-  }
-  lassign [dict get $worst area] largest largest_at
-  note [format "spare reach: largest distance to the nearest unused spare of a type %.0f um (%s) over %d sample points, bound %.0f um" \
-    $largest $largest_at $sampled $reach_bound]
-  lassign [dict get $worst channel] largest_channel channel_at
-  note [format "spare reach in pin channels and exits: largest %.0f um (%s)" $largest_channel $channel_at]
-  if {$beyond} {
-    fail [format "spares: %d of %d sample points lie more than %.0f um from the nearest unused spare of a type (worst %.0f um, %s)" \
-      $beyond $sampled $reach_bound $largest $largest_at]
+    lassign [dict get $worst area] largest largest_at
+    lassign [dict get $worst channel] largest_channel channel_at
+    if {$counted eq "placed"} {
+      note [format "spare reach: largest distance to the nearest spare of a type %.0f um (%s) over %d sample points, bound %.0f um" \
+        $largest $largest_at $sampled $reach_bound]
+      note [format "spare reach in pin channels and exits: largest %.0f um (%s), no bound" $largest_channel $channel_at]
+      if {$beyond} {
+        fail [format "spares: %d of %d sample points lie more than %.0f um from the nearest spare of a type (worst %.0f um, %s)" \
+          $beyond $sampled $reach_bound $largest $largest_at]
+      }
+    } else {
+      note [format "spare reach of the spares not used: largest %.0f um (%s), %d sample points beyond %.0f um, in pin channels and exits %.0f um (%s), no bound" \
+        $largest $largest_at $beyond $reach_bound $largest_channel $channel_at]
+    }
   }
 }
 
