@@ -822,10 +822,11 @@ if {!$spares_expected} {
   # keep-out, and 20 um for the legalizer's spread of a cluster. The pin channels and their exits,
   # with a halo's width around them, hold the macros' read and request registers and no cluster, so
   # their largest distance is reported without a bound.
-  # The bound holds the clusters' placement, which a metal-only change keeps. The reach of the spares
-  # that a change leaves is reported without a bound, since it grows near each cluster whose only
-  # cell of a type was taken (259 um at the east edge once the ring corner's o21ai is used).
+  # On a changed database the rule holds the spares left unused. Where a change took a cluster's
+  # last cell of a type, the nearest one left can be the next lattice point, a pitch away, so that
+  # bound is the pitch plus the same shift and spread.
   set reach_bound [expr {$spare_pitch * 0.75 * sqrt(2) + 20.0}]
+  set free_bound [expr {$spare_pitch * (1.0 + sqrt(2) / 4.0) + 20.0}]
   set exits {}
   foreach box $channels {
     lassign $box x1 y1 x2 y2
@@ -873,7 +874,7 @@ if {!$spares_expected} {
       }
       if {$area eq "area"} {
         incr sampled
-        if {$point_worst > $reach_bound} {
+        if {$point_worst > ($counted eq "placed" ? $reach_bound : $free_bound)} {
           incr beyond
         }
       }
@@ -889,8 +890,12 @@ if {!$spares_expected} {
           $beyond $sampled $reach_bound $largest $largest_at]
       }
     } else {
-      note [format "spare reach of the spares not used: largest %.0f um (%s), %d sample points beyond %.0f um, in pin channels and exits %.0f um (%s), no bound" \
-        $largest $largest_at $beyond $reach_bound $largest_channel $channel_at]
+      note [format "spare reach of the spares not used: largest %.0f um (%s), bound %.0f um; in pin channels and exits %.0f um (%s), no bound" \
+        $largest $largest_at $free_bound $largest_channel $channel_at]
+      if {$beyond} {
+        fail [format "spares: %d of %d sample points lie more than %.0f um from the nearest unused spare of a type (worst %.0f um, %s)" \
+          $beyond $sampled $free_bound $largest $largest_at]
+      }
     }
   }
 }
