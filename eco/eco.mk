@@ -118,7 +118,7 @@ INPUTS_eco_patch = $(ECO_BASE) eco/patch.tcl flow/spare_check.tcl flow/settings.
 INPUTS_eco_route = $(ECO_OUT)/patch/creek.odb $(ECO_OUT)/patch/nets.txt $(ECO_OUT)/patch/changes.txt eco/route.tcl \
   flow/spare_check.tcl flow/reroute.tcl flow/extract.tcl flow/parasitics.tcl flow/eco_check.tcl flow/settings.tcl \
   constraints/func.sdc constraints/shift.sdc
-INPUTS_eco_final = $(ECO_OUT)/route/creek.odb flow/final.tcl flow/settings.tcl
+INPUTS_eco_final = $(ECO_OUT)/route/creek.odb $(ECO_OUT)/route/changes.txt flow/final.tcl flow/spare_check.tcl flow/settings.tcl
 
 $(foreach stage,$(ECO_STAGES),$(ECO_OUT)/$(stage)/inputs.sha): $(ECO_OUT)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -143,7 +143,8 @@ $(ECO_OUT)/route/creek.odb: $(ECO_OUT)/route/inputs.sha
 	  CHANGES=$(ECO_OUT)/patch/changes.txt $(OPENROAD) eco/route.tcl)
 
 $(ECO_OUT)/final/creek.gds $(ECO_OUT)/final/creek.odb $(ECO_OUT)/final/creek.v $(ECO_OUT)/final/creek_lvs.v &: $(ECO_OUT)/final/inputs.sha
-	$(call run,eco_final,env STAGE_DIR=$(ECO_OUT)/final INPUT=$(ECO_OUT)/route/creek.odb $(OPENROAD) flow/final.tcl)
+	$(call run,eco_final,env STAGE_DIR=$(ECO_OUT)/final INPUT=$(ECO_OUT)/route/creek.odb CHANGES=$(ECO_OUT)/route/changes.txt \
+	  $(OPENROAD) flow/final.tcl)
 
 # SIGN-OFF OF RELEASE 1.1
 # The sign-off run itself is make CONFIG=eco signoff_run (flow/views.mk), which make signoff calls
