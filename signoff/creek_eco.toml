@@ -119,16 +119,20 @@ text = ["default: begin"]
 reason = "the frame state machine leaves reset in IDLE and only ever assigns its six named states, so codes 6 and 7 and the default arm of its case are unreachable"
 
 # FROZEN DESIGN
-# Release 1.1 is an ECO on the base flow's final database. The netlist and logic change by design, and
-# the base layers change where the patched nets are routed again, so neither is kept.
+# Release 1.2.1 is a metal-only change on release 1.2's final database: spares are rewired and the two
+# replaced start cells stay in place with their inputs tied, so only the netlist, the logic and the
+# wiring of the rerouted nets change.
 [frozen]
 start = "build/creek/final/creek.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ring_node.cell_1126", "u_ring_node.cell_1141"]
-reason = "Removed by the patch and replaced on their own sites: the bit-1 read-select nand2 of the ring node's read mux becomes an o21ai that also takes the address-0 decode, and the a21oi that set ID bit 0 at address 0 becomes a nand2 without that term."
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 
 # ECO GOALS
-# No start cell moves: the new gates go on free or filler sites.
+# Every gate of the change is a spare already placed, and no diode, buffer or fill is added.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+# Spares are rewired where they stand and the replaced start cells keep their sites.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -139,14 +143,11 @@ figure = "bench_max_position_latency_cycles"
 min = 21
 max = 21
 
-# Two gates for the flag and one replacement in each of the two read-mux bits. A repair round or an
-# antenna diode would add more, and the bound is then raised with its reason.
-[[goal]]
-figure = "cells_added"
-max = 4
-
-# The 13 patched nets and the neighbours that the router moved while it routed them with the port
-# and trunk nets: 41 on run 021's final database, with a fifth more for the router's spread.
+# The 17 patched nets, the tie nets of the used spares among them, and the neighbours that the router
+# moved while it routed them with the port and trunk nets: 31 on the first release 1.2 database. The
+# bound leaves room for the router's spread between databases (release 1.1's change rerouted 20 to 41
+# nets on three of them) and for a round with a spare diode (49 on a test database routed without ECO
+# rounds).
 [[goal]]
 figure = "nets_rerouted"
 max = 50
