@@ -18,7 +18,7 @@ SPARES ?= 1
 export FLOW_HOME PDK_ROOT THREADS CORDIC_ITERATIONS TIMING_DRIVEN ROUTABILITY_DRIVEN
 
 # CONFIGURATION
-# CONFIG = eco points the checks, views and sign-off targets at release 1.1: the patched copy's design
+# CONFIG = eco points the checks, views and sign-off targets at release 1.2.1: the patched copy's design
 # description and the ECO's folder, whose final database eco/eco.mk makes from the base's. The base
 # stages after synthesis have no rule there, so no target of that configuration rebuilds them.
 CONFIG ?= base
@@ -27,7 +27,7 @@ ifeq ($(CONFIG),eco)
 DESIGN_JSON := eco/design.json
 OUT := $(BUILD)/creek_eco
 CHECK_DB := $(OUT)/final/creek.odb
-CHECK_CHANGES := $(OUT)/patch/changes.txt
+CHECK_CHANGES := $(OUT)/route/changes.txt
 else ifeq ($(CONFIG),base)
 OUT := $(BUILD)/creek
 CHECK_DB := $(OUT)/place/creek.odb
@@ -42,7 +42,7 @@ RTL_INC := $(shell jq -r '(.inc // [])[]' $(DESIGN_JSON))
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn global_place spares scan_stitch repair place timing check image scan_sim scan_sim_place power_ratio power_sources gap_report image_final ci clean FORCE
+.PHONY: all synth floorplan scan pdn global_place spares scan_stitch repair place timing check check_final image scan_sim scan_sim_place power_ratio power_sources gap_report image_final ci clean FORCE
 all: timing
 
 synth: $(OUT)/synth/creek.v
@@ -56,6 +56,7 @@ repair: $(OUT)/repair/creek.odb
 place: $(OUT)/place/creek.odb
 timing: $(OUT)/report/timing_func.summary $(OUT)/report/timing_shift.summary
 check: $(OUT)/check/floorplan_check.txt
+check_final: $(OUT)/check_final/floorplan_check.txt
 image: $(OUT)/report/place.png
 image_final: $(OUT)/report/final.png
 
@@ -76,6 +77,8 @@ INPUTS_place = $(OUT)/repair/creek.odb flow/detail_place.tcl flow/spare_check.tc
 INPUTS_report = $(OUT)/place/creek.odb flow/report_timing.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_check = $(CHECK_DB) $(CHECK_CHANGES) scripts/check_floorplan.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc
 PARAMS_check = SPARES=$(SPARES)
+INPUTS_check_final = $(OUT)/final/creek.odb scripts/check_floorplan.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc
+PARAMS_check_final = SPARES=$(SPARES)
 
 $(OUT)/floorplan/inputs.sha: $(OUT)/synth/creek.v
 $(OUT)/scan/inputs.sha: $(OUT)/floorplan/creek.odb
@@ -87,6 +90,7 @@ $(OUT)/repair/inputs.sha: $(OUT)/scan_stitch/creek.odb
 $(OUT)/place/inputs.sha: $(OUT)/repair/creek.odb
 $(OUT)/report/inputs.sha: $(OUT)/place/creek.odb
 $(OUT)/check/inputs.sha: $(CHECK_DB)
+$(OUT)/check_final/inputs.sha: $(OUT)/final/creek.odb
 
 $(OUT)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -153,6 +157,11 @@ $(OUT)/check/floorplan_check.txt: $(OUT)/check/inputs.sha
 	$(call run,check,env STAGE_DIR=$(OUT)/check INPUT=$(CHECK_DB) SPARES=$(SPARES) $(if $(CHECK_CHANGES),CHANGES=$(CHECK_CHANGES)) \
 	  $(OPENROAD) scripts/check_floorplan.tcl)
 
+# The base configuration checks its placed database, and at sign-off its final one as well.
+$(OUT)/check_final/floorplan_check.txt: $(OUT)/check_final/inputs.sha
+	$(call run,check_final,env STAGE_DIR=$(OUT)/check_final INPUT=$(OUT)/final/creek.odb SPARES=$(SPARES) \
+	  $(OPENROAD) scripts/check_floorplan.tcl)
+
 # BACKEND
 # Clock tree, routing and the final views have their own rules, which reuse the stamps and run macro.
 -include flow/backend.mk
@@ -212,7 +221,7 @@ CI_STEPS = \
   "$(MAKE) --no-print-directory scan_sim_place" \
   "$(MAKE) --no-print-directory model_arcs_test"
 
-# Release 1.1 is checked on its patched copy in a second lane beside the base steps, which share no
+# The patched copy (the function of releases 1.1 and 1.2.1) is checked in a second lane beside the base steps, which share no
 # build folder with it.
 CI_ECO_STEPS = \
   "$(MAKE) --no-print-directory eco_src && signoff run signoff/creek_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-eco" \

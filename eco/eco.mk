@@ -1,5 +1,6 @@
-# Included by the main Makefile. Release 1.1 is a functional ECO on the base flow's final database:
-# the RTL, model and bench changes are patches applied to a copy under the build folder.
+# Included by the main Makefile. Release 1.2.1 makes release 1.1's function by rewiring spare cells of
+# the base flow's final database. The RTL, model and bench changes are patches applied to a copy under
+# the build folder.
 .PHONY: eco_src eco_synth
 
 # PATCHED COPY
@@ -146,7 +147,7 @@ $(ECO_OUT)/final/creek.gds $(ECO_OUT)/final/creek.odb $(ECO_OUT)/final/creek.v $
 	$(call run,eco_final,env STAGE_DIR=$(ECO_OUT)/final INPUT=$(ECO_OUT)/route/creek.odb CHANGES=$(ECO_OUT)/route/changes.txt \
 	  $(OPENROAD) flow/final.tcl)
 
-# SIGN-OFF OF RELEASE 1.1
+# SIGN-OFF OF RELEASE 1.2.1
 # The sign-off run itself is make CONFIG=eco signoff_run (flow/views.mk), which make signoff calls
 # after this target. The configuration names the patched copy, its synthesis and the ECO's final
 # files under build/.

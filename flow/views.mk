@@ -104,7 +104,7 @@ stage_hashes:
 
 # SIGN-OFF
 # The whole flow to GDS of both configurations, their views, sign-off runs and the project's own
-# checks. After the base final stage, release 1.1's ECO, views and sign-off run on the critical path
+# checks. After the base final stage, release 1.2.1's change, views and sign-off run on the critical path
 # with THREADS, and the base's views, sign-off and checks beside them with SIDE_THREADS. Every step
 # runs, a failed one fails the target, and a step whose input failed in the same run reports that
 # and is not rebuilt (RUN_ID). The last lines count the steps of each configuration, give both verdict
@@ -115,7 +115,7 @@ SIGNOFF_FIRST_STEPS = "$(MAKE) --no-print-directory final"
 SIGNOFF_BASE_STEPS = \
   "$(MAKE) --no-print-directory THREADS=$(SIDE_THREADS) views abstract_compare" \
   "$(MAKE) --no-print-directory signoff_run" \
-  $(foreach target,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory THREADS=$(SIDE_THREADS) $(target)")
+  $(foreach target,$(SIGNOFF_OWN_CHECKS) check_final,"$(MAKE) --no-print-directory THREADS=$(SIDE_THREADS) $(target)")
 SIGNOFF_ECO_STEPS = \
   "$(MAKE) --no-print-directory eco_synth" \
   "$(MAKE) --no-print-directory CONFIG=eco final" \
@@ -141,7 +141,7 @@ signoff:
 	export RUN_ID=$${RUN_ID:-$$(date +%s%N)}; \
 	$(LANE); \
 	status=0; lane first $(SIGNOFF_FIRST_STEPS) | tee $(BUILD)/signoff_first.log || status=1; \
-	echo "== base and release 1.1 lanes in parallel, logs in $(BUILD)/signoff_base.log and $(BUILD)/signoff_eco.log"; \
+	echo "== base and release 1.2.1 lanes in parallel, logs in $(BUILD)/signoff_base.log and $(BUILD)/signoff_eco.log"; \
 	lane base $(SIGNOFF_BASE_STEPS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
 	lane eco $(SIGNOFF_ECO_STEPS) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
@@ -150,8 +150,8 @@ signoff:
 	counts() { sed -n 's/^[a-z]*: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' "$$@" | \
 	  awk '{p += $$1; f += $$2; n++} END {if (n == 0) print "no step count"; else printf "%d passed, %d failed\n", p, f}'; }; \
 	verdict() { if [ -s $$1 ]; then tail -n 1 $$1; else echo "no sign-off output $$1"; fi; }; \
-	echo "base (release 1.0.1): $$(counts $(BUILD)/signoff_first.log $(BUILD)/signoff_base.log)"; \
-	echo "eco (release 1.1): $$(counts $(BUILD)/signoff_eco.log)"; \
+	echo "base (release 1.2): $$(counts $(BUILD)/signoff_first.log $(BUILD)/signoff_base.log)"; \
+	echo "eco (release 1.2.1): $$(counts $(BUILD)/signoff_eco.log)"; \
 	echo "base verdict: $$(verdict $(SIGNOFF_OUT_base).txt)"; \
 	echo "eco verdict: $$(verdict $(SIGNOFF_OUT_eco).txt)"; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
