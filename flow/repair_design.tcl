@@ -10,6 +10,49 @@ estimate_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
+# RING NODE BUFFERS
+# Timing-driven global placement buffers the ring node's nets while the ring cells are still held out
+# of their corner, and they move into it only afterwards. Those buffers (named place<N>) stay where
+# the ring cells were, up to 1,000 um from them: in run 029, place40008, an sg13g2_buf_1 in the middle
+# of the core, drove 295.9 fF at sign-off on a route round the SLOPE table toward the corner. They are
+# removed, with any buffer chained to them, so that repair buffers the nets again from the cells'
+# places.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+lassign [[odb::dbStringProperty_find $block "ring box"] getValue] ring_x1 ring_y1 ring_x2 ring_y2
+set placement_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^place\d+$} [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$x < $ring_x1 * $dbu || $x > $ring_x2 * $dbu || $y < $ring_y1 * $dbu || $y > $ring_y2 * $dbu} {
+    lappend placement_buffers $inst
+  }
+}
+set stranded {}
+set added 1
+while {$added} {
+  set added 0
+  foreach inst $placement_buffers {
+    if {[dict exists $stranded [$inst getName]]} continue
+    foreach pin {A X} {
+      foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+        set other [[$iterm getInst] getName]
+        if {[string match u_ring_node.* $other] || [string match u_rrst_sync.* $other] || [dict exists $stranded $other]} {
+          dict set stranded [$inst getName] 1
+        }
+      }
+    }
+    if {[dict exists $stranded [$inst getName]]} {
+      incr added
+    }
+  }
+}
+# Without instances, remove_buffers takes every buffer of the design.
+if {[dict size $stranded]} {
+  remove_buffers {*}[dict keys $stranded]
+}
+puts "repair: removed [dict size $stranded] placement buffers of the ring node outside its corner"
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 # buffer_ports leaves out inputs under case analysis, so the test controls get theirs by hand.
