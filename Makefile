@@ -42,7 +42,7 @@ RTL_INC := $(shell jq -r '(.inc // [])[]' $(DESIGN_JSON))
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn global_place spares scan_stitch repair place timing check check_final image scan_sim scan_sim_place power_ratio power_sources gap_report image_final ci clean FORCE
+.PHONY: all synth floorplan scan pdn global_place spares scan_stitch repair place timing check check_final image scan_sim scan_sim_place power_ratio power_sources gap_report spare_table image_final ci clean FORCE
 all: timing
 
 synth: $(OUT)/synth/creek.v
@@ -192,6 +192,12 @@ power_sources: $(OUT)/final/creek.gds
 gap_report: $(OUT)/global_route/creek.odb
 	env INPUT=$(OUT)/global_route/creek.odb CONGESTION=$(OUT)/global_route/congestion.rpt OUTPUT=$(OUT)/report/gap.txt \
 	  $(OPENROAD) scripts/gap_report.tcl
+
+# SPARE CLUSTERS
+# The clusters of the final database by place and use, as a table for the integration notes.
+spare_table: $(OUT)/final/creek.gds
+	env INPUT=$(OUT)/final/creek.odb $(if $(CHECK_CHANGES),CHANGES=$(CHECK_CHANGES)) OUTPUT=$(OUT)/report/spares.rst \
+	  $(OPENROAD) scripts/spare_table.tcl
 
 # PICTURE
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
