@@ -207,12 +207,13 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)
 $(OUT)/report/place.png: $(OUT)/place/creek.odb flow/image.tcl flow/image.py
 	@mkdir -p $(@D)
 	$(call run,image,env STAGE_DIR=$(OUT)/report INPUT=$(OUT)/place/creek.odb $(OPENROAD) flow/image.tcl)
-	env LEFS="$(LAYOUT_LEFS)" DEF=$(OUT)/report/image.def PNG=$@ klayout -zz -r flow/image.py
+	env LEFS="$(LAYOUT_LEFS)" DEF=$(OUT)/report/image.def SPARES=$(OUT)/report/spares.txt PNG=$@ klayout -zz -r flow/image.py
 
 $(OUT)/report/final.png: $(OUT)/final/creek.gds flow/image.tcl flow/image.py
 	@mkdir -p $(OUT)/report/final_image
 	$(call run,image_final,env STAGE_DIR=$(OUT)/report/final_image INPUT=$(OUT)/final/creek.odb $(OPENROAD) flow/image.tcl)
-	env LEFS="$(LAYOUT_LEFS)" DEF=$(OUT)/report/final_image/image.def PNG=$@ klayout -zz -r flow/image.py
+	env LEFS="$(LAYOUT_LEFS)" DEF=$(OUT)/report/final_image/image.def SPARES=$(OUT)/report/final_image/spares.txt PNG=$@ \
+	  klayout -zz -r flow/image.py
 
 # CONTINUOUS INTEGRATION
 # Every step runs, a failed one fails the whole run, and the last line counts them. The early sign-off

@@ -13,6 +13,27 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(os.environ["DEF"], options, True)
 view.max_hier()
+
+# SPARE CLUSTERS
+# Each cluster is drawn as a solid red square of 30 um, larger than the cluster itself, so that it
+# shows at the picture's scale.
+spares = os.environ.get("SPARES", "")
+if spares and os.path.exists(spares):
+    layout = view.active_cellview().layout()
+    top = view.active_cellview().cell
+    marker = layout.layer(pya.LayerInfo(1000, 0, "spares"))
+    half = 15.0
+    for line in open(spares):
+        name, x1, y1, x2, y2 = line.split()
+        x = (float(x1) + float(x2)) / 2
+        y = (float(y1) + float(y2)) / 2
+        top.shapes(marker).insert(pya.DBox(x - half, y - half, x + half, y + half))
+    node = pya.LayerPropertiesNode()
+    node.source = "1000/0"
+    node.fill_color = 0xE00000
+    node.frame_color = 0xE00000
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
 view.zoom_fit()
 
 # PICTURE
