@@ -8,7 +8,9 @@ reported only faults that they could show. The plan was then fixed, and a
 second review of the changed plan found four more cases (R2-1 to R2-4), which
 were fixed in the same way. A rebuild of release 1.0 from its own commit
 gave three findings on the flow (R-1 to R-3), and the findings of the
-release 1.1 change are E-1 to E-5.
+release 1.1 change are E-1 to E-5. Those of release 1.2, which adds spare
+cells to the base layers and makes release 1.1's change with them as release
+1.2.1, are S-1 to S-5.
 
 Each finding is covered by a testbench run and section, a model test or a
 flow run. DR-9, DR-10 and R2-3 were last run on the routed layout of run 021
@@ -190,6 +192,42 @@ flow run. DR-9, DR-10 and R2-3 were last run on the routed layout of run 021
    synthesis 52, ECO stages 755, views 347, sign-off 2,239, own checks 631) beside the base
    lane 3,108 s (views 380, sign-off 2,025, own checks 703); both SIGNOFF PASS (run record
    Closing run of releases 1.0.1 and 1.1)"
+   "S-1", "A spare flop with its clock tied low, placed before the chains are stitched,
+   stops the stitcher, which takes every ``sg13g2_df*`` cell for a flop without scan, fails
+   the floorplan check and leaves 33 unclocked register clock pins.", "Serious", "A cluster
+   holds no flop. A change that needs a register is not metal-only in release 1.2.",
+   "CI's flow through detailed placement with the 627 spares in (stitch, timing in both
+   modes, early sign-off, floorplan check); trial 030's base sign-off: structure,
+   equivalence and constraints pass"
+   "S-2", "A spare that is dont_touch when created gets no supply from a later global
+   connect, so detailed placement stops on open supply pins, and the patch cannot
+   disconnect its tied inputs (ODB-0370).", "Serious", "The spare step creates the cells,
+   ties their inputs, connects their supplies itself and only then sets dont_touch, on the
+   cells and their tie nets. The patch clears it on each spare that it takes.", "The place
+   stage's supply check failed on a copy with one spare's VDD cut (``power grid: 1
+   unconnected supply pins, first spare_5_5_nand2_1_0/VDD``); trial 030's sign-off grid
+   7 of 7; the patch's log lists each spare released and rewired (trial 030)"
+   "S-3", "With only the changed nets rerouted, the router left 1,270 spacing violations on
+   the trunk's rule nets (ECO trial 022).", "Serious", "The metal-only route stage drops
+   the changed nets and the used spares' tie nets with the port nets and the trunk's rule
+   nets, as release 1.1's does. Its bound on rerouted nets comes from a trial.", "Trial 030:
+   311 wires dropped, 31 nets rerouted, 0 router violations, 0 antenna nets; sign-off
+   routing, frozen (7 of 7, base layers kept) and goals of trial 031"
+   "S-4", "The floorplan check runs on the changed database too, where the four spares used
+   have inputs on signal nets and driven outputs, so a rule that every spare is tied and
+   unloaded fails there.", "Serious", "The tie and reach rules hold the unused spares. On a
+   changed database the check reads the route stage's change list, and the used spares
+   must be exactly those listed.", "Floorplan check on both databases of trial 031; seen to
+   fail on a copy with a cluster moved into the capture channel and on one with an
+   unlisted spare used"
+   "S-5", "On a 220 um grid the nearest spare can stand 220 um from ``consistent_q``, about
+   35 fF more on each clamp select, some 0.17 ns against release 1.1's +0.158 ns.",
+   "Serious", "A cluster within 20 um of ``consistent_q`` and one beside the ring node's
+   read mux, placed by query. The patch was timed on the first release 1.2 database
+   before the grid was fixed.", "Trial 030: the position cluster stands 1.2 um from
+   ``consistent_q``; the patch takes its nor3 17 um and its and2 21 um from their targets,
+   the selects gain 13 to 16 fF, and the worst ``merged_q`` path moves from +0.302 to
+   +0.300 ns"
 
 Testbench runs
 ==============

@@ -1043,6 +1043,96 @@ run round the macro, and its 281 fF cost 0.68 ns of setup at slow in run 013.
 ``scan_en`` and ``scan_mode`` are constant under case analysis in both
 modes, so timing repair lifts that while it buffers them.
 
+Spare cells
+===========
+
+From release 1.2 the base layers carry clusters of spare gates, so that a
+later logic change can be made in metal alone. Release 1.2.1 makes release
+1.1's change that way (see `Metal-only change`_).
+
+Each cluster holds 19 cells, about 167 um2: two ``sg13g2_inv_1``, two
+``nand2_1``, two ``nor2_1``, ``nand3_1``, ``nor3_1``, ``and2_1``, ``or2_1``,
+``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, ``buf_4``, two
+``antennanp``, one ``tielo`` and one ``tiehi``. That covers every gate type of
+release 1.1's change. A cluster holds no flop. A tied register clock is an
+unclocked pin to the timing checks and a flop without scan to the stitcher,
+and a flop put to use would need a tree leaf, a reset and a scan enable, so a
+change that needs a register is not metal-only in this release.
+
+``flow/spares.tcl`` runs after global placement and before the chains are
+stitched. It places the clusters on a half-pitch lattice of 110 um (a pitch of
+220 um) over the core, with its points on odd indices. A cluster may shift up
+to a quarter pitch from its point to clear a keep-out by 10 um, and a point
+with no room is dropped. Keep-outs are the macros with their 10 um halos, the
+hard blockages (halos and the area beyond the sclk reach), the pin channels
+and their exits (every partial blockage and every ``pins`` guide) and the
+150 um around the ``sclk`` pin. Two clusters are placed by query next to the
+logic most likely to change: one within 20 um of ``consistent_q`` and one
+beside the ring node's read-mux gates that drive ``tab_wdata[8]`` and
+``[9]``. A guide region left empty gets one cluster of its own. The step
+creates the cells, ties every input to the cluster's own ``tielo`` or
+``tiehi`` (first inputs low, the others high), connects the supplies itself
+and only then sets dont_touch on the cells and on both tie nets, because a
+dont_touch cell gets no supply from a later global connect. Outputs stay
+unconnected. Cells are named ``spare_<column>_<row>_<type>_<k>`` after the
+lattice point, and the step keeps the list of clusters as a block property.
+Every later stage checks before it writes its database that each spare is
+present, placed, supplied, on its ties and unloaded.
+
+The figures below are trial 030's spare step, which later runs repeat
+because the stages before it are unchanged.
+
+==========================================  ==============================
+figure                                      value
+==========================================  ==============================
+lattice points at a 220 um pitch            54 (9 columns, 6 rows)
+grid clusters clear of the keep-outs        30
+clusters placed by query                    2 (``consistent_q``, read mux)
+cluster for an empty guide (NCO)            1
+clusters in all                             33
+spare cells                                 627
+spare area                                  5,508.5 um2
+share of the cell area at global placement  1.24% of 443,886 um2
+utilization                                 +0.22 points
+farthest point from a cluster               181 um
+==========================================  ==============================
+
+On an open grid the farthest point lies pitch / sqrt(2) = 156 um from a
+cluster. The floorplan check holds every sampled point outside the keep-outs
+to 0.75 * sqrt(2) * pitch + 20 = 253 um from a spare of each type, which
+allows the quarter-pitch shift and 20 um of legalization. On a changed
+database the unused spares are held to pitch * (1 + sqrt(2) / 4) + 20 =
+318 um, since a change can take a cluster's only cell of a type and leave the
+next lattice point a pitch away. The pin channels and their exits hold no
+cluster and are reported without a bound.
+
+The pitch was chosen against the load that a change puts on a timed net. A
+spare 220 um from its target adds about 35 fF of wire, some 0.17 ns on the
+merged-position path at 5 ps per fF, which is why the two likeliest changes
+get clusters of their own. Release 1.2.1's patch, timed on trial 030's
+database before the grid was fixed, took the nor3 and the and2 from the
+cluster beside ``consistent_q`` at 17 and 21 um, the clamp selects gained 13
+to 16 fF each, and the worst ``merged_q`` path moved from +0.302 to +0.300 ns.
+
+Metal-only change
+-----------------
+
+Release 1.2.1 starts from release 1.2's final database. ``eco/patch.tcl``
+finds the clamp selects and the ID's read-mux gates as release 1.1's patch
+does, then takes each new gate from the nearest cluster that holds an unused
+one of its type. It clears dont_touch on the spare, moves its inputs off the
+ties and connects it. The two start cells that release 1.1 removed stay
+placed with their outputs cut and their inputs on the nearest cluster's ties.
+No cell is added, moved or removed, and the fill stays. The route stage
+drops the changed nets and the tie nets of the used spares together with the
+port nets and the trunk's rule nets, because with only the changed nets
+dropped the router left 1,270 spacing violations (ECO trial 022). Antenna
+repair may only connect an unused spare diode. The sign-off configuration of
+release 1.2.1 freezes ports, pins, pin order, outline, placement, base layers
+and clock tree, with goals of 0 cells added, 0 moved, 21 cycles of latency
+and at most 50 nets rerouted (31 in trial 030, 49 in a test with one spare
+diode taken).
+
 Budgets
 =======
 
