@@ -100,6 +100,34 @@ foreach inst [$block getInsts] {
 }
 puts "eco: macro outputs given a buffer: $dout_buffers"
 
+# Repair reads new and changed nets from its estimate, so it leaves a long routed wire into an SRAM
+# input over the macro's slew limit. In trial 031 an sg13g2_buf_2 left by global placement 430 um
+# west of the upper capture macro gave A_DIN[37] 0.601 ns against 0.595 ns at slow. A macro input
+# whose slew at slow passes 0.5 ns gets a buffer beside its pin.
+set din_buffers 0
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin slew_max] <= 0.5} continue
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $dout_buffer "macro_in_$din_buffers"]
+    set out_net [odb::dbNet_create $block "macro_in_${din_buffers}_net"]
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $out_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out_net
+    puts [format "eco: %s at %.3f ns from %s gets macro_in_%d" $name [get_property $pin slew_max] [$net getName] $din_buffers]
+    incr din_buffers
+  }
+}
+puts "eco: macro inputs given a buffer: $din_buffers"
+
 # A register clock pin still over 160 ps at slow after the first rounds hangs on a long wire whose
 # driver is already the largest buffer, and gets a buffer of its own beside it. In run 024 an rclk
 # net from the pin channel reached u_table_store.a_addr_q[0] south of the SLOPE table at 240 ps at
