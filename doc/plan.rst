@@ -807,7 +807,13 @@ crossing a macro. It is held empty by a blockage of its own through global
 placement. The ring cells then move into it in the order that the placer gave
 them, by rank in x and in y, which spreads their 30,000 um2 evenly at about
 15%, and the blockage is removed, so that later buffers on the ring's nets can
-sit beside their cells. A placement region did not serve, because the placer
+sit beside their cells. Timing-driven global placement buffers the ring's nets
+before the cells move, and those buffers stay where the placer had put the
+cells, up to 1,000 um from the corner. The repair stage removes each of them
+that lies outside the corner, with any buffer chained to it, and repair then
+buffers the nets from the cells' places. In run 029 one of them, an
+``sg13g2_buf_1`` in the middle of the core, drove 295.9 of 300 fF at sign-off
+on a route of 1,230 um round the slope table. A placement region did not serve, because the placer
 charged the region with the area of every blockage in the core, set its target
 density to -0.05, and the region's cells never spread. A corner of only the
 top 200 um overflowed global route over the slope table (run record Closure
@@ -831,9 +837,40 @@ write-data inputs reached 0.776 ns against 0.595 ns. Buffers that the ECO put
 at the pins were legalized to the same place. Turned MX, reader B's pin row
 lies at y = 317.56, where the reach extends to x = 1,676, and its cells sit
 directly north of the pins. The channel then carries reader A's pins alone.
-The reader select gets one input from each macro, so one of its two read-data
-nets runs round the upper macro, and that net starts at a buffer beside its
-pin.
+The reader select gets one input from each macro. Reader A's select sits at its
+pin in the channel, so its output runs round the upper macro's west end to the
+capture logic, about 900 um, and starts at a buffer beside the select (see
+`Channel nets`_).
+
+Channel nets
+------------
+
+A cell at a macro pin in a pin channel reaches logic on the far side of a
+macro only round the macro's end, on 700 to 1,300 um of Metal4 and Metal5
+beside the channel's other nets. Such a net is read low before detailed
+routing in two ways. Placement and repair estimate it on a straight line
+through the macro, so repair does not split it even when the global routes
+show the load. The global-route estimate reads it at about two thirds of its
+extraction, because the neighbouring wires of the bus add coupling that the
+fitted layer values (see `Parasitic estimate`_) do not hold.
+
+In run 029 each of the 64 reader A selects drove 120 to 254 fF extracted round
+the upper capture macro, at 0.92 to 1.61 times the global-route estimate. The
+select of ``read_data[5]``, an ``sg13g2_nor2_1``, drove 911 um (556 um on
+Metal5, 218 on Metal4, 65 on Metal3, 72 on Metal2) with 197 fF extracted
+against 152 fF estimated, and the path read +0.27 ns at global route and
+-0.325 ns after detailed routing. The table entry registers in the north
+channels drove up to 290 fF round the lower tables, which no repair split.
+
+Detailed placement therefore gives every net from a channel to a load across
+a macro, where both L-shaped paths between driver and load cross one, an
+``sg13g2_buf_4`` beside its driver. Its drive and its 1.2 pF limit leave the
+estimate's error a few tens of picoseconds and a small part of the limit. On
+release 1.0.1's placement the rule buffers 155 nets: the 64 reader A selects,
+76 table entry registers and 15 other cells. The ``read_data[5]`` path then
+reads +1.714 ns at global route and +1.642 ns after detailed routing, and the
+largest load on a 300 fF output at the last ECO round is 244.5 fF (run record
+Channel nets and ring node buffers).
 
 The longest read-data wire that meets the 64 fF limit at slow follows from
 the extracted capacitance per micron (see `Parasitic estimate`_). With a

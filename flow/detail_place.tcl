@@ -24,51 +24,97 @@ foreach blockage [$block getBlockages] {
 # Cells that the placer left over macros or keep-outs may travel up to a macro's width.
 detailed_placement -max_displacement {1500 200}
 
-# CAPTURE CHANNEL
-# Reader A's pins open into the channel between the capture macros, and its reader select sits at
-# the pins. The select's output reaches the logic above the upper macro only round the macro's west
-# end, about 900 um on Metal4 and Metal5 beside 63 others. Global route reads those nets about a third
-# under their extraction: in run 029 an sg13g2_nor2_1 drove 197 fF extracted where the estimate had
-# 152 fF, and its path lost 0.6 ns from global to detailed route. Every net from the channel to the
-# logic above the upper macro therefore starts at a buffer beside its driver.
-foreach {role master pattern} $macro_roles {
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock] && [[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
-      set macro($role) $inst
-    }
+# CHANNEL NETS
+# A cell at a macro pin in a pin channel reaches logic across a macro only round the macro's end, on
+# 700 to 1,300 um beside the channel's other nets. Global route reads such a wire about a third under
+# its extraction, and repair, which plans buffers on straight lines, never splits it. In run 029 a
+# reader select in the capture channel (sg13g2_nor2_1) drove 197 fF round the upper capture macro and
+# lost 0.6 ns from global to detailed route, and table entry registers drove up to 290 fF round the
+# lower tables after the ECO rounds. Each such net therefore starts at an sg13g2_buf_4 beside its
+# driver, which drives 1.2 pF and hardly slows with the wire's load.
+set dbu [$block getDefUnits]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    lappend macros [$inst getBBox]
   }
 }
-lassign [[odb::dbStringProperty_find $block "pins [$macro(capture_a) getName]"] getValue] channel_x1 channel_y1 channel_x2 channel_y2
-set dbu [$block getDefUnits]
-set upper_top [[$macro(capture_b) getBBox] yMax]
-set ties [list [lindex $tie_low_cell 0] [lindex $tie_high_cell 0]]
+
+# A pin guide is a channel when macros lie within a channel's width above and below it.
+set channels {}
+foreach property [odb::dbProperty_getProperties $block] {
+  if {![string match "pins *" [$property getName]]} continue
+  set box [lmap value [[odb::dbStringProperty_find $block [$property getName]] getValue] {expr {round($value * $dbu)}}]
+  lassign $box x1 y1 x2 y2
+  set middle [expr {($x1 + $x2) / 2}]
+  set above 0
+  set below 0
+  foreach macro $macros {
+    if {$middle < [$macro xMin] || $middle > [$macro xMax]} continue
+    if {[$macro yMin] >= $y2 && [$macro yMin] - $y2 <= $pair_channel * $dbu} {
+      set above 1
+    }
+    if {[$macro yMax] <= $y1 && $y1 - [$macro yMax] <= $pair_channel * $dbu} {
+      set below 1
+    }
+  }
+  if {$above && $below} {
+    lappend channels $box
+  }
+}
+
+# A load lies across a macro when both L-shaped paths from the driver cross one.
+proc crosses_macro {x1 y1 x2 y2} {
+  global macros
+  foreach macro $macros {
+    if {$x1 == $x2} {
+      if {$x1 > [$macro xMin] && $x1 < [$macro xMax] && min($y1, $y2) < [$macro yMin] && max($y1, $y2) > [$macro yMax]} {
+        return 1
+      }
+    } elseif {$y1 > [$macro yMin] && $y1 < [$macro yMax] && min($x1, $x2) < [$macro xMin] && max($x1, $x2) > [$macro xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set channel_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set channel_buffers {}
+set skipped [list [lindex $tie_low_cell 0] [lindex $tie_high_cell 0] sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16]
+set channel_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] isBlock] || [[[$driver getInst] getMaster] getName] in $ties} continue
+  if {$driver eq "NULL" || [[$driver getInst] isBlock] || [[[$driver getInst] getMaster] getName] in $skipped} continue
   lassign [$driver getAvgXY] found x y
-  if {!$found || $x < $channel_x1 * $dbu || $x > $channel_x2 * $dbu || $y < $channel_y1 * $dbu || $y > $channel_y2 * $dbu} continue
-  set beyond {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found load_x load_y
-    if {$found && $load_y > $upper_top} {
-      lappend beyond $iterm
+  set inside 0
+  foreach box $channels {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      set inside 1
     }
   }
-  if {[llength $beyond]} {
-    lappend channel_buffers [list $net $x $y $beyond]
+  if {!$found || !$inside} continue
+  set across {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {$found && ([crosses_macro $x $y $x $load_y] || [crosses_macro $x $load_y $load_x $load_y]) &&
+        ([crosses_macro $x $y $load_x $y] || [crosses_macro $load_x $y $load_x $load_y])} {
+      lappend across $iterm
+    }
+  }
+  if {[llength $across]} {
+    lappend channel_nets [list $net $x $y $across]
   }
 }
 set index 0
-foreach entry $channel_buffers {
-  lassign $entry net x y beyond
-  set buffer [odb::dbInst_create $block $channel_buffer "capture_channel_$index"]
-  set out_net [odb::dbNet_create $block "capture_channel_${index}_net"]
+foreach entry $channel_nets {
+  lassign $entry net x y across
+  set buffer [odb::dbInst_create $block $channel_buffer "channel_buffer_$index"]
+  set out_net [odb::dbNet_create $block "channel_buffer_${index}_net"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  foreach iterm $beyond {
+  foreach iterm $across {
     $iterm disconnect
     $iterm connect $out_net
   }
@@ -76,12 +122,12 @@ foreach entry $channel_buffers {
   [$buffer findITerm X] connect $out_net
   incr index
 }
-puts "place: nets from the capture channel to the logic above it given a buffer: $index"
+puts "place: channel nets given a buffer beside their driver: $index"
 
 # Only the new buffers move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match capture_channel_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match channel_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
