@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set name "[$inst getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin slew_max] <= 0.5} continue
+    if {$pin eq "" || [set slew [get_property $pin slew_max]] <= 0.5} continue
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block $dout_buffer "macro_in_$din_buffers"]
     set out_net [odb::dbNet_create $block "macro_in_${din_buffers}_net"]
@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
     $iterm connect $out_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out_net
-    puts [format "eco: %s at %.3f ns from %s gets macro_in_%d" $name [get_property $pin slew_max] [$net getName] $din_buffers]
+    puts [format "eco: %s at %.3f ns from %s gets macro_in_%d" $name $slew [$net getName] $din_buffers]
     incr din_buffers
   }
 }
