@@ -156,6 +156,43 @@ base database hold for it too, and besides them its routed database repeats
 in layout but not as a file, and no reachable input catches a clamp mutant
 that drops the sign bit.
 
+## Releases 1.2 and 1.2.1
+
+Release 1.2 has release 1.0.1's function (ID 0x4352_4B01) on new base
+layers: 33 clusters of 19 spare gates each (627 cells, 5,508.5 um2, 0.22
+points of utilization), placed by a stage of their own after global
+placement (doc/plan.rst, section Spare cells), and the two thin margins of
+release 1.0.1 taken at their cause in the placement stages (section Channel
+nets). Release 1.2.1 makes release 1.1's change on release 1.2's final
+database by rewiring four spares, with no cell added, moved or removed and
+the base layers, placement and clock tree unchanged. Both come from one
+`make signoff`.
+
+Neither is released yet. The trials are in the run records Trials of
+releases 1.2 and 1.2.1 and Channel nets and ring node buffers. Run 031, a
+`make signoff` of commit 684c92e from an empty build folder, passed every
+check but one on both databases; both failed on one SRAM input slew
+(`A_DIN[37]` of the upper capture macro, 0.601 of 0.595 ns at slow), which
+the electrical round now buffers (run 031e: electrical and slack pass). Run
+031's worst load on a 300 fF output was 274.7 fF, over the goal of 270 fF,
+so the channel rule of trial 032b (244.5 fF) replaced its capture-only rule.
+Trial 033 tries the two together. The closing run of both releases is one
+`make signoff THREADS=8` of the closing commit on a clean checkout with an
+empty build folder.
+
+## Rebuilding releases 1.0.1 and 1.1
+
+Both are commit 6aff125, which builds and signs off both in one run (run
+029):
+
+    git clone <repository> creek && cd creek
+    git checkout 6aff125
+    make signoff THREADS=8
+
+Start with an empty `build/` folder. The base database is release 1.0.1
+(`build/creek/`), the ECO database release 1.1 (`build/creek_eco/`). Later
+commits build releases 1.2 and 1.2.1 in the same folders instead.
+
 ## Status
 
 Closed:
@@ -178,14 +215,28 @@ Closed:
 - Release 1.1 patches, case sets, testbench, mutant draws on the patched RTL
   (29 of 30 and 16 of 20 by default) and the netlist ECO with its stages.
 
+- Release 1.2 flow: the spare step, the spare count in every later stage,
+  the floorplan check's spare rules (seen to fail on a cluster in a channel
+  and on an unlisted spare used), the channel nets' buffers and the ring
+  node's stranded buffers removed before repair, the SRAM input buffers of
+  the electrical round. Release 1.2.1: the metal-only patch and route stage
+  and its frozen table (base layers kept, 0 cells added or moved).
+
 Open:
 
-- Setup still reads about 0.5 ns worse after detailed routing than at global
-  route on the capture read select (+0.238 ns at global route, -0.325 ns after
-  detailed routing in run 029), whose `sg13g2_nor2_1` drives a long detour out
-  of the capture channel (197 fF extracted in run 024). The ECO rounds close
-  it, and the 0.3 ns global-route margin did not carry.
-- One load still passes with little room: 295.9 of 300 fF at slow.
+- Releases 1.2 and 1.2.1 are not signed off: the closing run is still to be
+  made, and the channel rule and the SRAM input buffers have not run
+  together from an empty build folder.
+- In releases 1.0.1 and 1.1, setup reads about 0.5 ns worse after detailed
+  routing than at global route on the capture read select (+0.238 ns at
+  global route, -0.325 ns after detailed routing in run 029), whose
+  `sg13g2_nor2_1` drives 197 fF round the upper capture macro, and the worst
+  load is 295.9 of 300 fF (`place40008`, a buffer of global placement left
+  far from the ring node's corner). Both causes are fixed from release 1.2
+  on: trial 032b reads +0.212 ns at global route and +0.270 ns after detailed
+  routing, and its worst load on a 300 fF output is 244.5 fF.
+- The worst SRAM input slew in trial 032b was 0.584 of 0.595 ns; the
+  electrical round now buffers any SRAM input over 0.5 ns.
 - Mutants: the `--seed 3` draw reaches the bar of 26 of 30 only when one
   survivor is set aside, on the base and on the patched RTL. A mutant that
   drops the sign bit from the release 1.1 clamp term would survive, because
@@ -225,8 +276,9 @@ patched model (`make eco_cases_check`), runs the patched model's tests and
 runs the 1.1 bench on the 1.0 RTL, which must fail at the clamped wedges,
 their count and the ID (`make eco_bench_base_rtl`).
 
-`make signoff` rebuilds everything to GDS and signs off both releases. After
-the base final stage, two lanes run side by side: release 1.1's ECO (patched
+`make signoff` rebuilds everything to GDS and signs off both releases
+(from release 1.2 on, releases 1.2 and 1.2.1). After
+the base final stage, two lanes run side by side: the ECO (patched
 synthesis, `eco_patch`, `eco_route`, `eco_final`), its views, the abstract
 against flat timing at slow, typical and fast, `signoff run
 signoff/creek_eco.toml --record` and the own checks on the ECO database run at
@@ -234,7 +286,8 @@ signoff/creek_eco.toml --record` and the own checks on the ECO database run at
 signoff/creek.toml --record` and the own checks on the base database run
 beside them at `SIDE_THREADS` (default 4). The own checks are the reset
 simulation, the floorplan check, the clock report on the routed trunk, the
-scan shift through every chain and the power ratio. A step whose input failed
+scan shift through every chain and the power ratio; the base lane also runs
+the floorplan check on its final database (`make check_final`). A step whose input failed
 in the same run reports that and is not run again. The last lines count each
 configuration's steps and give both verdict lines; `build/stage_hashes.txt`
 lists every stage's database and netlist by content (`make stage_hashes`).
@@ -247,7 +300,9 @@ detail_route antenna eco eco_second eco_electrical final`, `make eco_patch
 eco_route eco_final`, `make views`, `make timing`, `make check`, `make
 clock_cts`, `make clock_route`, `make scan_sim`, `make power_ratio`, `make
 power_sources`,
-`make gap_report`, `make reset_sim`, `make image` and `make image_final`.
+`make gap_report`, `make reset_sim`, `make spare_table` (the spare clusters
+of a final database as a table), `make image` and `make image_final` (spare
+clusters drawn as red squares).
 `THREADS` (default 8) pins the thread count, and `CORDIC_ITERATIONS`
 (default 10) sizes the CORDIC. A stage is redone when the content of its
 inputs changes. Case sets are regenerated with `python3 model/generate.py`.
