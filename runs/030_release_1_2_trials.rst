@@ -156,7 +156,36 @@ Trial 033 reruns run 031's folder from the place stage on with commit
 c540db9, so that the channel rule, the spares and the SRAM input buffers are
 seen together before the closing run.
 
-(Figures follow when the trial ends.)
+It rebuilt the place stage (155 channel nets given a buffer) and every later
+stage of the base flow in 3,648 s, and the electrical round buffered seven
+SRAM inputs between 0.501 and 0.598 ns. Sign-off was run with ``--only
+electrical,slack,clocks,routing,antenna,placement``, and all six passed::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        39 of 39 items passed
+  figures: ... cell_area_um2=5.2671e+05 ... setup_slack_ns=0.27585 hold_slack_ns=0.071195
+
+The two margins, with the capture read select's path to ``read_data[5]``
+in the sclk group, on each database timed again by a script of the session
+(global route: the stage's script run again on the tree's database;
+detailed route: the stage's own extraction at slow):
+
+=================================  =================  =================  =================
+figure                             run 029 rebuild    run 031            trial 033
+=================================  =================  =================  =================
+``read_data[5]``, global route     +0.273 ns          +1.713 ns          +1.669 ns
+``read_data[5]``, detailed route   -0.325 ns          +1.654 ns          +1.600 ns
+difference                         0.598 ns           0.059 ns           0.069 ns
+worst ``read_data``, GR / DR       not measured       +1.212 / +1.053    +1.130 / +1.122
+setup, all paths, GR / DR          +0.238 / -0.325    +0.245 / +0.268    +0.240 / +0.315
+worst load on a 300 fF output      295.9 fF           274.7 fF           236.7 fF
+(sign-off's slow SPEF)             (sign-off)         (``fanout46409``)  (``fanout42374``)
+=================================  =================  =================  =================
+
+The run 029 rebuild's select figures are trial 032's (record Channel nets and
+ring node buffers). Trial 033 meets both goals: the path reads within
+0.15 ns at global and detailed route, and no load on a 300 fF output passes
+270 fF.
 
 Unchecked
 =========
@@ -165,4 +194,7 @@ Unchecked
   closing run does that.
 - Trial 033 started from run 031's folder, so its stages before the place
   stage are run 031's.
-- Run 031e and trial 033 ran only the sign-off checks named above.
+- Run 031e and trial 033 ran only the sign-off checks named above, and
+  trial 033 ran neither the release 1.2.1 stages nor the own checks.
+- The worst loads above and the select's slack come from scripts of the
+  session that are not part of the flow.

@@ -48,6 +48,7 @@ is the placed standard-cell area without the macros.
    "030 (trial, spares)", "GDS of release 1.2 with spares alone, base sign-off without --record (record fails, 29 pass); release 1.2.1 stages and sign-off groups on a copy", "+0.138 extracted (ECO +0.138)", "0 / 0", "+0.055 fast", "0 (global route)", "0 (router and sign-off)", "531,400 (report: 5.3139e5)"
    "031 (trial, empty folder, releases 1.2 and 1.2.1)", "GDS of both, whole sign-off (SIGNOFF FAIL for both on one SRAM input slew)", "+0.294 / +0.983 extracted (ECO +0.297)", "0 / 0", "+0.020 fast", "0 (global route)", "0 (router and sign-off)", "525,305"
    "031e (run 031 from the electrical round)", "GDS, sign-off groups electrical, slack, clocks, routing, antenna, placement pass", "+0.293 extracted", "0", "+0.020 fast", "not rerun", "0 (router and sign-off)", "525,400 (report: 5.2536e5)"
+   "033 (trial, run 031 from the place stage)", "GDS of release 1.2, sign-off groups electrical, slack, clocks, routing, antenna, placement pass", "+0.276 extracted", "0", "+0.071", "0 (global route)", "0 (router and sign-off)", "526,700 (report: 5.2671e5)"
    "032a (capture channel and ring node buffers, 4 threads)", "last ECO round", "+0.280 / +1.132 (flow's extraction); +0.144 at global route, +0.284 after detailed route", "0 / 0", "+0.057 fast", "0 (global route)", "0 (router)", "519,301"
    "032b (channel nets and ring node buffers, 4 threads)", "last ECO round, electrical check of sign-off", "+0.295 / +1.142 (flow's extraction); +0.212 at global route, +0.270 after detailed route", "0 / 0", "+0.052 fast", "0 (global route)", "0 (router)", "520,994"
 

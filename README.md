@@ -176,9 +176,13 @@ check but one on both databases; both failed on one SRAM input slew
 the electrical round now buffers (run 031e: electrical and slack pass). Run
 031's worst load on a 300 fF output was 274.7 fF, over the goal of 270 fF,
 so the channel rule of trial 032b (244.5 fF) replaced its capture-only rule.
-Trial 033 tries the two together. The closing run of both releases is one
-`make signoff THREADS=8` of the closing commit on a clean checkout with an
-empty build folder.
+Trial 033 ran the two together from run 031's place stage to the final
+database (commit c540db9): electrical, slack, clocks, routing, antenna and
+placement pass in sign-off, setup +0.276 ns and hold +0.071 ns, the read
+select's path reads +1.669 ns at global route and +1.600 ns after detailed
+routing, and the worst load on a 300 fF output is 236.7 fF. The closing run of
+both releases is one `make signoff THREADS=8` of the closing commit on a
+clean checkout with an empty build folder.
 
 ## Rebuilding releases 1.0.1 and 1.1
 
@@ -225,8 +229,9 @@ Closed:
 Open:
 
 - Releases 1.2 and 1.2.1 are not signed off: the closing run is still to be
-  made, and the channel rule and the SRAM input buffers have not run
-  together from an empty build folder.
+  made, and the channel rule and the SRAM input buffers have run together
+  only from run 031's place stage (trial 033), without the release 1.2.1
+  stages.
 - In releases 1.0.1 and 1.1, setup reads about 0.5 ns worse after detailed
   routing than at global route on the capture read select (+0.238 ns at
   global route, -0.325 ns after detailed routing in run 029), whose
