@@ -212,12 +212,12 @@ flow run. DR-9, DR-10 and R2-3 were last run on the routed layout of run 021
    the changed nets and the used spares' tie nets with the port nets and the trunk's rule
    nets, as release 1.1's does. Its bound on rerouted nets comes from a trial.", "Trial 030:
    311 wires dropped, 31 nets rerouted, 0 router violations, 0 antenna nets; sign-off
-   routing, frozen (7 of 7, base layers kept) and goals of trial 031"
+   routing, frozen (7 of 7, base layers kept) and goals of run 031"
    "S-4", "The floorplan check runs on the changed database too, where the four spares used
    have inputs on signal nets and driven outputs, so a rule that every spare is tied and
    unloaded fails there.", "Serious", "The tie and reach rules hold the unused spares. On a
    changed database the check reads the route stage's change list, and the used spares
-   must be exactly those listed.", "Floorplan check on both databases of trial 031; seen to
+   must be exactly those listed.", "Floorplan check on both databases of run 031; seen to
    fail on a copy with a cluster moved into the capture channel and on one with an
    unlisted spare used"
    "S-5", "On a 220 um grid the nearest spare can stand 220 um from ``consistent_q``, about
