@@ -109,6 +109,8 @@ module creek #(
   logic        snap_req;
   logic        snap_ack;
   logic [63:0] snap_counts;
+  logic        sclk_up;
+  logic        reset_ack;
   logic        tab_req;
   logic        tab_write;
   logic [1:0]  tab_table;
@@ -185,6 +187,8 @@ module creek #(
     .snap_req          (snap_req),
     .snap_ack          (snap_ack),
     .snap_counts       (snap_counts),
+    .sclk_up           (sclk_up),
+    .reset_ack         (reset_ack),
     .en_fe_a           (en_fe_a),
     .en_fe_b           (en_fe_b),
     .en_be             (en_be),
@@ -396,7 +400,8 @@ module creek #(
     .servo_idle      (servo_idle),
     .capture_busy    (capture_busy),
     .capture_done    (capture_done),
-    .srst_n          (srst_n),
+    .sclk_up         (sclk_up),
+    .reset_ack       (reset_ack),
     .snap_req        (snap_req),
     .snap_ack        (snap_ack),
     .snap_counts     (snap_counts),
@@ -429,13 +434,21 @@ module creek #(
     .gclk_be       (gclk_be),
     .gclk_cap      (gclk_cap),
     .cap_req_sync  (cap_req_sync),
-    .cap_ack       (cap_ack)
+    .cap_ack       (cap_ack),
+    .rise_accepted (lookup)
   );
 
   always @(posedge sclk) begin
     if (!srst_sync_n) begin
       assert (!sv_pos_valid) else $error("sv_pos_valid high while sclk logic is in reset");
     end
+  end
+
+  // The capture macros take reader and word without a register, so both must hold while
+  // the synchronized request is high, whatever either reset does.
+  always @(cap_reader or cap_word) begin
+    assert (!(srst_sync_n && cap_req_sync))
+      else $error("capture read address changed while the synchronized read request is high");
   end
 `endif
 

@@ -13,7 +13,8 @@ module gate_monitor (
   input logic gclk_be,
   input logic gclk_cap,
   input logic cap_req_sync,
-  input logic cap_ack
+  input logic cap_ack,
+  input logic rise_accepted
 );
 
 `ifndef SYNTHESIS
@@ -132,39 +133,52 @@ module gate_monitor (
 
   // WAKE-UP AFTER A SERVO GATE RISE
   // Edge 1 registers the rise. A region that is clocked at edge k had its latch open before it.
+  // A pending capture read wakes the capture region on its own, so that wake is left out, and
+  // an accepted rise must clock all four regions.
   logic               gate_before;
+  logic               read_before;
   logic [REGIONS-1:0] clocked_before;
   logic [REGIONS-1:0] window_clocked;
   logic [REGIONS-1:0] window_woke;
+  logic [REGIONS-1:0] woke;
+  logic               window_accepted;
   int                 window_edge;
   real                rise_seen_ns;
 
+  assign woke = latch_q & ~clocked_before & ~(read_before ? (REGIONS'(1) << CAP) : '0);
+
   always @(posedge sclk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_before    <= 1'b0;
-      clocked_before <= '0;
-      window_clocked <= '0;
-      window_woke    <= '0;
-      window_edge    <= 0;
+      gate_before     <= 1'b0;
+      read_before     <= 1'b0;
+      clocked_before  <= '0;
+      window_clocked  <= '0;
+      window_woke     <= '0;
+      window_accepted <= 1'b0;
+      window_edge     <= 0;
     end else begin
       clocked_before <= latch_q;
       gate_before    <= rc_servo_gate;
+      read_before    <= cap_req_sync != cap_ack;
       if (window_edge == 0 && rc_servo_gate && !gate_before) begin
-        window_edge    <= 1;
-        window_clocked <= latch_q;
-        window_woke    <= latch_q & ~clocked_before;
-        rise_seen_ns   <= $realtime;
+        window_edge     <= 1;
+        window_clocked  <= latch_q;
+        window_woke     <= woke;
+        window_accepted <= 1'b0;
+        rise_seen_ns    <= $realtime;
       end else if (window_edge != 0) begin
         if (window_edge + 1 == WAKE_CYCLES) begin
-          assert ((window_woke | (latch_q & ~clocked_before)) == '0 || (window_clocked | latch_q) == '1)
-            else $error("servo gate rise registered at %0.3f ns woke regions %b (CAP, BE, FE-B, FE-A), but only %b were clocked within %0d cycles",
-                        rise_seen_ns, window_woke | (latch_q & ~clocked_before), window_clocked | latch_q, WAKE_CYCLES);
+          assert (((window_woke | woke) == '0 && !window_accepted) || (window_clocked | latch_q) == '1)
+            else $error("servo gate rise registered at %0.3f ns woke regions %b (CAP, BE, FE-B, FE-A)%s, but only %b were clocked within %0d cycles",
+                        rise_seen_ns, window_woke | woke, window_accepted ? " and was accepted" : "",
+                        window_clocked | latch_q, WAKE_CYCLES);
           window_edge <= 0;
         end else begin
           window_edge <= window_edge + 1;
         end
-        window_clocked <= window_clocked | latch_q;
-        window_woke    <= window_woke | (latch_q & ~clocked_before);
+        window_clocked  <= window_clocked | latch_q;
+        window_woke     <= window_woke | woke;
+        window_accepted <= window_accepted || (window_edge >= 2 && rise_accepted);
       end
     end
   end

@@ -27,7 +27,8 @@ module ring_node (
   input  logic        servo_idle,
   input  logic        capture_busy,
   input  logic        capture_done,
-  input  logic        srst_n,
+  input  logic        sclk_up,
+  output logic        reset_ack,
   output logic        snap_req,
   input  logic        snap_ack,
   input  logic [63:0] snap_counts,
@@ -52,7 +53,7 @@ module ring_node (
   logic servo_idle_sync;
   logic capture_busy_sync;
   logic capture_done_sync;
-  logic sclk_running;
+  logic sclk_up_sync;
   logic sclk_reset;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_sync_clear_ack (
@@ -104,14 +105,49 @@ module ring_node (
     .q     (capture_done_sync)
   );
 
-  sync_bit #(.RESET_VALUE(1'b0)) u_sync_srst (
+  sync_bit #(.RESET_VALUE(1'b0)) u_sync_sclk_up (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (srst_n),
-    .q     (sclk_running)
+    .d     (sclk_up),
+    .q     (sclk_up_sync)
   );
 
-  assign sclk_reset = ~sclk_running;
+  // SCLK RESET HANDSHAKE
+  // An sclk reset lasts here until the sclk side has seen the acknowledge and this node has
+  // seen sclk_up again. The acknowledge rises only once every request is low, so the sclk side
+  // never takes a request from before its reset.
+  logic requests_low;
+
+  assign requests_low = !clear_req && !arm_req && !cap_req && !snap_req;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_ack <= 1'b0;
+    end else begin
+      reset_ack <= !sclk_up_sync && requests_low;
+    end
+  end
+
+  assign sclk_reset = !sclk_up_sync || reset_ack;
+
+  // CAPTURE PAIR
+  // CAPTURE_BUSY and CAPTURE_DONE change together at the sclk side, and their two
+  // synchronizers can resolve a change an edge apart. The pair is taken only once both
+  // have shown it at two successive edges.
+  logic [1:0] capture_seen;
+  logic [1:0] capture_pair;  // {CAPTURE_DONE, CAPTURE_BUSY}
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_seen <= 2'b00;
+      capture_pair <= 2'b00;
+    end else begin
+      capture_seen <= {capture_done_sync, capture_busy_sync};
+      if ({capture_done_sync, capture_busy_sync} == capture_seen) begin
+        capture_pair <= capture_seen;
+      end
+    end
+  end
 
   // FRAME STATE
   typedef enum logic [2:0] {
@@ -256,7 +292,7 @@ module ring_node (
       case (address[3:0])
         4'd0: register_value = ID_VALUE;
         4'd1: register_value = {29'd0, clear_pending, arm_pending, servo_en};
-        4'd2: register_value = {18'd0, sticky, 4'd0, capture_done_sync, capture_busy_sync, sclk_reset, servo_idle_sync};
+        4'd2: register_value = {18'd0, sticky, 4'd0, capture_pair, sclk_reset, servo_idle_sync};
         4'd3: register_value = {10'd0, tid_level, 3'd0, tid_len, tid_start};
         4'd4: register_value = {7'd0, f2_start, 7'd0, f1_start};
         4'd5: register_value = {cons_limit, 5'd0, chevron_k, 1'b0, field_len};
@@ -498,28 +534,32 @@ module ring_node (
   end
 
   // CAPTURE READ REQUEST
+  // Reader and word have no reset, so a ring reset never moves the macro address
+  // while the sclk side still holds the synchronized request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cap_req    <= 1'b0;
-      cap_reader <= 1'b0;
-      cap_word   <= 8'd0;
+      cap_req <= 1'b0;
     end else begin
       cap_req <= (state == CAPTURE) && !sclk_reset && !cap_ack_sync;
-      if ((state == EXECUTE) && capture_access) begin
-        cap_reader <= address[9];
-        cap_word   <= address[8:1];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == EXECUTE) && capture_access) begin
+      cap_reader <= address[9];
+      cap_word   <= address[8:1];
     end
   end
 
   // COUNTER SNAPSHOT
-  // The snapshot request runs as a free loop, one handshake after another.
+  // The snapshot request runs as a free loop, one handshake after another, and
+  // stops while the sclk side is in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_req <= 1'b0;
       counts   <= 64'd0;
     end else begin
-      snap_req <= !snap_ack_sync;
+      snap_req <= !snap_ack_sync && !sclk_reset;
       if (snap_req && snap_ack_sync) begin
         counts <= snap_counts;
       end
@@ -539,5 +579,25 @@ module ring_node (
   assign tab_table = address[10:9];
   assign tab_addr  = address[8:0];
   assign tab_wdata = data;
+
+`ifndef SYNTHESIS
+  // CAPTURE PAIR CHECK
+  // A change of both bits may reach the two synchronizers' outputs an edge apart,
+  // so STATUS takes it only as a pair that both showed at the edge before.
+  logic [1:0] status_pair;
+  logic [1:0] pair_before;
+  logic [1:0] sync_before;
+
+  assign status_pair = capture_pair;
+
+  always @(negedge clk) begin
+    if (rst_n && ((status_pair ^ pair_before) == 2'b11)) begin
+      assert (status_pair == sync_before)
+        else $error("STATUS capture pair %b taken before both synchronizers held it", status_pair);
+    end
+    pair_before = status_pair;
+    sync_before = {capture_done_sync, capture_busy_sync};
+  end
+`endif
 
 endmodule

@@ -31,6 +31,8 @@ module wedge_seq #(
   input  logic        snap_req,
   output logic        snap_ack,
   output logic [63:0] snap_counts,
+  output logic        sclk_up,
+  input  logic        reset_ack,
 
   output logic        en_fe_a,
   output logic        en_fe_b,
@@ -82,7 +84,9 @@ module wedge_seq #(
   logic enable_sync;
   logic clear_req_sync;
   logic arm_req_sync;
+  logic cap_req_seen;
   logic snap_req_sync;
+  logic reset_ack_sync;
 
   sync_bit u_enable_sync (
     .clk   (clk),
@@ -109,7 +113,7 @@ module wedge_seq #(
     .clk   (clk),
     .rst_n (rst_n),
     .d     (cap_req),
-    .q     (cap_req_sync)
+    .q     (cap_req_seen)
   );
 
   sync_bit u_snap_sync (
@@ -118,6 +122,27 @@ module wedge_seq #(
     .d     (snap_req),
     .q     (snap_req_sync)
   );
+
+  sync_bit u_reset_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reset_ack),
+    .q     (reset_ack_sync)
+  );
+
+  // SCLK RESET HANDSHAKE
+  // Every sclk reset drops sclk_up until the ring node has acknowledged it. The ring drops its
+  // requests an rclk cycle before it raises the acknowledge, so no request from before the reset
+  // is taken here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sclk_up <= 1'b0;
+    end else if (reset_ack_sync) begin
+      sclk_up <= 1'b1;
+    end
+  end
+
+  assign cap_req_sync = cap_req_seen && sclk_up;
 
   // WEDGE STATE
   logic                  gate_prev_q;
@@ -367,27 +392,19 @@ module wedge_seq #(
   // COMMANDS
   // A command waits for the open wedge to end, and acts ahead of a wedge whose
   // rise is seen in the same cycle.
-  // A request still high from before an sclk reset is one that the ring has
-  // already ended with COMMAND_ERROR, so it must be seen low before it can act.
   logic clear_act;
   logic arm_act;
-  logic clear_seen_low;
-  logic arm_seen_low;
 
-  assign clear_act = clear_req_sync && clear_seen_low && !clear_ack && !open;
-  assign arm_act = arm_req_sync && arm_seen_low && !arm_ack && !open;
+  assign clear_act = clear_req_sync && sclk_up && !clear_ack && !open;
+  assign arm_act = arm_req_sync && sclk_up && !arm_ack && !open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_ack <= 1'b0;
       arm_ack <= 1'b0;
-      clear_seen_low <= 1'b0;
-      arm_seen_low <= 1'b0;
     end else begin
       clear_ack <= clear_act || (clear_ack && clear_req_sync);
       arm_ack <= arm_act || (arm_ack && arm_req_sync);
-      clear_seen_low <= clear_seen_low || !clear_req_sync;
-      arm_seen_low <= arm_seen_low || !arm_req_sync;
     end
   end
 
@@ -447,7 +464,7 @@ module wedge_seq #(
   // COUNTER SNAPSHOT
   logic snap_act;
 
-  assign snap_act = snap_req_sync && !snap_ack;
+  assign snap_act = snap_req_sync && sclk_up && !snap_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -457,8 +474,8 @@ module wedge_seq #(
     end
   end
 
-  // The snapshot has no reset, so an sclk reset while the ring copies it
-  // cannot tear the held word.
+  // No reset, so the word that the ring may still copy after an sclk reset
+  // stays as it was until the next handshake.
   always_ff @(posedge clk) begin
     if (snap_act) begin
       snap_counts <= {count_inconsistent_q, count_ignored_q, count_abort_q, count_pos_q};

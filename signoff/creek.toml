@@ -76,17 +76,17 @@ reason = "scan_mode bypasses both reset_sync instances to give the tester the re
 scheme = "reset"
 from = ["srst_n", "rrst_n"]
 modes = ["func"]
-reason = "Both resets assert asynchronously and are released through the two flops of u_srst_sync (sclk) and u_rrst_sync (rclk). srst_n also enters the rclk side through the sync_bit u_ring_node.u_sync_srst, which gives the SCLK_RESET status flag."
+reason = "Both resets assert asynchronously and are released through the two flops of u_srst_sync (sclk) and u_rrst_sync (rclk). The rclk side learns of an sclk reset only through the sclk_up handshake of the next two entries."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.servo_enable", "u_ring_node.clear_req", "u_ring_node.arm_req", "u_ring_node.cap_req", "u_ring_node.snap_req"]
-reason = "Ring levels into sclk (SERVO_EN and the status-clear, capture-arm, capture-read and snapshot requests). Each is a register output into its own sync_bit pair in wedge_seq. The requests are four-phase handshakes with the acknowledges of the next entry."
+from = ["u_ring_node.servo_enable", "u_ring_node.clear_req", "u_ring_node.arm_req", "u_ring_node.cap_req", "u_ring_node.snap_req", "u_ring_node.reset_ack"]
+reason = "Ring levels into sclk (SERVO_EN, the status-clear, capture-arm, capture-read and snapshot requests, and the acknowledge of an sclk reset). Each is a register output into its own sync_bit pair in wedge_seq. The requests are four-phase handshakes with the acknowledges of the next entry. wedge_seq acts on a request only while sclk_up is high, and the ring raises reset_ack only an rclk cycle after every request is low, so no request from before an sclk reset is taken."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_wedge_seq.clear_ack", "u_wedge_seq.arm_ack", "u_capture_store.read_ack", "u_wedge_seq.snap_ack", "u_wedge_seq.servo_idle", "u_wedge_seq.capture_busy", "u_wedge_seq.capture_done"]
-reason = "sclk levels into rclk (the status-clear, capture-arm, capture-read and snapshot acknowledges, SERVO_IDLE, CAPTURE_BUSY and CAPTURE_DONE). Each is a register output into its own sync_bit pair in ring_node."
+from = ["u_wedge_seq.clear_ack", "u_wedge_seq.arm_ack", "u_capture_store.read_ack", "u_wedge_seq.snap_ack", "u_wedge_seq.servo_idle", "u_wedge_seq.capture_busy", "u_wedge_seq.capture_done", "u_wedge_seq.sclk_up"]
+reason = "sclk levels into rclk (the status-clear, capture-arm, capture-read and snapshot acknowledges, SERVO_IDLE, CAPTURE_BUSY, CAPTURE_DONE and sclk_up, which every sclk reset drops until the ring acknowledges it). Each is a register output into its own sync_bit pair in ring_node. CAPTURE_BUSY and CAPTURE_DONE change together, so the ring takes them into STATUS only as a pair that both synchronizers showed at two successive edges."
 
 [[crossing]]
 scheme = "qualified"
@@ -96,7 +96,7 @@ reason = "Window and chevron configuration held in the ring registers. wedge_seq
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.cap_reader", "u_ring_node.cap_word"]
-reason = "Capture read address (reader and word), loaded by the ring one rclk cycle before it raises the read request and unchanged while the request is high. The capture store enables the macro and loads the read data only from the synchronized request (cap_req_sync)."
+reason = "Capture read address (reader and word), loaded by the ring one rclk cycle before it raises the read request. Neither has a reset, and a new read is loaded only after the ring has seen the previous acknowledge fall, which follows the synchronized request's fall, so both are unchanged while the synchronized request is high whatever either reset does. The capture store enables the macro and loads the read data only from the synchronized request (cap_req_sync), which it takes only while sclk_up is high."
 
 [[crossing]]
 scheme = "qualified"
@@ -107,7 +107,7 @@ reason = "Capture read data, registered once for each read and then held, with n
 scheme = "qualified"
 from = ["u_wedge_seq.snap_counts"]
 to = ["u_ring_node.counts"]
-reason = "Counter snapshot, loaded at the sclk edge that raises the snapshot acknowledge and held, with no reset, until the next request. The ring node copies it only while the synchronized acknowledge (u_ring_node.u_sync_snap_ack) is high."
+reason = "Counter snapshot, loaded at the sclk edge that raises the snapshot acknowledge and held, with no reset, until the next request. The ring node copies it only while the synchronized acknowledge (u_ring_node.u_sync_snap_ack) is high. After an sclk reset the sclk side reloads it only for a request raised after the reset handshake, which the ring raises only once its synchronized acknowledge is low, so a copy never meets a load."
 
 [[coverage.exclude]]
 module = "gate_monitor"
