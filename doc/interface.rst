@@ -101,7 +101,8 @@ A wedge starts at a rise of ``rc_servo_gate`` (low in cycle n - 1, high in
 cycle n, which becomes cycle 0) while servo is enabled and the configuration
 copy is confirmed. The gate must stay high until cycle E, the cycle in which
 reader B's last field-2 sample is on the pins. ``sv_pos_valid`` is then high
-for one cycle in cycle E + 16 + ceil(N/2), with N = ``CORDIC_ITERATIONS``.
+for one cycle in cycle E + 16 + NS, with NS = ceil(N/2) and
+N = ``CORDIC_ITERATIONS``.
 That is E + 21 at the chosen N of 10 and at most E + 23. ``sv_pos`` and
 ``sv_pos_consistent`` change only in that cycle and hold until the next pulse.
 The next wedge can start in cycle E + 4, with the gate low in at least one
@@ -110,7 +111,7 @@ cycle before, and positions then follow at the wedge rate.
 Gate events other than a clean wedge:
 
 - A rise while servo is disabled, or before the configuration copy is
-  confirmed, is ignored and not counted.
+  confirmed, is ignored and not counted, also inside an open wedge.
 - A rise while a wedge is open (cycle 0 to E + 3) is ignored and increments
   ``COUNT_RISE_IGNORED``. The gate must fall and rise again to start a wedge.
   For example, a gate that drops in cycle E + 1 and is high again in E + 2 is
@@ -187,16 +188,17 @@ Forwarding and execution
   for ``HOP`` - 1 and a new check byte.
 - A frame with ``DONE`` = 0 and ``HOP`` = 0 is a request for this node. It is
   executed, and the node sends a response once the access has completed. The
-  ``ERROR`` bit of a request is ignored. The response keeps bytes 1 and 2, has
-  ``HOP`` = 0 and ``DONE`` = 1, has ``ERROR`` set when the access was refused
+  ``ERROR`` bit of a request is ignored. The response keeps bytes 1 and 2 and
+  the ``OP`` bits, has ``HOP`` = 0 and ``DONE`` = 1, has ``ERROR`` set when the access was refused
   or failed, carries the read data in bytes 3 to 6 and has a new check byte.
   Every write response echoes the written data, refused or not.
 - Output frames are eight bytes with ``ring_out_valid`` high on eight
   consecutive cycles.
 - The node takes one frame at a time. A first byte that arrives while the node
   is still executing or sending is discarded with the rest of its frame, and
-  ``OVERRUN`` is set. The receiver then waits for ``ring_in_valid`` to be low,
-  as after a malformed frame. A new frame is therefore taken only after the
+  ``OVERRUN`` is set. A byte that arrives while the node is busy sets
+  ``OVERRUN`` alone, whatever its content. The receiver then waits for
+  ``ring_in_valid`` to be low, as after a malformed frame. A new frame is therefore taken only after the
   previous output frame has been sent.
 
 The first output byte follows the check byte of the input frame after a fixed
@@ -207,6 +209,10 @@ frame                                  rclk cycles
 =====================================  ================
 forwarded                              1
 register read or write                 2
+access refused at once (a refused      2
+table write, a write to the capture
+space, a capture read while
+``SCLK_RESET`` = 1)
 table write                            5
 table read                             6
 capture read                           6 to 7
@@ -217,11 +223,6 @@ the capture region and yielding to a capture write each add one sclk cycle,
 which stays within that range. The range also holds for the first capture read
 after an sclk reset, from the rclk cycle in which ``SCLK_RESET`` falls, and
 also when the reset fell while an earlier capture read was being acknowledged.
-
-An ``srst_n`` pulse that meets a capture read without raising ``SCLK_RESET``
-(one that lies between two rclk edges) clears the sclk side's half of the
-handshake. The sclk side then reads the word again after the reset, and the
-read answers in 6 to 9 rclk cycles with the stored word and no ``ERROR``.
 
 Malformed frames
 ----------------
@@ -294,20 +295,25 @@ bit   ``CONTROL``       meaning
                         pending
 ====  ================  =====================================================
 
-A ``CONTROL`` write also sets ``SERVO_EN`` from its bit 0, and writing 0 to
-bit 1 or 2 has no effect. Commands are posted. The response is sent once the
+A register write takes effect at the rclk edge after the one that takes its
+check byte, the edge at which its response starts. A ``CONTROL`` write also
+sets ``SERVO_EN`` from its bit 0, and writing 0 to bit 1 or 2 has no effect.
+Commands are posted. The response is sent once the
 register is written, the command bit reads 1 while the command is pending, and
 a second write of the same bit while it is pending merges into one command,
 except in the last rclk cycle before the bit falls.
 ``STATUS_CLEAR`` clears only the four counters, not the sticky bits or the
 capture state.
 
-A command bit reads 0 from the third rclk edge after the sclk edge at which
-the command acts, so a ``CONTROL`` read whose check byte is taken at the first
+The request rises at the rclk edge after the write, and with no wedge open the
+command acts at the third sclk edge after that. A command bit reads 0 from the
+third rclk edge after the sclk edge at which the command acts, so a ``CONTROL`` read whose check byte is taken at the first
 or second of those edges still shows it at 1. A second write of the bit merges
 only when its check byte is taken at the first of those edges or earlier. From
 the second edge on it starts a new command, which acts once the first
-handshake has completed. A command that waited for an open wedge acts at the
+handshake has completed. Its request rises at the sixth rclk edge after the
+sclk edge at which the first command acted, or at the rclk edge after its own
+write if that is later. A command that waited for an open wedge acts at the
 sclk edge that ends cycle E + 5 (f + 5 after an abort). That is one cycle
 after the pins' cycle E + 4 named in `Requests that meet`_, because the block
 registers its inputs.
@@ -336,7 +342,9 @@ Sticky bits are cleared by writing 1, and a 0 leaves them as they are. The
 counters are 16 bits and saturate at 0xFFFF. They read the last snapshot taken
 from the sclk side, which the ring node refreshes every 6 rclk cycles. A count
 is made at the sclk edge that ends the cycle of its event, for ``COUNT_POS``
-the cycle in which ``sv_pos_valid`` is high. It shows in every counter read
+the cycle in which ``sv_pos_valid`` is high, and for ``COUNT_ABORT`` and
+``COUNT_RISE_IGNORED`` the cycle after the fall or rise at the pins, because
+the block registers its inputs. It shows in every counter read
 whose check byte is taken at the ninth rclk edge after that sclk edge or
 later, and never in one whose check byte is taken at the first or second.
 
@@ -416,8 +424,11 @@ sclk cycle of the wedge, numbered at the pins, unless rclk is named.
    * - ``SERVO_EN`` written 0 while wedges are in flight
      - The wedges in flight finish and return their positions. Later rises are
        ignored and not counted, including a rise inside the open wedge once
-       the sclk side sees the enable low. ``SERVO_IDLE`` reads 1 a few rclk cycles after
-       the last wedge has left the back end, and table writes are accepted from
+       the sclk side sees the enable low. The sclk side's idle level rises
+       at edge E + 17 + NS of the last wedge (f + 17 + NS after an abort), as
+       the back end's enable falls, or at the end of the first cycle in which
+       it sees the enable low if that is later, and ``SERVO_IDLE`` follows it
+       with the lag of the other status levels. Table writes are accepted from
        then on.
    * - ``SERVO_EN`` written 1
      - The sclk side first sees the enable in a cycle k, 2 to 3 sclk cycles
@@ -426,7 +437,9 @@ sclk cycle of the wedge, numbered at the pins, unless rclk is named.
        k + 5 if the enable is still high. A rise at the pins in cycle k + 4 or
        later can start a wedge, and an earlier rise is ignored and not
        counted. If an earlier wedge still drains, the copy waits until the back
-       end is asleep. The copy is held while enabled.
+       end is asleep, and k is then cycle E + 17 + NS of the last wedge
+       (f + 17 + NS after an abort) if that is later. The copy is held while
+       enabled.
    * - ``SERVO_EN`` = 1 written while a window field breaks its rule
      - ``SERVO_EN`` keeps its value, ``CONFIG_ERROR`` is set and the response
        has ``ERROR``. ``CAPTURE_ARM`` and ``STATUS_CLEAR`` bits in the same
@@ -480,11 +493,15 @@ Crossings and resets
 
 Each request from the ring to the sclk side is a level held until it is
 acknowledged (four-phase), with its data held in ring registers. Status flows
-back as synchronized levels, so ``SERVO_IDLE``, ``SCLK_RESET``,
-``CAPTURE_BUSY`` and ``CAPTURE_DONE`` lag the sclk side by 2 to 3 rclk edges.
+back as synchronized levels, so ``SERVO_IDLE`` and the rise of
+``SCLK_RESET`` lag the sclk side by 2 to 3 rclk edges. ``CAPTURE_BUSY`` and
+``CAPTURE_DONE`` lag it by 3 to 4, because the ring node takes them only as a
+pair that both synchronizers have shown at two successive edges, so a read
+never shows a pair that the sclk side did not have.
 The servo enable reaches the sclk side 2 to 3 sclk cycles after the rclk edge
-that writes it. Other edge counts in this document take a synchronizer as
-catching a change at the first edge of its clock after it. A change inside
+that writes it. A register read returns the register as it stands after the
+rclk edge that takes its check byte. Other edge counts in this document take a
+synchronizer as catching a change at the first edge of its clock after it. A change inside
 that edge's setup window can be caught one edge later.
 
 sclk reset alone
@@ -497,33 +514,38 @@ sclk reset alone
   1.
 - The ring keeps running. Until the ``SCLK_RESET`` flag rises, 2 to 3 rclk
   edges later, frames are executed as before, and commands and capture reads
-  become requests.
-- A command or capture read still outstanding when the flag rises ends with
-  ``COMMAND_ERROR`` and no effect. Its ``CONTROL`` bit reads 0 again, and a
-  capture read responds with ``ERROR`` and data 0.
+  become requests. The flag rises for every pulse, however short, including
+  one that lies between two rclk edges.
+- When the flag rises, the ring node drops every request. A command or capture
+  read still outstanding then ends with ``COMMAND_ERROR``. Its ``CONTROL`` bit
+  reads 0 again, and a capture read responds with ``ERROR`` and data 0. The
+  sclk side takes no request until the ring node has acknowledged the reset,
+  so such a command never acts after the reset. One that the sclk side took
+  just before the reset completes normally if the ring node took its
+  acknowledge first, and ends with ``COMMAND_ERROR`` otherwise, and in both
+  cases the reset clears the counters or the capture state that it set. A
+  capture read that the sclk side answered before the reset returns the
+  stored word when the ring node took its acknowledge first.
 - While the flag is 1, a capture read or a command ends at once with
   ``COMMAND_ERROR``, ``ERROR`` in the response and no effect, although the
   ``SERVO_EN`` bit of the same ``CONTROL`` write is still written. Table and
   window writes are accepted only with ``SERVO_EN`` = 0, and with
-  ``SERVO_EN`` = 1 they are refused with ``WRITE_REFUSED``. Counter reads return the last
-  snapshot taken before the reset until a new one arrives. The first snapshot
-  with the cleared counts is in by the fourth rclk edge after ``srst_n`` rises
-  when the pulse lasted four rclk cycles or more, and by the seventh after a
-  shorter pulse.
+  ``SERVO_EN`` = 1 they are refused with ``WRITE_REFUSED``. Counter reads
+  return the last snapshot taken before the reset. The first snapshot with
+  the cleared counts is in by the fourth rclk edge after the flag falls.
 - The sclk side leaves reset at the second sclk edge after ``srst_n`` rises. A
   gate rise in the first cycle after that is a normal rise. With servo enabled
   it meets an unconfirmed configuration copy and is ignored and not counted.
   The first wedge can start about seven cycles after the sclk side leaves
   reset (see the ``SERVO_EN`` written 1 case in `Requests that meet`_).
-- A command request that is still high from before the reset must be seen low
-  by the sclk side before it can act, so a short ``srst_n`` pulse that the
-  ring answers with ``COMMAND_ERROR`` never lets the command act.
-- The flag falls 2 to 3 rclk edges after ``srst_n`` rises. Until it does,
+- The flag falls at the third or fourth rclk edge after ``srst_n`` rises, or
+  at the fourth or fifth after the flag rose if that is later. Until it does,
   capture reads and commands still end with ``COMMAND_ERROR`` and writes with
   ``SERVO_EN`` = 0 are still accepted. Such a write never meets a
   configuration copy or a lookup, because ``SERVO_EN`` is 0 and the sclk side
-  starts nothing until it is written 1. A capture read or command in the first
-  rclk cycle after the flag falls is handled normally.
+  starts nothing until it is written 1. A capture read or command whose check
+  byte is taken at the edge at which the flag falls, or later, is handled
+  normally.
 
 Ring reset alone
 ----------------
@@ -540,6 +562,8 @@ Ring reset alone
   always returns the kept counts.
 - Request levels fall with the ring registers. A command that the sclk side
   has not yet acted on is withdrawn, and a capture read returns no response.
+  The capture read's reader and word have no reset, so the capture macros'
+  address holds while the sclk side still sees the request.
 - The tables' port-A enables (``MEN``, ``WEN``) are cleared synchronously, at
   an rclk edge, by the synchronized rclk reset, so an asynchronous ``rrst_n``
   never moves them near an rclk edge. Port-A address and data have no reset. A

@@ -601,8 +601,9 @@ checks that:
 - the latch output, not the enable pin, changes only while sclk is low,
 - every gated pulse rises with sclk and is exactly as wide as sclk's high
   phase, with no extra, missing or cut pulse,
-- a rise that wakes any region clocks all four within four cycles of the rise
-  (the first gated edge is edge 3),
+- a rise that wakes any region, and every accepted rise, clocks all four
+  within four cycles of the rise (the first gated edge is edge 3). A wake of
+  CAP by a pending capture read is not a wake by the rise,
 - a synchronized capture read request clocks CAP by its second cycle, and so
   does an acknowledge that waits to fall,
 - all enables are 0 in reset.
@@ -648,14 +649,19 @@ configuration                                  synchronized enable
 status clear, capture arm        rclk to sclk  four-phase request and
                                                acknowledge
 capture read                     rclk to sclk  four-phase with held reader and
-                                               word, read data held and
-                                               qualified by the acknowledge
+                                               word (no reset), read data held
+                                               and qualified by the
+                                               acknowledge
 counter snapshot                 both ways     four-phase, snapshot held and
                                                qualified by the acknowledge
-``SERVO_IDLE``,                  sclk to rclk  levels
-``CAPTURE_BUSY``,
-``CAPTURE_DONE``
-``srst_n``                       into rclk     level, the ``SCLK_RESET`` flag
+``SERVO_IDLE``                   sclk to rclk  level
+``CAPTURE_BUSY``,                sclk to rclk  levels, taken as a pair once
+``CAPTURE_DONE``                               both synchronizers have shown
+                                               it at two successive edges
+sclk reset                       both ways     ``sclk_up`` held low from the
+                                               reset until the ring node's
+                                               acknowledge, which gives the
+                                               ``SCLK_RESET`` flag
 ===============================  ============  ==============================
 
 Configuration copy. Let the synchronized enable be first high in cycle k with
@@ -687,17 +693,36 @@ Commands and requests. ``STATUS_CLEAR`` and ``CAPTURE_ARM`` cross as request
 levels. ``wedge_seq`` acts at once when no wedge is open, servo enabled or
 not. A command that meets an open wedge acts at its end, in pins cycle E + 4
 (f + 4 after an abort), ahead of a wedge whose rise is at the pins in that
-cycle. It then raises the acknowledge. A request still high from before an
-sclk reset must be seen low before it can act, so a short ``srst_n`` pulse
-that the ring answers with ``COMMAND_ERROR`` never lets the command act. A
-request still outstanding when the ``SCLK_RESET`` flag rises ends with
-``COMMAND_ERROR`` and no effect. The ring node learns of ``srst_n`` through
-its synchronizer, so the refusal window is defined by that flag.
+cycle. It then raises the acknowledge.
+
+sclk reset handshake. Every sclk reset, however short, clears ``sclk_up`` in
+``wedge_seq``, and it stays low until the ring node's acknowledge
+(``reset_ack``) has crossed back. The ring node sees ``sclk_up`` low, drops
+every request, ends each outstanding command or capture read with
+``COMMAND_ERROR`` and raises the acknowledge one rclk cycle after its last
+request fell. ``wedge_seq`` and the capture store take no request while
+``sclk_up`` is low, so a request from before the reset never acts after it,
+and the held snapshot and read data are not reloaded while the ring may
+still copy them. The ring node drops the acknowledge once it sees ``sclk_up``
+high, and ``SCLK_RESET`` is 1 from the synchronized fall of ``sclk_up`` until
+then, so the refusal window and the restart of every handshake are defined by
+that flag. A command that the sclk side took just before the reset can end
+either way, and the reset clears what it did.
+
+Capture pair. ``CAPTURE_BUSY`` and ``CAPTURE_DONE`` change at one sclk edge at
+the 256th capture write and at every arm, and their synchronizers can resolve
+such a change an rclk edge apart. The ring node takes them into ``STATUS`` only
+as a pair that both synchronizers have shown at two successive edges.
+
+Capture read address. The ring node loads the reader and word one rclk cycle
+before it raises the read request, and they have no reset. A ring reset
+therefore never moves the capture macros' address or enables while the sclk
+side still holds the synchronized request.
 
 Counter snapshot. The ring node runs the snapshot handshake as a free loop,
 about every 6 rclk cycles. On each request ``wedge_seq`` copies the four
-counters into a snapshot register, which has no reset, so an sclk reset while
-the ring copies it cannot tear the word. The outcomes seen at the ring are
+counters into a snapshot register, which has no reset, and the loop stops
+while ``SCLK_RESET`` is 1 and restarts with a new request after it. The outcomes seen at the ring are
 listed in *Creek-PSD interface*.
 
 Floorplan
