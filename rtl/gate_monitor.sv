@@ -169,8 +169,8 @@ module gate_monitor (
       end else if (window_edge != 0) begin
         if (window_edge + 1 == WAKE_CYCLES) begin
           assert (((window_woke | woke) == '0 && !window_accepted) || (window_clocked | latch_q) == '1)
-            else $error("servo gate rise registered at %0.3f ns woke regions %b (CAP, BE, FE-B, FE-A)%s, but only %b were clocked within %0d cycles",
-                        rise_seen_ns, window_woke | woke, window_accepted ? " and was accepted" : "",
+            else $error("servo gate rise registered at %0.3f ns woke regions %b (CAP, BE, FE-B, FE-A), accepted %b, but only %b were clocked within %0d cycles",
+                        rise_seen_ns, window_woke | woke, window_accepted,
                         window_clocked | latch_q, WAKE_CYCLES);
           window_edge <= 0;
         end else begin
