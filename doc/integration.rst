@@ -205,14 +205,16 @@ and resets).
      - ``sv_pos_valid`` goes low at once, ``sv_pos`` and ``sv_pos_consistent``
        read 0. The ``rc_`` inputs are ignored, and a wedge in flight is lost
        without a position. The ring keeps running. ``SCLK_RESET`` rises 2 to 3
-       rclk edges later, and commands or capture reads still outstanding then
-       end with ``COMMAND_ERROR``.
+       rclk edges later, for every pulse however short, and commands or
+       capture reads still outstanding then end with ``COMMAND_ERROR``.
    * - released
      - The sclk side leaves reset at the second sclk edge after ``srst_n``
        rises. The east outputs stay at 0 until the first position. With
        ``SERVO_EN`` already 1, the first gate rise that can start a wedge comes
        about seven sclk cycles later, and earlier rises are ignored and not
-       counted. ``SCLK_RESET`` falls 2 to 3 rclk edges after the release.
+       counted. ``SCLK_RESET`` falls at the third or fourth rclk edge after
+       ``srst_n`` rises, or at the fourth or fifth after it rose if that is
+       later.
 
 .. list-table:: ``rrst_n`` alone
    :header-rows: 1
