@@ -426,6 +426,7 @@ module creek_tb;
       "ring":        test_ring();
       "capture":     test_capture();
       "review":      test_review();
+      "handshakes":  test_handshakes();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     drain();

@@ -1301,3 +1301,303 @@ task automatic test_review();
   send_wedge(2);
   drain();
 endtask
+
+// SCLK AND RCLK RESETS AGAINST THE HANDSHAKES
+localparam real SHORT_PULSE_NS [6] = '{3.0, 6.0, 10.0, 15.0, 20.0, 25.0};
+localparam real ONE_EDGE_FALL_NS [6] = '{2.0, 7.6, 15.0, 25.0, 33.0, 38.0};   // after the check byte edge
+localparam real ONE_EDGE_RISE_NS [6] = '{78.0, 47.6, 45.0, 65.0, 73.0, 42.0};
+localparam real PENDING_FALL_NS [3] = '{3.0, 12.0, 24.0};                    // after the request edge
+localparam int  READ_ISSUE_EDGE [6] = '{3, 3, 3, 4, 4, 4};          // sclk edges after the one that samples the request
+localparam real READ_ISSUE_NS [6] = '{-1.0, 0.5, 2.0, -1.0, 0.5, 2.0};  // from that edge
+localparam int  STREAM_WEDGES = 12;
+localparam int  SNAPSHOT_LOOP_CYCLES = 6;
+
+real count_ns [$];     // sclk edges that made the COUNT_INCONSISTENT counts since srst_n
+bit  stream_done = 1'b0;
+
+// Waits for the next frame, then until offset_ns after the rclk edge that takes its check byte
+// or the given number of edges after that edge.
+task automatic after_check_byte(int edges, real offset_ns);
+  @(posedge ring_in_valid);
+  repeat (8) @(posedge rclk);
+  #(edges * RCLK_PERIOD_NS + offset_ns);
+endtask
+
+task automatic srst_pulse(real width_ns);
+  srst_assert();
+  #(width_ns);
+  srst_n = 1'b1;
+endtask
+
+// Four rclk cycles of srst_n, which the ring shows as SCLK_RESET, clear the capture state and
+// restart the counter snapshot loop.
+task automatic srst_long_pulse();
+  srst_assert();
+  rclk_cycles(4);
+  @(negedge sclk);
+  srst_n = 1'b1;
+  wait_status(SCLK_RESET, 1'b0, "SCLK_RESET after a long srst_n pulse");
+  clear_sticky();
+  expect_status(32'h0000_0000, 32'h0000_3F0E, "STATUS after a long srst_n pulse");
+endtask
+
+task automatic test_handshakes();
+  logic [31:0] status;
+  longint      start;
+  string       label;
+
+  // The arm acts between edges c + 2 and c + 3, and the pulse starts just after the ring has
+  // taken its acknowledge into the synchronizer.
+  begin_section("srst_arm_acts_once");
+  foreach (SHORT_PULSE_NS[index]) begin
+    label = $sformatf("CAPTURE_ARM met by a %0.0f ns srst_n pulse", SHORT_PULSE_NS[index]);
+    srst_long_pulse();
+    fork
+      write_control(1'b0, 1'b1, 1'b0);
+      begin
+        after_check_byte(3, 2.0);
+        srst_pulse(SHORT_PULSE_NS[index]);
+      end
+    join
+    wait_status(SCLK_RESET, 1'b0, label);
+    wait_command_done(CAPTURE_ARM, label);
+    expect_status(32'h0000_0001, 32'h0000_370F, {label, ", no capture after the pulse"});
+    clear_sticky();
+  end
+
+  begin_section("srst_clear_acts_once");
+  configure("separations");
+  enable_servo();
+  foreach (SHORT_PULSE_NS[index]) begin
+    label = $sformatf("STATUS_CLEAR met by a %0.0f ns srst_n pulse", SHORT_PULSE_NS[index]);
+    send_wedge(1);
+    drain();
+    fork
+      write_control(1'b1, 1'b0, 1'b1);
+      begin
+        after_check_byte(3, 2.0);
+        srst_pulse(SHORT_PULSE_NS[index]);
+      end
+    join
+    wait_status(SCLK_RESET, 1'b0, label);
+    wait_command_done(STATUS_CLEAR, label);
+    servo_on = 1'b1;
+    send_wedge(2);
+    send_wedge(3);
+    drain();
+    check_counters({label, ", wedges after the pulse"});
+    clear_sticky();
+  end
+  disable_servo();
+
+  // srst_n low across edges c + 1 and c + 2, before the request rises
+  begin_section("srst_refused_arm_no_effect");
+  srst_long_pulse();
+  fork
+    write_control(1'b0, 1'b1, 1'b0);
+    begin
+      after_check_byte(0, 7.6);
+      srst_pulse(76.8);
+    end
+  join
+  wait_status(SCLK_RESET, 1'b0, "CAPTURE_ARM refused by srst_n");
+  wait_command_done(CAPTURE_ARM, "CAPTURE_ARM refused by srst_n");
+  expect_status(32'h0000_0801, 32'h0000_3F0F, "CAPTURE_ARM ended with COMMAND_ERROR, no capture");
+  clear_sticky();
+
+  // srst_n low across edge c + 1 alone, released before the request rises at c + 2
+  begin_section("srst_one_edge_arm_error_or_once");
+  foreach (ONE_EDGE_FALL_NS[index]) begin
+    label = $sformatf("CAPTURE_ARM with srst_n low from %0.1f to %0.1f ns after the check byte", ONE_EDGE_FALL_NS[index],
+                      ONE_EDGE_RISE_NS[index]);
+    srst_long_pulse();
+    fork
+      write_control(1'b0, 1'b1, 1'b0);
+      begin
+        after_check_byte(0, ONE_EDGE_FALL_NS[index]);
+        srst_pulse(ONE_EDGE_RISE_NS[index] - ONE_EDGE_FALL_NS[index]);
+      end
+    join
+    wait_status(SCLK_RESET, 1'b0, label);
+    wait_command_done(CAPTURE_ARM, label);
+    u_ring.read(ADDR_STATUS, status, 1'b0, label);
+    if (status[COMMAND_ERROR] && status[CAPTURE_DONE:CAPTURE_BUSY] != 2'b00) begin
+      fail($sformatf("%s: STATUS %08x, COMMAND_ERROR with a capture running", label, status));
+    end else if (!status[COMMAND_ERROR] && status[CAPTURE_DONE:CAPTURE_BUSY] != 2'b01) begin
+      fail($sformatf("%s: STATUS %08x, completed without a capture running", label, status));
+    end
+    clear_sticky();
+  end
+
+  // STATUS_CLEAR waits for the open wedge, and srst_n pulses after its request has risen.
+  begin_section("srst_command_not_left_pending");
+  enable_servo();
+  foreach (PENDING_FALL_NS[index]) begin
+    label = $sformatf("STATUS_CLEAR in an open wedge, srst_n low %0.1f ns after the request", PENDING_FALL_NS[index]);
+    u_wedges.begin_wedge(0, start);
+    judge_wedge(0, start, u_wedges.wedges[0].n_cycles, 1'b0, 1'b0, label);
+    fork
+      u_wedges.end_wedge(u_wedges.wedges[0].n_cycles, u_wedges.wedges[0].gap);
+      begin
+        sclk_cycles(8);
+        fork
+          write_control(1'b1, 1'b0, 1'b1);
+          begin
+            after_check_byte(2, PENDING_FALL_NS[index]);
+            srst_pulse(14.5);
+          end
+        join
+      end
+    join
+    wait_status(SCLK_RESET, 1'b0, label);
+    wait_command_done(STATUS_CLEAR, label);
+    expect_status(32'h0000_0800, 32'h0000_0800, {label, ", COMMAND_ERROR"});
+    clear_sticky();
+    servo_on = 1'b1;
+  end
+
+  begin_section("srst_counter_window");
+  counter_window_trials();
+
+  begin_section("rrst_capture_read_address");
+  rrst_capture_read_trials();
+endtask
+
+// Wedges 1 to 5 at the minimum gap, each inconsistent at CONS_LIMIT 0
+task automatic send_counted_stream();
+  longint start;
+  real    start_ns;
+  int     number;
+  wedge_t wedge;
+  for (int k = 0; k < STREAM_WEDGES; k++) begin
+    number = 1 + k % 5;
+    wedge = u_wedges.wedges[number];
+    u_wedges.begin_wedge(number, start);
+    start_ns = $realtime;
+    judge_wedge(number, start, wedge.last + 1, 1'b0, 1'b0, $sformatf("stream wedge %0d", k), (wedge.spread == 0) ? 1 : 0);
+    if (wedge.spread != 0) begin
+      count_ns.push_back(start_ns + (wedge.last + u_board.position_latency + 0.5) * sclk_period_ns);
+    end
+    u_wedges.end_wedge(wedge.last + 1, 3);
+  end
+  stream_done = 1'b1;
+endtask
+
+// A count never shows in a read whose check byte is taken at the first or second rclk edge after
+// the sclk edge that made it, and always shows from the ninth.
+function automatic void check_count_window(logic [15:0] value, real check_ns, string label);
+  int most = 0;
+  int least = 0;
+  foreach (count_ns[k]) begin
+    most += int'(count_ns[k] < check_ns - 2.0 * RCLK_PERIOD_NS);
+    least += int'(count_ns[k] < check_ns - 8.0 * RCLK_PERIOD_NS);
+  end
+  if (value > 16'(most)) begin
+    fail($sformatf("%s: COUNT_INCONSISTENT %0d, but only %0d counts were made over two rclk cycles before the check byte",
+                   label, value, most));
+  end else if (value < 16'(least)) begin
+    fail($sformatf("%s: COUNT_INCONSISTENT %0d, but %0d counts were made over eight rclk cycles before the check byte",
+                   label, value, least));
+  end
+endfunction
+
+// Reads at the first and second rclk edge after a count, for as long as the stream runs
+task automatic read_counts_in_window(string label);
+  int          next = 0;
+  int          reads = 0;
+  int          edge_number;
+  logic [31:0] data;
+  while (!stream_done || next < count_ns.size()) begin
+    if (next < count_ns.size() && count_ns[next] - $realtime < 8.0 * RCLK_PERIOD_NS) begin
+      next++;
+    end else if (next < count_ns.size()) begin
+      access_after_event(OP_READ, ADDR_COUNT_INCONSISTENT, 32'h0, count_ns[next], 1 + reads % 2, data, edge_number,
+                         $sformatf("%s, read %0d", label, reads));
+      check_count_window(data[15:0], u_ring.last_byte_ns + RCLK_PERIOD_NS / 2.0,
+                         $sformatf("%s, read %0d at rclk edge %0d after count %0d", label, reads, edge_number, next + 1));
+      reads++;
+      next++;
+    end else begin
+      @(negedge sclk);
+    end
+  end
+endtask
+
+// srst_n pulses of 8.1 ns that start 2 ns after an rclk edge, so that no rclk edge samples them,
+// each followed by a stream of counted wedges and counter reads. A long pulse first restarts the
+// snapshot loop at a known rclk edge, and each trial moves the short pulse one rclk cycle further
+// into the loop.
+task automatic counter_window_trials();
+  logic [31:0] field_config = u_wedges.config_of(ADDR_FIELD_CONFIG);
+  string       label;
+
+  disable_servo();
+  u_ring.write(ADDR_FIELD_CONFIG, {16'd0, field_config[15:0]}, 1'b0, "CONS_LIMIT 0");
+  enable_servo();
+  for (int trial = 0; trial < SNAPSHOT_LOOP_CYCLES; trial++) begin
+    label = $sformatf("counter read after an 8.1 ns srst_n pulse, trial %0d", trial);
+    srst_long_pulse();
+    rclk_cycles(trial);
+    @(posedge rclk);
+    #(2.0);
+    srst_pulse(8.1);
+    count_ns.delete();
+    stream_done = 1'b0;
+    rclk_cycles(8);
+    servo_on = 1'b1;
+    fork
+      send_counted_stream();
+      read_counts_in_window(label);
+    join
+    drain();
+    check_counters(label);
+  end
+  disable_servo();
+  u_ring.write(ADDR_FIELD_CONFIG, field_config);
+endtask
+
+// rrst_n falls near the gclk_cap edge that issues a capture read of reader B, word 2, upper half,
+// so that a cleared reader and word would reach the macro pins inside their setup or hold window.
+// The ring raises the request at the second rclk edge after the check byte. The read is issued at
+// the third sclk edge after the first one that samples the request, and the fourth is tried too.
+task automatic rrst_capture_read_trials();
+  logic [15:0] address = capture_address(1, 2, 1);
+  string       label;
+
+  write_windows();
+  enable_servo();
+  arm_capture(1'b1);
+  for (int number = 1; number < 4; number++) begin
+    send_wedge(number);
+  end
+  drain();
+  check_capture_word(2, "capture word 2 before the ring resets");
+  foreach (READ_ISSUE_NS[index]) begin
+    label = $sformatf("capture read with rrst_n %0.1f ns from sclk edge %0d after the request", READ_ISSUE_NS[index],
+                      READ_ISSUE_EDGE[index]);
+    fork
+      u_ring.send_bytes(make_frame(OP_READ, 3'd0, address, 32'h0));
+      begin
+        after_check_byte(2, 0.0);
+        @(posedge sclk);
+        #(READ_ISSUE_EDGE[index] * sclk_period_ns + READ_ISSUE_NS[index]);
+        rrst_n = 1'b0;
+        servo_on = 1'b0;
+      end
+    join
+    rclk_cycles(3);
+    @(negedge rclk);
+    rrst_n = 1'b1;
+    @(negedge rclk);
+    u_ring.expect_silence(12, label);
+    u_ring.read_expect(ADDR_CONTROL, 32'h0, 32'h0000_0007, {label, ", CONTROL after rrst_n"});
+    write_windows();
+    enable_servo();
+    u_ring.read_expect(address, capture_b[2][63:32], '1, {label, ", the same read after rrst_n"});
+    check_capture_word(2, {label, ", word 2 after rrst_n"});
+    expect_status(32'h0000_0000, 32'h0000_3F00, {label, ", no sticky bit"});
+  end
+  send_wedge(4);
+  drain();
+  disable_servo();
+endtask

@@ -14,6 +14,7 @@ module ring_agent
   int     capture_read_longest = 7;  // 9 while srst_n pulses that the ring never sees meet capture reads
   longint cycle = 0;
   longint last_byte_cycle = 0;   // cycle in which the last sent byte was on the pins
+  real    last_byte_ns = 0.0;    // time at which the last sent byte was put on the pins
   longint response_start = 0;    // cycle in which the first byte of the last access's response was on the pins
   bit     armed = 1'b0;          // outputs are judged only after the first reset
 
@@ -78,6 +79,7 @@ module ring_agent
       ring_in_data  = frame[k];
       ring_in_valid = 1'b1;
       last_byte_cycle = cycle;
+      last_byte_ns = $realtime;
     end
     @(negedge rclk);
     ring_in_data  = 8'h00;
