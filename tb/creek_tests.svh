@@ -181,6 +181,29 @@ task automatic test_gating();
   check_captures(0, 2);
   check_captures(capture_next - 8, 8);
   check_counters("gating");
+
+  // A capture read wakes the capture region alone, and a gate pulse while servo is disabled wakes
+  // nothing. The pulse rises 4 to 20 sclk cycles after the first sclk edge that samples the
+  // read request, which the ring raises at the second rclk edge after the check byte.
+  begin_section("gating_capture_read_wake");
+  disable_servo();
+  sclk_cycles(60);
+  for (int offset = 4; offset <= 20; offset++) begin
+    int reader = offset % 2;
+    int word = (7 * offset) % capture_next;
+    int half = (offset / 2) % 2;
+    logic [63:0] expected = reader ? capture_b[word] : capture_a[word];
+    fork
+      u_ring.read_expect(capture_address(reader, word, half), half ? expected[63:32] : expected[31:0], '1,
+                         $sformatf("capture read with a gate pulse %0d cycles after its request", offset));
+      begin
+        after_check_byte(2, 0.0);
+        @(posedge sclk);
+        repeat (offset - 1) @(negedge sclk);
+        u_wedges.gate_pulse(3, 40);
+      end
+    join
+  end
 endtask
 
 // RESETS
