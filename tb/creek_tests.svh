@@ -963,6 +963,84 @@ task automatic test_capture();
   end
   drain();
   check_captures(1, 16);
+
+  // CAPTURE_BUSY and CAPTURE_DONE change together at the 256th capture write and at every
+  // CAPTURE_ARM. A STATUS read is placed at the first to sixth rclk edge after each change.
+  begin_section("capture_busy_done_pairs");
+  disable_servo();
+  configure("separations");
+  enable_servo();
+  arm_capture(1'b1);
+  for (int step = 0; step < 6; step++) begin
+    fill_capture_pair(1 + step);
+    arm_in_wedge_pair(6 - step);
+  end
+  drain();
+  check_captures(0, 2);
+endtask
+
+function automatic void check_capture_pair(logic [31:0] status, int edge_number, string label);
+  if (status[CAPTURE_BUSY] == status[CAPTURE_DONE]) begin
+    fail($sformatf("%s: STATUS %08x with the check byte at rclk edge %0d, CAPTURE_BUSY %0d with CAPTURE_DONE %0d", label,
+                   status, edge_number, status[CAPTURE_BUSY], status[CAPTURE_DONE]));
+  end
+endfunction
+
+// Wedges at the minimum gap up to the 256th word, with a STATUS read near its write
+task automatic fill_capture_pair(int target);
+  logic [31:0] status;
+  longint      start;
+  real         write_ns;
+  int          edge_number;
+  int          number;
+  wedge_t      wedge;
+  string       label = $sformatf("STATUS at the 256th capture write, rclk edge %0d", target);
+
+  while (capture_next < 255) begin
+    number = 1 + capture_next % 5;
+    send_wedge(number, u_wedges.wedges[number].last + 1, 3);
+  end
+  number = 1 + target % 5;
+  wedge = u_wedges.wedges[number];
+  u_wedges.begin_wedge(number, start);
+  write_ns = $realtime + (wedge.last + 6.5) * sclk_period_ns;
+  judge_wedge(number, start, wedge.last + 1);
+  fork
+    u_wedges.end_wedge(wedge.last + 1, 40);
+    access_after_event(OP_READ, ADDR_STATUS, 32'h0, write_ns, target, status, edge_number, label);
+  join
+  check_capture_pair(status, edge_number, label);
+  drain();
+  expect_status(32'h0000_0008, 32'h0000_000C, {label, ", capture done"});
+endtask
+
+// CAPTURE_ARM written in the long wedge 0 acts at its end, ahead of its capture write.
+task automatic arm_in_wedge_pair(int target);
+  logic [31:0] status;
+  longint      start;
+  real         act_ns;
+  int          edge_number;
+  wedge_t      wedge = u_wedges.wedges[0];
+  string       label = $sformatf("STATUS at CAPTURE_ARM after a full capture, rclk edge %0d", target);
+
+  u_wedges.begin_wedge(0, start);
+  act_ns = $realtime + (wedge.last + 5.5) * sclk_period_ns;
+  judge_wedge(0, start, wedge.n_cycles, 1'b0, 1'b0, label);
+  fork
+    u_wedges.end_wedge(wedge.n_cycles, wedge.gap);
+    begin
+      sclk_cycles(20);
+      write_control(1'b1, 1'b1, 1'b0);
+      access_after_event(OP_READ, ADDR_STATUS, 32'h0, act_ns, target, status, edge_number, label);
+    end
+  join
+  check_capture_pair(status, edge_number, label);
+  wait_command_done(CAPTURE_ARM, label);
+  capture_active = 1'b1;
+  capture_next = 1;
+  capture_known[0] = 1'b1;
+  capture_a[0] = wedge.capture_a;
+  capture_b[0] = wedge.capture_b;
 endtask
 
 // Each step sends wedge number (cut at cycle f = cut when cut is not 0), writes CAPTURE_ARM and
