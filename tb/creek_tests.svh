@@ -1407,7 +1407,7 @@ endtask
 localparam real SHORT_PULSE_NS [6] = '{3.0, 6.0, 10.0, 15.0, 20.0, 25.0};
 localparam real ONE_EDGE_FALL_NS [6] = '{2.0, 7.6, 15.0, 25.0, 33.0, 38.0};   // after the check byte edge
 localparam real ONE_EDGE_RISE_NS [6] = '{78.0, 47.6, 45.0, 65.0, 73.0, 42.0};
-localparam real PENDING_FALL_NS [3] = '{3.0, 12.0, 24.0};                    // after the request edge
+localparam real PENDING_FALL_NS [3] = '{3.0, 12.0, 24.0};                    // after the request rises
 localparam int  READ_ISSUE_EDGE [6] = '{3, 3, 3, 4, 4, 4};          // sclk edges after the one that samples the request
 localparam real READ_ISSUE_NS [6] = '{-1.0, 0.5, 2.0, -1.0, 0.5, 2.0};  // from that edge
 localparam int  STREAM_WEDGES = 12;
@@ -1447,8 +1447,8 @@ task automatic test_handshakes();
   longint      start;
   string       label;
 
-  // The arm acts between edges c + 2 and c + 3, and the pulse starts just after the ring has
-  // taken its acknowledge into the synchronizer.
+  // The arm acts between the second and third rclk edges after the check byte. Each pulse starts
+  // 2 ns after the third, just after the ring has taken the acknowledge into its synchronizer.
   begin_section("srst_arm_acts_once");
   foreach (SHORT_PULSE_NS[index]) begin
     label = $sformatf("CAPTURE_ARM met by a %0.0f ns srst_n pulse", SHORT_PULSE_NS[index]);
@@ -1491,7 +1491,7 @@ task automatic test_handshakes();
   end
   disable_servo();
 
-  // srst_n low across edges c + 1 and c + 2, before the request rises
+  // srst_n low across the first and second rclk edges after the check byte, before the request rises
   begin_section("srst_refused_arm_no_effect");
   srst_long_pulse();
   fork
@@ -1506,7 +1506,8 @@ task automatic test_handshakes();
   expect_status(32'h0000_0801, 32'h0000_3F0F, "CAPTURE_ARM ended with COMMAND_ERROR, no capture");
   clear_sticky();
 
-  // srst_n low across edge c + 1 alone, released before the request rises at c + 2
+  // srst_n low across the first rclk edge after the check byte alone, and high again before the
+  // request rises at the second
   begin_section("srst_one_edge_arm_error_or_once");
   foreach (ONE_EDGE_FALL_NS[index]) begin
     label = $sformatf("CAPTURE_ARM with srst_n low from %0.1f to %0.1f ns after the check byte", ONE_EDGE_FALL_NS[index],
