@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=ring",
       "+test=capture",
-      "+test=review"
+      "+test=review",
+      "+test=handshakes"
     ]
   },
   "spec": "doc/plan.rst",
