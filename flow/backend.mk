@@ -1,6 +1,6 @@
 # BACKEND STAGES
 # Included by the main Makefile after its stage rules, whose stamp rule and run macro these reuse.
-.PHONY: cts global_route detail_route antenna eco eco_second eco_electrical final clock_cts clock_route
+.PHONY: cts global_route detail_route antenna eco eco_second eco_electrical antenna_fix final clock_cts clock_route
 cts: $(OUT)/cts/creek.odb
 global_route: $(OUT)/global_route/creek.odb
 detail_route: $(OUT)/detail_route/creek.odb
@@ -8,6 +8,7 @@ antenna: $(OUT)/antenna/creek.odb
 eco: $(OUT)/eco/creek.odb
 eco_second: $(OUT)/eco_second/creek.odb
 eco_electrical: $(OUT)/eco_electrical/creek.odb
+antenna_fix: $(OUT)/antenna_fix/creek.odb
 final: $(OUT)/final/creek.gds
 clock_cts: $(OUT)/clock_cts/clock_slow.txt $(OUT)/clock_cts/clock_fast.txt
 clock_route: $(OUT)/clock_route/clock_slow.txt $(OUT)/clock_route/clock_fast.txt
@@ -26,7 +27,9 @@ INPUTS_eco = $(OUT)/antenna/creek.odb flow/eco.tcl flow/extract.tcl flow/parasit
 INPUTS_eco_second = $(OUT)/eco/creek.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl flow/mend_round.tcl
 # The last round repairs the scan_en tree and buffers long SRAM read-data nets (run 018).
 INPUTS_eco_electrical = $(OUT)/eco_second/creek.odb flow/eco_electrical.tcl flow/extract.tcl flow/parasitics.tcl flow/spare_check.tcl flow/settings.tcl constraints/func.sdc flow/eco_check.tcl constraints/shift.sdc flow/reroute.tcl flow/antenna_round.tcl flow/mend_round.tcl
-INPUTS_final = $(OUT)/eco_electrical/creek.odb flow/final.tcl flow/spare_check.tcl flow/settings.tcl
+# A gate that the diode rounds leave over the antenna ratio takes a larger cell (run 034).
+INPUTS_antenna_fix = $(OUT)/eco_electrical/creek.odb flow/antenna_fix.tcl flow/reroute.tcl flow/spare_check.tcl flow/settings.tcl
+INPUTS_final = $(OUT)/antenna_fix/creek.odb flow/final.tcl flow/spare_check.tcl flow/settings.tcl
 endif
 INPUTS_clock_cts = $(OUT)/cts/creek.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
 INPUTS_clock_route = $(OUT)/final/creek.odb scripts/clock_report.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc
@@ -39,7 +42,8 @@ $(OUT)/antenna/inputs.sha: $(OUT)/detail_route/creek.odb
 $(OUT)/eco/inputs.sha: $(OUT)/antenna/creek.odb
 $(OUT)/eco_second/inputs.sha: $(OUT)/eco/creek.odb
 $(OUT)/eco_electrical/inputs.sha: $(OUT)/eco_second/creek.odb
-$(OUT)/final/inputs.sha: $(OUT)/eco_electrical/creek.odb
+$(OUT)/antenna_fix/inputs.sha: $(OUT)/eco_electrical/creek.odb
+$(OUT)/final/inputs.sha: $(OUT)/antenna_fix/creek.odb
 endif
 $(OUT)/clock_cts/inputs.sha: $(OUT)/cts/creek.odb
 $(OUT)/clock_route/inputs.sha: $(OUT)/final/creek.odb
@@ -67,9 +71,12 @@ $(OUT)/eco_second/creek.odb: $(OUT)/eco_second/inputs.sha
 $(OUT)/eco_electrical/creek.odb: $(OUT)/eco_electrical/inputs.sha
 	$(call run,eco_electrical,env STAGE_DIR=$(OUT)/eco_electrical INPUT=$(OUT)/eco_second/creek.odb $(OPENROAD) flow/eco_electrical.tcl)
 
+$(OUT)/antenna_fix/creek.odb: $(OUT)/antenna_fix/inputs.sha
+	$(call run,antenna_fix,env STAGE_DIR=$(OUT)/antenna_fix INPUT=$(OUT)/eco_electrical/creek.odb $(OPENROAD) flow/antenna_fix.tcl)
+
 # The final stage writes the database and both netlists with the GDS.
 $(OUT)/final/creek.gds $(OUT)/final/creek.odb $(OUT)/final/creek.v $(OUT)/final/creek_lvs.v &: $(OUT)/final/inputs.sha
-	$(call run,final,env STAGE_DIR=$(OUT)/final INPUT=$(OUT)/eco_electrical/creek.odb $(OPENROAD) flow/final.tcl)
+	$(call run,final,env STAGE_DIR=$(OUT)/final INPUT=$(OUT)/antenna_fix/creek.odb $(OPENROAD) flow/final.tcl)
 endif
 
 # CLOCK TREE REPORTS

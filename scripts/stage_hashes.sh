@@ -13,7 +13,7 @@ cd "$(dirname "$0")/.."
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
-base_stages="synth floorplan scan pdn global_place spares scan_stitch repair place cts global_route detail_route antenna eco eco_second eco_electrical final"
+base_stages="synth floorplan scan pdn global_place spares scan_stitch repair place cts global_route detail_route antenna eco eco_second eco_electrical antenna_fix final"
 eco_stages="synth patch route final"
 
 # DEF of every database, four at a time.
