@@ -980,7 +980,16 @@ repairs the ``scan_en`` tree with its case analysis lifted, buffers every
 SRAM output whose net spans more than 150 um, and gives a register clock pin
 still over 160 ps at slow a buffer of its own beside the register, since its
 driver is then already the largest buffer (run 024,
-``u_table_store.a_addr_q[0]`` behind an rclk net across the SLOPE table). Timing in the flow
+``u_table_store.a_addr_q[0]`` behind an rclk net across the SLOPE table).
+A gate that all the diode rounds leave over the antenna ratio is resized by
+``flow/antenna_fix.tcl`` after the last round: a buffer or inverter takes the
+smallest larger size whose gate area brings the ratio under 85% of the limit,
+is legalized with every other cell locked, and its nets are routed again as
+above. The stage fails on any antenna net or router violation left. In run
+034 the router joined the diodes of one trunk net to its Metal3 run only
+through a Metal4 hop, so they protected nothing at Metal3, and
+``pad_tap_be_13_0/A`` (``sg13g2_buf_2``) stayed at 238 of 200 through every
+round. Timing in the flow
 uses the sign-off corners: the nominal extraction with capacitance 12% up at
 slow and 12% down at fast.
 
