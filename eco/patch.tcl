@@ -391,7 +391,11 @@ if {[llength $selects] < 1 || [llength $selects] > 4} {
   error "patch: [llength $selects] clamp selects found"
 }
 
+# A select may clamp at either level, since synthesis can build the overflow select inverted (an
+# a21oi per bit whose A1 is the select, run 034). Each polarity is tried: at its inactive values
+# every bit must pass its merged value, and any select away from it must fix the register's value.
 set select_names [lmap select $selects {$select getName}]
+set bit_leaves [dict create]
 foreach net $merged {
   set leaves {}
   foreach inst [dict get $local_gates [$net getName]] {
@@ -403,20 +407,42 @@ foreach net $merged {
       }
     }
   }
-  foreach chosen [assignments $select_names] {
-    set clamp [expr {[lsearch [dict values $chosen] 1] >= 0}]
-    set seen {}
-    foreach rest [assignments $leaves] {
-      set value [evaluate $net [dict merge $chosen $rest]]
-      if {$value ni $seen} {
-        lappend seen $value
+  dict set bit_leaves [$net getName] $leaves
+}
+set inactive ""
+foreach polarity [assignments $select_names] {
+  set fits 1
+  foreach net $merged {
+    foreach chosen [assignments $select_names] {
+      set clamp 0
+      dict for {name value} $chosen {
+        if {$value != [dict get $polarity $name]} {
+          set clamp 1
+        }
+      }
+      set seen {}
+      foreach rest [assignments [dict get $bit_leaves [$net getName]]] {
+        set value [evaluate $net [dict merge $chosen $rest]]
+        if {$value ni $seen} {
+          lappend seen $value
+        }
+      }
+      if {$clamp != ([llength $seen] == 1)} {
+        set fits 0
+        break
       }
     }
-    if {$clamp != ([llength $seen] == 1)} {
-      error "patch: [$net getName] is not clamped by the OR of its selects at $chosen"
-    }
+    if {!$fits} break
+  }
+  if {$fits} {
+    set inactive $polarity
+    break
   }
 }
+if {$inactive eq ""} {
+  error "patch: the merged bits are not clamped by the OR of their selects at any polarity of $select_names"
+}
+puts "patch: clamp selects inactive at [dict values $inactive]"
 
 # Flag: the old comparison and no clamp
 set flag [register u_position_calc.consistent_q]
@@ -460,7 +486,14 @@ set nor [take_spare $gate $x $y "[$and getName] B" "clamp selects of merged_q in
 lassign [centre $nor] x y
 set connections {}
 foreach pin $pins select $selects {
-  lappend connections $pin [nearest_copy $select $x $y]
+  set source [nearest_copy $select $x $y]
+  if {[dict get $inactive [$select getName]]} {
+    set inverter [take_spare sg13g2_inv_1 $x $y "[$nor getName] $pin" "clamp select [$select getName], active low"]
+    set inverted [odb::dbNet_create $block u_position_calc.eco_clamp_$pin]
+    rewire $inverter [list A $source Y $inverted]
+    set source $inverted
+  }
+  lappend connections $pin $source
 }
 set unclamped [odb::dbNet_create $block u_position_calc.eco_unclamped]
 rewire $nor [concat $connections Y $unclamped]
