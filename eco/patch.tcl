@@ -597,54 +597,82 @@ while {1} {
   set pin [[[lindex $loads 0] getMTerm] getName]
 }
 set qualifier $inst
-if {![string match sg13g2_nand2_* [[$qualifier getMaster] getName]]} {
-  error "patch: bit-0 read select is a [[$qualifier getMaster] getName], not a nand2"
+set qualifier_pin $pin
+if {$qualifier_value != 1} {
+  error "patch: the address-0 term reaches the bit-0 read select inverted"
 }
-set select [root [[$qualifier findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]]
-puts "patch: address-0 decode [$decode getName], term [$term getName] pin $term_pin, read select [$select getName]"
 
-# The same qualifying gate of bit 1: a nand2 in its mux on the same read select.
+# Pins that a gate's pin is ANDed with: the read select sits beside a bit's value in one AND group.
+# An o21ai ANDs the OR of A1 and A2 with B1.
+proc and_partners {master pin} {
+  set groups {
+    {^sg13g2_(nand2|and2)_}        {{A B}}
+    {^sg13g2_(a21oi|a21o)_}        {{A1 A2}}
+    {^sg13g2_(a22oi|a221oi)_}      {{A1 A2} {B1 B2}}
+  }
+  foreach {pattern sets} $groups {
+    if {![regexp $pattern $master]} continue
+    foreach group $sets {
+      if {$pin in $group} {
+        return [lmap other $group {expr {$other eq $pin ? [continue] : $other}}]
+      }
+    }
+    return {}
+  }
+  if {[regexp {^sg13g2_o21ai_} $master]} {
+    return [expr {$pin eq "B1" ? {A1} : {B1}}]
+  }
+  return {}
+}
+
+set partners [and_partners [[$qualifier getMaster] getName] $qualifier_pin]
+if {[llength $partners] != 1} {
+  error "patch: bit-0 read select gate [$qualifier getName] ([[$qualifier getMaster] getName]) has no single pin beside $qualifier_pin"
+}
+set select [root [[$qualifier findITerm [lindex $partners 0]] getNet]]
+puts "patch: address-0 decode [$decode getName], term [$term getName] pin $term_pin, read select [$select getName] at [$qualifier getName] [lindex $partners 0]"
+
+# Bit 1: the gate of its mux on the same read select, whose value beside the select takes the decode.
 set qualifiers1 {}
 foreach iterm [concat {*}[lmap copy [copies $select] {$copy getITerms}]] {
   set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![string match sg13g2_nand2_* [[$inst getMaster] getName]]} continue
-  if {[dict exists $cone1 [[[$inst findITerm Y] getNet] getName]] && ![dict exists $cone0 [[[$inst findITerm Y] getNet] getName]]} {
-    lappend qualifiers1 $inst
+  if {![$iterm isInputSignal] || ![combinational $inst] || [is_buffer $inst]} continue
+  set output [[output_net $inst] getName]
+  if {[dict exists $cone1 $output] && ![dict exists $cone0 $output]} {
+    lappend qualifiers1 [list $inst [[$iterm getMTerm] getName]]
   }
 }
 if {[llength $qualifiers1] != 1} {
   error "patch: [llength $qualifiers1] read-select gates in the bit-1 read mux"
 }
-set qualifier1 [lindex $qualifiers1 0]
-set select_pin1 [expr {[root [[$qualifier1 findITerm A] getNet]] eq $select ? "A" : "B"}]
-set value1 [[$qualifier1 findITerm [expr {$select_pin1 eq "A" ? "B" : "A"}]] getNet]
-set select1 [[$qualifier1 findITerm $select_pin1] getNet]
-set output1 [[$qualifier1 findITerm Y] getNet]
-if {$qualifier_value != 1} {
-  error "patch: the address-0 term reaches the bit-0 read select inverted"
+lassign [lindex $qualifiers1 0] qualifier1 select_pin1
+set partners1 [and_partners [[$qualifier1 getMaster] getName] $select_pin1]
+if {[llength $partners1] != 1} {
+  error "patch: bit-1 read select gate [$qualifier1 getName] ([[$qualifier1 getMaster] getName]) has no single pin beside $select_pin1"
 }
+set value_pin1 [$qualifier1 findITerm [lindex $partners1 0]]
+set value1 [$value_pin1 getNet]
+lassign [pin_xy $value_pin1] x y
+set or1 [take_spare sg13g2_or2_1 $x $y "[$qualifier1 getName] [lindex $partners1 0]" "bit-1 read value takes the address-0 decode"]
+lassign [centre $or1] x y
+set new_value1 [odb::dbNet_create $block u_ring_node.eco_id_bit1]
+$value_pin1 disconnect
+rewire $or1 [list A $value1 B [nearest_copy $decode $x $y] X $new_value1]
+$value_pin1 connect $new_value1
 
-
-# Bit 1: !(value & select) becomes !((value | decode) & select).
-lassign [pin_xy [$qualifier1 findITerm Y]] x y
-set new1 [take_spare sg13g2_o21ai_1 $x $y "[$qualifier1 getName] Y" "bit-1 read select takes the address-0 decode"]
-cut $qualifier1 "bit-1 read select, replaced by [$new1 getName]"
-lassign [centre $new1] x y
-rewire $new1 [list A1 $value1 A2 [nearest_copy $decode $x $y] B1 $select1 Y $output1]
-
-# Bit 0: the term's gate loses the decode input.
-set master [[$term getMaster] getName]
-if {![regexp {^sg13g2_a21oi_\d$} $master] || $term_pin ne "B1"} {
-  error "patch: address-0 term is pin $term_pin of a $master, expected B1 of an a21oi"
-}
-set first [[$term findITerm A1] getNet]
-set second [[$term findITerm A2] getNet]
-set term_output [[$term findITerm Y] getNet]
-lassign [pin_xy [$term findITerm Y]] x y
-set new0 [take_spare sg13g2_nand2_1 $x $y "[$term getName] Y" "ID bit 0 is no longer set at address 0"]
-cut $term "ID bit-0 term of address 0, replaced by [$new0 getName]"
-rewire $new0 [list A $first B $second Y $term_output]
-
+# Bit 0: the value that the address-0 term forces to 1 is masked by the decode.
+set value_pin0 [$qualifier findITerm $qualifier_pin]
+set value0 [$value_pin0 getNet]
+lassign [pin_xy $value_pin0] x y
+set and0 [take_spare sg13g2_and2_1 $x $y "[$qualifier getName] $qualifier_pin" "ID bit 0 is no longer set at address 0"]
+lassign [centre $and0] x y
+set not0 [take_spare sg13g2_inv_1 $x $y "[$and0 getName] B" "address-0 decode, inverted for the bit-0 mask"]
+set decode_low [odb::dbNet_create $block u_ring_node.eco_id_not_zero]
+rewire $not0 [list A [nearest_copy $decode $x $y] Y $decode_low]
+set new_value0 [odb::dbNet_create $block u_ring_node.eco_id_bit0]
+$value_pin0 disconnect
+rewire $and0 [list A $value0 B $decode_low X $new_value0]
+$value_pin0 connect $new_value0
 foreach net $tie_nets {
   $net setDoNotTouch 1
 }
