@@ -1189,12 +1189,16 @@ Metal-only change
 -----------------
 
 Release 1.2.1 starts from release 1.2's final database. ``eco/patch.tcl``
-finds the clamp selects and the ID's read-mux gates as release 1.1's patch
-does, then takes each new gate from the nearest cluster that holds an unused
-one of its type. It clears dont_touch on the spare, moves its inputs off the
-ties and connects it. The two start cells that release 1.1 removed stay
-placed with their outputs cut and their inputs on the nearest cluster's ties.
-No cell is added, moved or removed, and the fill stays. The route stage
+finds the clamp selects and the ID's read-mux gates by their function, since
+synthesis shapes them differently from one netlist to the next, then takes
+each new gate from the nearest cluster that holds an unused one of its type.
+It clears dont_touch on the spare, moves its inputs off the ties and
+connects it. A clamp select may clamp at either level, and one that clamps
+low reaches the NOR through a spare inverter. In the ID's read mux, bit 1's
+value beside the register read select takes an or2 with the address-0
+decode, and the value that the address-0 term forces in bit 0 is masked by an
+and2 with the inverted decode, so no start cell is cut. No cell is added,
+moved or removed, and the fill stays. The route stage
 drops the changed nets and the tie nets of the used spares together with the
 port nets and the trunk's rule nets, because with only the changed nets
 dropped the router left 1,270 spacing violations (ECO trial 022). Antenna
