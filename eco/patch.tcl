@@ -308,14 +308,23 @@ proc net_pins {} {
 }
 
 # Of a root net and its buffered copies, the one with a pin nearest to a point.
+# A copy whose driver already has the Liberty fanout limit of 8 loads is passed over: in run 034
+# the clamp select's nearest copy was place39995/X, which the new inverter took to 9.
 proc nearest_copy {net x y} {
   set best ""
   set front [list $net]
   while {[llength $front]} {
     set front [lassign $front current]
+    set loads [llength [lmap iterm [$current getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
     foreach iterm [$current getITerms] {
       lassign [$iterm getAvgXY] found px py
-      if {!$found} continue
+      if {!$found || $loads >= 8} {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+          lappend front [[$inst findITerm X] getNet]
+        }
+        continue
+      }
       set distance [expr {abs($px - $x) + abs($py - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $current]
@@ -325,6 +334,9 @@ proc nearest_copy {net x y} {
         lappend front [[$inst findITerm X] getNet]
       }
     }
+  }
+  if {$best eq ""} {
+    error "patch: every copy of [$net getName] already drives 8 loads"
   }
   lassign $best distance copy
   puts "patch: [$net getName] taken from [$copy getName], whose nearest pin is [um $distance] um away"
