@@ -538,8 +538,10 @@ sclk reset alone
   it meets an unconfirmed configuration copy and is ignored and not counted.
   The first wedge can start about seven cycles after the sclk side leaves
   reset (see the ``SERVO_EN`` written 1 case in `Requests that meet`_).
-- The flag falls at the third or fourth rclk edge after ``srst_n`` rises, or
-  at the fourth or fifth after the flag rose if that is later. Until it does,
+- The flag falls at the third, fourth or fifth rclk edge after ``srst_n``
+  rises, or at the fourth or fifth after the flag rose if that is later. The
+  fifth comes when ``srst_n`` rises just before an rclk edge, so that the
+  sclk side raises ``sclk_up`` just after the following one. Until it does,
   capture reads and commands still end with ``COMMAND_ERROR`` and writes with
   ``SERVO_EN`` = 0 are still accepted. Such a write never meets a
   configuration copy or a lookup, because ``SERVO_EN`` is 0 and the sclk side
