@@ -181,7 +181,7 @@ module creek_tb;
   // At 8.51 ns no sclk edge meets an rclk edge, so the count is never off by a shared edge.
   task automatic access_after_event(input logic [1:0] op, input logic [15:0] address, input logic [31:0] write_data,
                                     input real event_ns, input int target, output logic [31:0] data,
-                                    output int edge_number, input string label);
+                                    output int edge_number, input string label, input bit expect_error = 1'b0);
     real    start_ns = event_ns + (target - 8.5) * RCLK_PERIOD_NS + 0.001;
     longint event_cycle = 0;
     if (start_ns < $realtime || event_ns < $realtime) begin
@@ -193,10 +193,10 @@ module creek_tb;
       begin
         #(start_ns - $realtime);
         if (op == OP_WRITE) begin
-          u_ring.write(address, write_data, 1'b0, label);
+          u_ring.write(address, write_data, expect_error, label);
           data = write_data;
         end else begin
-          u_ring.read(address, data, 1'b0, label);
+          u_ring.read(address, data, expect_error, label);
         end
       end
       begin
@@ -206,6 +206,188 @@ module creek_tb;
     join
     edge_number = int'(u_ring.last_byte_cycle + 1 - event_cycle);
   endtask
+
+  // REPLAYS
+  // sclk and rclk repeat their joint pattern every replay_period_ns. A pass of srst_n pulses that
+  // starts a whole number of periods after another, from the same state, meets every clock edge at
+  // the same place, so one ring access per pulse and pass can probe a different rclk edge.
+  real replay_period_ns = 0.0;
+
+  task automatic find_replay_period();
+    real    first_ns;
+    longint sclk_ps;
+    longint rclk_ps = longint'(RCLK_PERIOD_NS * 1000.0);
+    longint divisor;
+    longint other;
+    longint rest;
+    @(posedge sclk);
+    first_ns = $realtime;
+    @(posedge sclk);
+    sclk_ps = longint'(($realtime - first_ns) * 1000.0);
+    divisor = sclk_ps;
+    other = rclk_ps;
+    while (other != 0) begin
+      rest = divisor % other;
+      divisor = other;
+      other = rest;
+    end
+    replay_period_ns = real'(sclk_ps / divisor * rclk_ps) / 1000.0;
+  endtask
+
+  // A long srst_n pulse opens every pass, so that the ring node's handshakes start it from the same
+  // state. slots_ns is the rclk falling edge from which the pass's slots are counted.
+  task automatic begin_replay_pass(real origin_ns, output real slots_ns);
+    real pass_ns;
+    if (replay_period_ns == 0.0) begin
+      find_replay_period();
+    end
+    pass_ns = origin_ns + replay_period_ns * $ceil(($realtime - origin_ns) / replay_period_ns);
+    #(pass_ns - $realtime);
+    srst_assert();
+    rclk_cycles(8);
+    srst_n = 1'b1;
+    rclk_cycles(16);
+    slots_ns = $realtime;
+  endtask
+
+  task automatic wait_until(real time_ns, string label);
+    if ($realtime > time_ns) begin
+      fail($sformatf("%s: due at %0.1f ns, the pass runs late", label, time_ns));
+    end else begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  // SCLK_RESET WALKS
+  // A walk reads STATUS at one rclk edge per pass. It takes every edge after srst_n falls until
+  // SCLK_RESET reads 1, and then every edge after srst_n rises until the flag reads 0 again.
+  localparam int EDGE_NONE = -1000;
+  localparam int RISE_WALK_LIMIT = 8;
+  localparam int FALL_WALK_LIMIT = 16;
+
+  typedef struct {
+    bit after_rise;   // probing the edges after srst_n rises
+    int edge_number;  // next edge to probe
+    bit rise_exact;   // rise_edge walked, not taken from a later read of the set flag
+    int rise_edge;    // flag first 1, in edges after srst_n falls
+    int fall_edge;    // flag first 0 again, in edges after srst_n rises
+    int pulse_edges;  // rclk edges from srst_n falling to srst_n rising
+    bit done;
+  } flag_walk_t;
+
+  typedef struct {
+    int rise_low;
+    int rise_high;
+    int fall_low;
+    int fall_high;
+    int late_low;     // fall in edges after the flag rose
+    int late_high;
+  } walk_tally_t;
+
+  function automatic flag_walk_t new_walk(bit after_rise);
+    flag_walk_t walk;
+    walk.after_rise = after_rise;
+    walk.edge_number = 1;
+    walk.rise_exact = !after_rise;
+    walk.rise_edge = EDGE_NONE;
+    walk.fall_edge = EDGE_NONE;
+    walk.pulse_edges = 0;
+    walk.done = 1'b0;
+    return walk;
+  endfunction
+
+  function automatic walk_tally_t new_tally();
+    walk_tally_t tally;
+    tally.rise_low = 1000;
+    tally.rise_high = EDGE_NONE;
+    tally.fall_low = 1000;
+    tally.fall_high = EDGE_NONE;
+    tally.late_low = 1000;
+    tally.late_high = EDGE_NONE;
+    return tally;
+  endfunction
+
+  task automatic probe_flag(flag_walk_t walk, real fall_ns, real rise_ns, output bit flag, output int edge_number,
+                            input string label);
+    logic [31:0] status;
+    access_after_event(OP_READ, ADDR_STATUS, 32'h0, walk.after_rise ? rise_ns : fall_ns, walk.edge_number, status,
+                       edge_number, label);
+    if (edge_number != walk.edge_number) begin
+      fail($sformatf("%s: STATUS read at rclk edge %0d, meant for edge %0d", label, edge_number, walk.edge_number));
+    end
+    flag = status[SCLK_RESET];
+  endtask
+
+  function automatic flag_walk_t advance_walk(flag_walk_t walk, bit flag, int edge_number, string label);
+    int first_after_rise;
+    if (!walk.after_rise) begin
+      if (flag) begin
+        walk.rise_edge = edge_number;
+        walk.after_rise = 1'b1;
+        first_after_rise = edge_number - walk.pulse_edges + 1;
+        walk.edge_number = (first_after_rise > 1) ? first_after_rise : 1;
+      end else if (edge_number >= RISE_WALK_LIMIT) begin
+        fail($sformatf("%s: SCLK_RESET still 0 at rclk edge %0d after srst_n fell", label, edge_number));
+        walk.done = 1'b1;
+      end else begin
+        walk.edge_number = edge_number + 1;
+      end
+    end else if (!flag) begin
+      walk.fall_edge = edge_number;
+      walk.done = 1'b1;
+    end else if (edge_number >= FALL_WALK_LIMIT) begin
+      fail($sformatf("%s: SCLK_RESET still 1 at rclk edge %0d after srst_n rose", label, edge_number));
+      walk.done = 1'b1;
+    end else begin
+      walk.edge_number = edge_number + 1;
+    end
+    return walk;
+  endfunction
+
+  // The flag rises 2 to 3 rclk edges after srst_n falls. It falls at the third or fourth edge after
+  // srst_n rises, or at the fourth or fifth after it rose if that is later.
+  function automatic walk_tally_t judge_walk(walk_tally_t tally, flag_walk_t walk, string label);
+    int rise_after = walk.rise_edge - walk.pulse_edges;
+    int earliest = (rise_after + 4 > 3) ? rise_after + 4 : 3;
+    int latest = (rise_after + 5 > 4) ? rise_after + 5 : 4;
+    if (walk.fall_edge == EDGE_NONE || walk.rise_edge == EDGE_NONE) begin
+      return tally;
+    end
+    if (walk.rise_exact && (walk.rise_edge < 2 || walk.rise_edge > 3)) begin
+      fail($sformatf("%s: SCLK_RESET rose at rclk edge %0d after srst_n fell, expected 2 to 3", label,
+                     walk.rise_edge));
+    end
+    if (!walk.rise_exact && rise_after > -2) begin
+      fail($sformatf("%s: SCLK_RESET seen set only from rclk edge %0d after srst_n rose, too late to judge its fall",
+                     label, rise_after));
+    end
+    if (walk.rise_exact && (walk.fall_edge < earliest || walk.fall_edge > latest)) begin
+      fail($sformatf("%s: SCLK_RESET fell at rclk edge %0d after srst_n rose and %0d after the flag rose, expected %0d to %0d after srst_n rose",
+                     label, walk.fall_edge, walk.fall_edge - rise_after, earliest, latest));
+    end else if (walk.fall_edge < earliest || walk.fall_edge > latest) begin
+      fail($sformatf("%s: SCLK_RESET fell at rclk edge %0d after srst_n rose, expected %0d to %0d, the flag read 1 already %0d edges before srst_n rose",
+                     label, walk.fall_edge, earliest, latest, -rise_after));
+    end
+    if (walk.rise_exact) begin
+      tally.rise_low = (walk.rise_edge < tally.rise_low) ? walk.rise_edge : tally.rise_low;
+      tally.rise_high = (walk.rise_edge > tally.rise_high) ? walk.rise_edge : tally.rise_high;
+      tally.late_low = (walk.fall_edge - rise_after < tally.late_low) ? walk.fall_edge - rise_after : tally.late_low;
+      tally.late_high = (walk.fall_edge - rise_after > tally.late_high) ? walk.fall_edge - rise_after : tally.late_high;
+    end
+    tally.fall_low = (walk.fall_edge < tally.fall_low) ? walk.fall_edge : tally.fall_low;
+    tally.fall_high = (walk.fall_edge > tally.fall_high) ? walk.fall_edge : tally.fall_high;
+    return tally;
+  endfunction
+
+  function automatic void report_tally(walk_tally_t tally, string label);
+    if (tally.rise_high != EDGE_NONE) begin
+      $display("NOTE %s: SCLK_RESET rose at rclk edge %0d to %0d after srst_n fell, and fell at edge %0d to %0d after srst_n rose and %0d to %0d after the flag rose",
+               label, tally.rise_low, tally.rise_high, tally.fall_low, tally.fall_high, tally.late_low, tally.late_high);
+    end else if (tally.fall_high != EDGE_NONE) begin
+      $display("NOTE %s: SCLK_RESET fell at rclk edge %0d to %0d after srst_n rose", label, tally.fall_low,
+               tally.fall_high);
+    end
+  endfunction
 
   task automatic expect_status(logic [31:0] expected, logic [31:0] mask, string label);
     u_ring.read_expect(ADDR_STATUS, expected, mask, label);
