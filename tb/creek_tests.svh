@@ -200,6 +200,17 @@ task automatic test_resets();
   int          flag_edge_reads = 0;
   int          late_reads = 0;
 
+  // Replay slots, whole rclk cycles
+  localparam real NEXT_SLOT_NS = 5200.0;
+
+  real         origin_ns;
+  real         slots_ns;
+  bit          last_pass;
+  bit          cut_errors [SRST_NEXT_STEPS];
+  int          cut_latency [SRST_NEXT_STEPS];
+  flag_walk_t  next_walks [SRST_NEXT_STEPS];
+  walk_tally_t tally;
+
   begin_section("resets_setup");
   configure("separations");
   arm_capture(1'b0);
@@ -427,47 +438,117 @@ task automatic test_resets();
   u_ring.read_expect(capture_address(0, 0, 0), capture_a[0][31:0], '1, "capture read in the first cycle after srst_n");
   expect_status(32'h0, 32'h0000_0800, "no COMMAND_ERROR after release");
 
-  // srst_n falls while a capture read is acknowledged or just answered, and stays low until the
-  // ring shows SCLK_RESET. The next capture read has its check byte taken at the rclk edge where
-  // the flag falls or one of the two after it, and answers within the usual time.
+  // srst_n falls while a capture read is acknowledged or just answered, and stays low for about 55
+  // rclk cycles. The cut read returns the stored word, or ERROR and data 0 with COMMAND_ERROR. Every
+  // pass repeats the same pulses and reads STATUS one rclk edge further after srst_n rises, until
+  // SCLK_RESET reads 0. The last pass places a capture read with its check byte one edge before the
+  // edge at which the flag falls, where it ends with COMMAND_ERROR, or at that edge or one or two
+  // after it, where it answers normally within the usual time.
   begin_section("srst_capture_read_next");
+  origin_ns = $realtime;
   for (int step = 0; step < SRST_NEXT_STEPS; step++) begin
-    real release_ns;
-    int  edge_number;
-    fork
-      u_ring.access(OP_READ, capture_address(0, 0, 0), 32'h0, data, error, $sformatf("capture read cut by srst_n, step %0d", step));
-      begin
-        @(negedge rclk);
-        #(410.0 + 5.0 * step);
-        srst_assert();
-      end
-    join
-    if (!error && data != capture_a[0][31:0]) begin
-      fail($sformatf("step %0d: capture read %08x as srst_n fell, expected %08x", step, data, capture_a[0][31:0]));
-    end
-    rclk_cycles(4);
-    release_ns = $realtime + 400.0 + 1.5 + (7 * step) % 36;
-    fork
-      begin
-        #(release_ns - $realtime);
-        srst_n = 1'b1;
-      end
-      access_after_event(OP_READ, capture_address(0, 0, 0), 32'h0, release_ns, 2 + step % 3, data, edge_number,
-                       $sformatf("capture read after srst_n, step %0d", step));
-    join
-    if (data != capture_a[0][31:0]) begin
-      fail($sformatf("step %0d: capture read %08x after srst_n, expected %08x", step, data, capture_a[0][31:0]));
-    end
-    if (edge_number == 2) begin
-      flag_edge_reads++;
-    end
-    clear_sticky();
+    next_walks[step] = new_walk(1'b1);
   end
+  tally = new_tally();
+  last_pass = 1'b0;
+  for (int pass = 0; !last_pass; pass++) begin
+    last_pass = 1'b1;
+    for (int step = 0; step < SRST_NEXT_STEPS; step++) begin
+      last_pass &= next_walks[step].done;
+    end
+    begin_replay_pass(origin_ns, slots_ns);
+    for (int step = 0; step < SRST_NEXT_STEPS; step++) begin
+      real         edge_ns = slots_ns + step * NEXT_SLOT_NS;
+      real         fall_ns = edge_ns + 40.0 + 410.0 + 5.0 * step;
+      real         rise_ns = edge_ns + 40.0 + 2640.0 + 1.5 + (7 * step) % 36;
+      int          offset = step % 4 - 1;
+      int          target = next_walks[step].fall_edge + offset;
+      bit          judged = last_pass && next_walks[step].fall_edge != EDGE_NONE;
+      longint      fall_cycle;
+      longint      rise_cycle;
+      longint      seen_cycle;
+      logic [31:0] status;
+      bit          flag;
+      int          edge_number;
+      int          latency;
+      string       label = $sformatf("step %0d", step);
+
+      wait_until(edge_ns + 1.0, label);
+      fork
+        u_ring.access(OP_READ, capture_address(0, 0, 0), 32'h0, data, error, $sformatf("capture read cut by srst_n, step %0d", step));
+        begin
+          #(fall_ns - $realtime);
+          srst_assert();
+          fall_cycle = u_ring.cycle;
+        end
+      join
+      if (error && data != 32'h0) begin
+        fail($sformatf("step %0d: capture read %08x with ERROR as srst_n fell, expected 0", step, data));
+      end else if (!error && data != capture_a[0][31:0]) begin
+        fail($sformatf("step %0d: capture read %08x as srst_n fell, expected %08x", step, data, capture_a[0][31:0]));
+      end
+
+      // The cut read is timed by both clocks, so it must answer alike in every pass.
+      latency = int'(u_ring.response_start - u_ring.last_byte_cycle);
+      if (pass == 0) begin
+        cut_errors[step] = error;
+        cut_latency[step] = latency;
+      end else if (error != cut_errors[step] || latency != cut_latency[step]) begin
+        fail($sformatf("step %0d: the cut capture read gave ERROR %0d after %0d rclk cycles, and %0d after %0d in the first pass",
+                       step, error, latency, cut_errors[step], cut_latency[step]));
+      end
+
+      u_ring.read(ADDR_STATUS, status, 1'b0, $sformatf("STATUS in reset, step %0d", step));
+      seen_cycle = u_ring.last_byte_cycle + 1;
+      if (!status[SCLK_RESET] || status[COMMAND_ERROR] != error) begin
+        fail($sformatf("step %0d: STATUS %08x in reset, expected SCLK_RESET and COMMAND_ERROR %0d", step, status, error));
+      end
+      clear_sticky();
+
+      fork
+        begin
+          #(rise_ns - $realtime);
+          srst_n = 1'b1;
+          rise_cycle = u_ring.cycle;
+        end
+        if (judged) begin
+          access_after_event(OP_READ, capture_address(0, 0, 0), 32'h0, rise_ns, target, data, edge_number,
+                             $sformatf("capture read after srst_n, step %0d", step), offset < 0);
+        end else if (!next_walks[step].done) begin
+          probe_flag(next_walks[step], fall_ns, rise_ns, flag, edge_number, label);
+        end
+      join
+
+      if (judged) begin
+        if (edge_number != target) begin
+          fail($sformatf("step %0d: capture read at rclk edge %0d after srst_n, meant for edge %0d", step, edge_number,
+                         target));
+        end else if (offset < 0 && data != 32'h0) begin
+          fail($sformatf("step %0d: capture read %08x one edge before SCLK_RESET fell, expected 0", step, data));
+        end else if (offset >= 0 && data != capture_a[0][31:0]) begin
+          fail($sformatf("step %0d: capture read %08x after srst_n, expected %08x", step, data, capture_a[0][31:0]));
+        end
+        expect_status((offset < 0) ? 32'h0000_0800 : 32'h0, 32'h0000_0800,
+                      $sformatf("COMMAND_ERROR from a capture read at rclk edge %0d from the fall of SCLK_RESET, step %0d",
+                                offset, step));
+        flag_edge_reads += (offset == 0);
+      end else if (!next_walks[step].done) begin
+        next_walks[step].pulse_edges = int'(rise_cycle - fall_cycle);
+        next_walks[step].rise_edge = int'(seen_cycle - fall_cycle);
+        next_walks[step] = advance_walk(next_walks[step], flag, edge_number, label);
+        if (next_walks[step].done) begin
+          tally = judge_walk(tally, next_walks[step], label);
+        end
+      end
+      clear_sticky();
+    end
+  end
+  report_tally(tally, "srst_capture_read_next");
   if (flag_edge_reads == 0) begin
     fail("no capture read had its check byte taken at the edge where SCLK_RESET falls");
   end
-  $display("NOTE %0d of %0d capture reads after srst_n executed in the cycle in which SCLK_RESET fell", flag_edge_reads,
-           SRST_NEXT_STEPS);
+  $display("NOTE %0d of %0d capture reads after srst_n had their check byte taken at the edge at which SCLK_RESET fell",
+           flag_edge_reads, SRST_NEXT_STEPS);
 
   // 8 ns srst_n pulses, each between two rclk edges so that the ring never shows SCLK_RESET, swept
   // over a capture read from its request to the ring taking the acknowledge. The sclk side then
