@@ -198,17 +198,21 @@ task automatic test_resets();
   int          refused_reads = 0;
   bit          snap_seen [2] = '{1'b0, 1'b0};
   int          flag_edge_reads = 0;
-  int          late_reads = 0;
+  int          normal_reads = 0;
 
   // Replay slots, whole rclk cycles
   localparam real NEXT_SLOT_NS = 5200.0;
+  localparam int  SHORT_STEPS = 32;
+  localparam real SHORT_SLOT_NS = 1760.0;
 
   real         origin_ns;
   real         slots_ns;
   bit          last_pass;
+  bit          walking;
   bit          cut_errors [SRST_NEXT_STEPS];
   int          cut_latency [SRST_NEXT_STEPS];
   flag_walk_t  next_walks [SRST_NEXT_STEPS];
+  flag_walk_t  short_walks [SHORT_STEPS];
   walk_tally_t tally;
 
   begin_section("resets_setup");
@@ -550,32 +554,99 @@ task automatic test_resets();
   $display("NOTE %0d of %0d capture reads after srst_n had their check byte taken at the edge at which SCLK_RESET fell",
            flag_edge_reads, SRST_NEXT_STEPS);
 
-  // 8 ns srst_n pulses, each between two rclk edges so that the ring never shows SCLK_RESET, swept
-  // over a capture read from its request to the ring taking the acknowledge. The sclk side then
-  // reads the word again after the pulse, which can take the response to 9 rclk cycles.
+  // 8 ns srst_n pulses, each between two rclk edges, swept over a capture read from its request to
+  // the ring taking the acknowledge. Each pulse raises SCLK_RESET. Passes without the read walk
+  // STATUS over every pulse. The read returns the stored word only if its response starts at or
+  // before the edge at which the flag rises, which depends on rclk alone, and otherwise ends with
+  // ERROR, COMMAND_ERROR and data 0.
   begin_section("srst_capture_read_short");
-  u_ring.capture_read_longest = 9;
-  for (int step = 0; step < 32; step++) begin
+  origin_ns = $realtime;
+  for (int step = 0; step < SHORT_STEPS; step++) begin
+    short_walks[step] = new_walk(1'b0);
+  end
+  tally = new_tally();
+  walking = 1'b1;
+  while (walking) begin
+    walking = 1'b0;
+    begin_replay_pass(origin_ns, slots_ns);
+    for (int step = 0; step < SHORT_STEPS; step++) begin
+      real    edge_ns = slots_ns + step * SHORT_SLOT_NS;
+      real    fall_ns = edge_ns + 40.0 + 382.0 + 40.0 * (step / 8) + 4.0 * (step % 8);
+      real    rise_ns = fall_ns + 8.0;
+      longint fall_cycle;
+      longint rise_cycle;
+      bit     flag;
+      int     edge_number;
+      string  label = $sformatf("step %0d", step);
+
+      wait_until(edge_ns + 1.0, label);
+      fork
+        begin
+          #(fall_ns - $realtime);
+          srst_assert();
+          fall_cycle = u_ring.cycle;
+          #(rise_ns - $realtime);
+          srst_n = 1'b1;
+          rise_cycle = u_ring.cycle;
+        end
+        if (!short_walks[step].done) begin
+          probe_flag(short_walks[step], fall_ns, rise_ns, flag, edge_number, label);
+        end
+      join
+      if (!short_walks[step].done) begin
+        short_walks[step].pulse_edges = int'(rise_cycle - fall_cycle);
+        short_walks[step] = advance_walk(short_walks[step], flag, edge_number, label);
+        if (short_walks[step].done) begin
+          tally = judge_walk(tally, short_walks[step], label);
+        end
+        walking |= !short_walks[step].done;
+      end
+    end
+  end
+  report_tally(tally, "srst_capture_read_short");
+
+  for (int step = 0; step < SHORT_STEPS; step++) begin
+    longint fall_cycle;
+    longint check_cycle;
+    longint flag_cycle;
+    string  label = $sformatf("capture read met by a short srst_n pulse, step %0d", step);
     fork
-      u_ring.access(OP_READ, capture_address(0, 0, 0), 32'h0, data, error, $sformatf("capture read met by a short srst_n pulse, step %0d", step));
+      u_ring.access(OP_READ, capture_address(0, 0, 0), 32'h0, data, error, label);
       begin
         @(negedge rclk);
-        #(300.0 + 82.0 + 40.0 * (step / 8) + 4.0 * (step % 8));
+        #(382.0 + 40.0 * (step / 8) + 4.0 * (step % 8));
         srst_assert();
+        fall_cycle = u_ring.cycle;
         #(8.0);
         srst_n = 1'b1;
       end
     join
-    if (error) begin
-      fail($sformatf("capture read met by a short srst_n pulse, step %0d: ERROR in the response", step));
-    end else if (data != capture_a[0][31:0]) begin
-      fail($sformatf("capture read met by a short srst_n pulse, step %0d: %08x, expected %08x", step, data, capture_a[0][31:0]));
+    check_cycle = u_ring.last_byte_cycle + 1;
+    flag_cycle = fall_cycle + short_walks[step].rise_edge;
+    if (short_walks[step].rise_edge == EDGE_NONE) begin
+      fail($sformatf("%s: no edge at which SCLK_RESET rises to judge it by", label));
+    end else if (!error) begin
+      normal_reads++;
+      if (data != capture_a[0][31:0]) begin
+        fail($sformatf("%s: %08x, expected %08x", label, data, capture_a[0][31:0]));
+      end
+      if (u_ring.response_start > flag_cycle) begin
+        fail($sformatf("%s: response without ERROR from rclk edge %0d after the check byte, after SCLK_RESET rose at edge %0d",
+                       label, u_ring.response_start - check_cycle, flag_cycle - check_cycle));
+      end
+    end else if (data != 32'h0) begin
+      fail($sformatf("%s: %08x with ERROR, expected 0", label, data));
     end
-    late_reads += (u_ring.response_start - u_ring.last_byte_cycle > 7);
+    expect_status(error ? 32'h0000_0800 : 32'h0, 32'h0000_0802,
+                  $sformatf("%s: COMMAND_ERROR as the response's ERROR, SCLK_RESET fallen", label));
+    clear_sticky();
   end
-  u_ring.capture_read_longest = 7;
-  expect_status(32'h0, 32'h0000_0802, "no SCLK_RESET or COMMAND_ERROR after the short pulses");
-  $display("NOTE %0d of 32 capture reads met by a short srst_n pulse answered in 8 or 9 rclk cycles", late_reads);
+  if (normal_reads == 0 || normal_reads == SHORT_STEPS) begin
+    fail($sformatf("%0d of %0d capture reads met by a short srst_n pulse returned the stored word, so one outcome went untested",
+                   normal_reads, SHORT_STEPS));
+  end
+  $display("NOTE %0d of %0d capture reads met by a short srst_n pulse returned the stored word, the others ended with COMMAND_ERROR",
+           normal_reads, SHORT_STEPS);
 
   // The first snapshot after srst_n rises carries the cleared counts. It is in by the fourth rclk
   // edge after a pulse of four rclk cycles or more, and by the seventh after a shorter one.

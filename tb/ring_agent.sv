@@ -11,7 +11,7 @@ module ring_agent
 
   int     errors = 0;
   int     timeout_cycles = 600;
-  int     capture_read_longest = 7;  // 9 while srst_n pulses that the ring never sees meet capture reads
+  int     capture_read_longest = 7;  // latest capture read response, in rclk cycles after the check byte
   longint cycle = 0;
   longint last_byte_cycle = 0;   // cycle in which the last sent byte was on the pins
   longint response_start = 0;    // cycle in which the first byte of the last access's response was on the pins
