@@ -583,7 +583,7 @@ module creek_tb;
   `include "creek_tests.svh"
 
   // RUN
-  real watchdog_ns = 2.5e6;
+  real watchdog_ns = 5.0e6;
 
   initial begin
     void'($value$plusargs("test=%s", test));

@@ -196,7 +196,6 @@ task automatic test_resets();
   longint      start;
   logic [31:0] echo;
   int          refused_reads = 0;
-  bit          snap_seen [2] = '{1'b0, 1'b0};
   int          flag_edge_reads = 0;
   int          normal_reads = 0;
 
@@ -204,6 +203,8 @@ task automatic test_resets();
   localparam real NEXT_SLOT_NS = 5200.0;
   localparam int  SHORT_STEPS = 32;
   localparam real SHORT_SLOT_NS = 1760.0;
+  localparam int  SNAP_STEPS = 16;
+  localparam real SNAP_SLOT_NS = 6000.0;
 
   real         origin_ns;
   real         slots_ns;
@@ -213,6 +214,7 @@ task automatic test_resets();
   int          cut_latency [SRST_NEXT_STEPS];
   flag_walk_t  next_walks [SRST_NEXT_STEPS];
   flag_walk_t  short_walks [SHORT_STEPS];
+  flag_walk_t  snap_walks [SNAP_STEPS];
   walk_tally_t tally;
 
   begin_section("resets_setup");
@@ -648,46 +650,79 @@ task automatic test_resets();
   $display("NOTE %0d of %0d capture reads met by a short srst_n pulse returned the stored word, the others ended with COMMAND_ERROR",
            normal_reads, SHORT_STEPS);
 
-  // The first snapshot after srst_n rises carries the cleared counts. It is in by the fourth rclk
-  // edge after a pulse of four rclk cycles or more, and by the seventh after a shorter one.
+  // The first snapshot with the cleared counts is in by the fourth rclk edge after SCLK_RESET
+  // falls. Every pass repeats one wedge and one srst_n pulse per slot and walks STATUS over the
+  // pulse. The last pass reads COUNT_POS with its check byte at that fourth edge.
   begin_section("srst_first_snapshot");
-  for (int step = 0; step < 16; step++) begin
-    real    release_ns;
-    real    pulse_ns = SNAP_PULSE_NS[step % 4];
-    bit     long_pulse = pulse_ns >= 4 * RCLK_PERIOD_NS;
-    int     target = long_pulse ? 3 + (step / 4) % 2 : 7;
-    int     edge_number;
-    string  label = $sformatf("COUNT_POS after a %0.0f ns srst_n pulse, step %0d", pulse_ns, step);
-    sclk_cycles(16);
-    servo_on = 1'b1;
-    send_wedge(3);
-    drain();
-    rclk_cycles(12);
-    u_ring.read_expect(ADDR_COUNT_POS, 32'(u_board.valid_count), 32'h0000_FFFF, {label, ", before the pulse"});
-    @(negedge rclk);
-    release_ns = $realtime + 400.0 + 1.5 + (7 * step) % 36;
-    fork
-      begin
-        #(release_ns - pulse_ns - $realtime);
-        srst_assert();
-        #(pulse_ns);
-        srst_n = 1'b1;
-      end
-      access_after_event(OP_READ, ADDR_COUNT_POS, 32'h0, release_ns, target, data, edge_number, label);
-    join
-    if (edge_number >= (long_pulse ? 4 : 7)) begin
-      snap_seen[long_pulse] = 1'b1;
-      if (data[15:0] != 16'd0) begin
-        fail($sformatf("%s: %0d with the check byte at rclk edge %0d after the release, expected the cleared 0", label,
-                       data[15:0], edge_number));
-      end
+  origin_ns = $realtime;
+  for (int step = 0; step < SNAP_STEPS; step++) begin
+    snap_walks[step] = new_walk(1'b0);
+  end
+  tally = new_tally();
+  last_pass = 1'b0;
+  for (int pass = 0; !last_pass; pass++) begin
+    last_pass = 1'b1;
+    for (int step = 0; step < SNAP_STEPS; step++) begin
+      last_pass &= snap_walks[step].done;
     end
-    wait_status(SCLK_RESET, 1'b0, "SCLK_RESET after the pulse");
-    clear_sticky();
+    begin_replay_pass(origin_ns, slots_ns);
+    for (int step = 0; step < SNAP_STEPS; step++) begin
+      real    pulse_ns = SNAP_PULSE_NS[step % 4];
+      real    fall_ns;
+      real    rise_ns;
+      int     target = snap_walks[step].fall_edge + 4;
+      bit     judged = last_pass && snap_walks[step].fall_edge != EDGE_NONE;
+      longint fall_cycle;
+      longint rise_cycle;
+      bit     flag;
+      int     edge_number;
+      string  label = $sformatf("COUNT_POS after a %0.0f ns srst_n pulse, step %0d", pulse_ns, step);
+      string  walk_label = $sformatf("%0.0f ns srst_n pulse, step %0d", pulse_ns, step);
+
+      wait_until(slots_ns + step * SNAP_SLOT_NS + 1.0, label);
+      sclk_cycles(16);
+      servo_on = 1'b1;
+      send_wedge(3);
+      drain();
+      rclk_cycles(12);
+      u_ring.read_expect(ADDR_COUNT_POS, 32'(u_board.valid_count), 32'h0000_FFFF, {label, ", before the pulse"});
+      @(negedge rclk);
+      rise_ns = $realtime + 600.0 + 1.5 + (7 * step) % 36;
+      fall_ns = rise_ns - pulse_ns;
+      fork
+        begin
+          #(fall_ns - $realtime);
+          srst_assert();
+          fall_cycle = u_ring.cycle;
+          #(rise_ns - $realtime);
+          srst_n = 1'b1;
+          rise_cycle = u_ring.cycle;
+        end
+        if (judged) begin
+          access_after_event(OP_READ, ADDR_COUNT_POS, 32'h0, rise_ns, target, data, edge_number, label);
+        end else if (!snap_walks[step].done) begin
+          probe_flag(snap_walks[step], fall_ns, rise_ns, flag, edge_number, walk_label);
+        end
+      join
+      if (judged) begin
+        if (edge_number != target) begin
+          fail($sformatf("%s: read at rclk edge %0d after srst_n rose, meant for edge %0d", label, edge_number, target));
+        end else if (data[15:0] != 16'd0) begin
+          fail($sformatf("%s: %0d with the check byte at rclk edge %0d after srst_n rose, the fourth after SCLK_RESET fell, expected the cleared 0",
+                         label, data[15:0], edge_number));
+        end
+      end else if (!snap_walks[step].done) begin
+        snap_walks[step].pulse_edges = int'(rise_cycle - fall_cycle);
+        snap_walks[step] = advance_walk(snap_walks[step], flag, edge_number, walk_label);
+        if (snap_walks[step].done) begin
+          tally = judge_walk(tally, snap_walks[step], walk_label);
+        end
+      end
+      wait_status(SCLK_RESET, 1'b0, "SCLK_RESET after the pulse");
+      clear_sticky();
+    end
   end
-  if (!snap_seen[0] || !snap_seen[1]) begin
-    fail("srst_n pulses: no COUNT_POS read at the bound for a short or a long pulse");
-  end
+  report_tally(tally, "srst_first_snapshot");
 
   // The sclk side leaves reset at the second edge after srst_n rises (at once with scan_mode
   // set), the synchronized enable is high two edges later in cycle k, and a rise at k + 4 is
