@@ -219,9 +219,26 @@ task automatic test_resets();
   longint      start;
   logic [31:0] echo;
   int          refused_reads = 0;
-  bit          snap_seen [2] = '{1'b0, 1'b0};
   int          flag_edge_reads = 0;
-  int          late_reads = 0;
+  int          normal_reads = 0;
+
+  // Replay slots, whole rclk cycles
+  localparam real NEXT_SLOT_NS = 5200.0;
+  localparam int  SHORT_STEPS = 32;
+  localparam real SHORT_SLOT_NS = 1760.0;
+  localparam int  SNAP_STEPS = 16;
+  localparam real SNAP_SLOT_NS = 6000.0;
+
+  real         origin_ns;
+  real         slots_ns;
+  bit          last_pass;
+  bit          walking;
+  bit          cut_errors [SRST_NEXT_STEPS];
+  int          cut_latency [SRST_NEXT_STEPS];
+  flag_walk_t  next_walks [SRST_NEXT_STEPS];
+  flag_walk_t  short_walks [SHORT_STEPS];
+  flag_walk_t  snap_walks [SNAP_STEPS];
+  walk_tally_t tally;
 
   begin_section("resets_setup");
   configure("separations");
@@ -450,115 +467,285 @@ task automatic test_resets();
   u_ring.read_expect(capture_address(0, 0, 0), capture_a[0][31:0], '1, "capture read in the first cycle after srst_n");
   expect_status(32'h0, 32'h0000_0800, "no COMMAND_ERROR after release");
 
-  // srst_n falls while a capture read is acknowledged or just answered, and stays low until the
-  // ring shows SCLK_RESET. The next capture read has its check byte taken at the rclk edge where
-  // the flag falls or one of the two after it, and answers within the usual time.
+  // srst_n falls while a capture read is acknowledged or just answered, and stays low for about 55
+  // rclk cycles. The cut read returns the stored word, or ERROR and data 0 with COMMAND_ERROR. Every
+  // pass repeats the same pulses and reads STATUS one rclk edge further after srst_n rises, until
+  // SCLK_RESET reads 0. The last pass places a capture read with its check byte one edge before the
+  // edge at which the flag falls, where it ends with COMMAND_ERROR, or at that edge or one or two
+  // after it, where it answers normally within the usual time.
   begin_section("srst_capture_read_next");
+  origin_ns = $realtime;
   for (int step = 0; step < SRST_NEXT_STEPS; step++) begin
-    real release_ns;
-    int  edge_number;
-    fork
-      u_ring.access(OP_READ, capture_address(0, 0, 0), 32'h0, data, error, $sformatf("capture read cut by srst_n, step %0d", step));
-      begin
-        @(negedge rclk);
-        #(410.0 + 5.0 * step);
-        srst_assert();
-      end
-    join
-    if (!error && data != capture_a[0][31:0]) begin
-      fail($sformatf("step %0d: capture read %08x as srst_n fell, expected %08x", step, data, capture_a[0][31:0]));
-    end
-    rclk_cycles(4);
-    release_ns = $realtime + 400.0 + 1.5 + (7 * step) % 36;
-    fork
-      begin
-        #(release_ns - $realtime);
-        srst_n = 1'b1;
-      end
-      access_after_event(OP_READ, capture_address(0, 0, 0), 32'h0, release_ns, 2 + step % 3, data, edge_number,
-                       $sformatf("capture read after srst_n, step %0d", step));
-    join
-    if (data != capture_a[0][31:0]) begin
-      fail($sformatf("step %0d: capture read %08x after srst_n, expected %08x", step, data, capture_a[0][31:0]));
-    end
-    if (edge_number == 2) begin
-      flag_edge_reads++;
-    end
-    clear_sticky();
+    next_walks[step] = new_walk(1'b1);
   end
+  tally = new_tally();
+  last_pass = 1'b0;
+  for (int pass = 0; !last_pass; pass++) begin
+    last_pass = 1'b1;
+    for (int step = 0; step < SRST_NEXT_STEPS; step++) begin
+      last_pass &= next_walks[step].done;
+    end
+    begin_replay_pass(origin_ns, slots_ns);
+    for (int step = 0; step < SRST_NEXT_STEPS; step++) begin
+      real         edge_ns = slots_ns + step * NEXT_SLOT_NS;
+      real         fall_ns = edge_ns + 40.0 + 410.0 + 5.0 * step;
+      real         rise_ns = edge_ns + 40.0 + 2640.0 + 1.5 + (7 * step) % 36;
+      int          offset = step % 4 - 1;
+      int          target = next_walks[step].fall_edge + offset;
+      bit          judged = last_pass && next_walks[step].fall_edge != EDGE_NONE;
+      longint      fall_cycle;
+      longint      rise_cycle;
+      longint      seen_cycle;
+      logic [31:0] status;
+      bit          flag;
+      int          edge_number;
+      int          latency;
+      string       label = $sformatf("step %0d", step);
+
+      wait_until(edge_ns + 1.0, label);
+      fork
+        u_ring.access(OP_READ, capture_address(0, 0, 0), 32'h0, data, error, $sformatf("capture read cut by srst_n, step %0d", step));
+        begin
+          #(fall_ns - $realtime);
+          srst_assert();
+          fall_cycle = u_ring.cycle;
+        end
+      join
+      if (error && data != 32'h0) begin
+        fail($sformatf("step %0d: capture read %08x with ERROR as srst_n fell, expected 0", step, data));
+      end else if (!error && data != capture_a[0][31:0]) begin
+        fail($sformatf("step %0d: capture read %08x as srst_n fell, expected %08x", step, data, capture_a[0][31:0]));
+      end
+
+      // The cut read is timed by both clocks, so it must answer alike in every pass.
+      latency = int'(u_ring.response_start - u_ring.last_byte_cycle);
+      if (pass == 0) begin
+        cut_errors[step] = error;
+        cut_latency[step] = latency;
+      end else if (error != cut_errors[step] || latency != cut_latency[step]) begin
+        fail($sformatf("step %0d: the cut capture read gave ERROR %0d after %0d rclk cycles, and %0d after %0d in the first pass",
+                       step, error, latency, cut_errors[step], cut_latency[step]));
+      end
+
+      u_ring.read(ADDR_STATUS, status, 1'b0, $sformatf("STATUS in reset, step %0d", step));
+      seen_cycle = u_ring.last_byte_cycle + 1;
+      if (!status[SCLK_RESET] || status[COMMAND_ERROR] != error) begin
+        fail($sformatf("step %0d: STATUS %08x in reset, expected SCLK_RESET and COMMAND_ERROR %0d", step, status, error));
+      end
+      clear_sticky();
+
+      fork
+        begin
+          #(rise_ns - $realtime);
+          srst_n = 1'b1;
+          rise_cycle = u_ring.cycle;
+        end
+        if (judged) begin
+          access_after_event(OP_READ, capture_address(0, 0, 0), 32'h0, rise_ns, target, data, edge_number,
+                             $sformatf("capture read after srst_n, step %0d", step), offset < 0);
+        end else if (!next_walks[step].done) begin
+          probe_flag(next_walks[step], fall_ns, rise_ns, flag, edge_number, label);
+        end
+      join
+
+      if (judged) begin
+        if (edge_number != target) begin
+          fail($sformatf("step %0d: capture read at rclk edge %0d after srst_n, meant for edge %0d", step, edge_number,
+                         target));
+        end else if (offset < 0 && data != 32'h0) begin
+          fail($sformatf("step %0d: capture read %08x one edge before SCLK_RESET fell, expected 0", step, data));
+        end else if (offset >= 0 && data != capture_a[0][31:0]) begin
+          fail($sformatf("step %0d: capture read %08x after srst_n, expected %08x", step, data, capture_a[0][31:0]));
+        end
+        expect_status((offset < 0) ? 32'h0000_0800 : 32'h0, 32'h0000_0800,
+                      $sformatf("COMMAND_ERROR from a capture read at rclk edge %0d from the fall of SCLK_RESET, step %0d",
+                                offset, step));
+        flag_edge_reads += (offset == 0);
+      end else if (!next_walks[step].done) begin
+        next_walks[step].pulse_edges = int'(rise_cycle - fall_cycle);
+        next_walks[step].rise_edge = int'(seen_cycle - fall_cycle);
+        next_walks[step] = advance_walk(next_walks[step], flag, edge_number, label);
+        if (next_walks[step].done) begin
+          tally = judge_walk(tally, next_walks[step], label);
+        end
+      end
+      clear_sticky();
+    end
+  end
+  report_tally(tally, "srst_capture_read_next");
   if (flag_edge_reads == 0) begin
     fail("no capture read had its check byte taken at the edge where SCLK_RESET falls");
   end
-  $display("NOTE %0d of %0d capture reads after srst_n executed in the cycle in which SCLK_RESET fell", flag_edge_reads,
-           SRST_NEXT_STEPS);
+  $display("NOTE %0d of %0d capture reads after srst_n had their check byte taken at the edge at which SCLK_RESET fell",
+           flag_edge_reads, SRST_NEXT_STEPS);
 
-  // 8 ns srst_n pulses, each between two rclk edges so that the ring never shows SCLK_RESET, swept
-  // over a capture read from its request to the ring taking the acknowledge. The sclk side then
-  // reads the word again after the pulse, which can take the response to 9 rclk cycles.
+  // 8 ns srst_n pulses, each between two rclk edges, swept over a capture read from its request to
+  // the ring taking the acknowledge. Each pulse raises SCLK_RESET. Passes without the read walk
+  // STATUS over every pulse. The read returns the stored word only if its response starts at or
+  // before the edge at which the flag rises, which depends on rclk alone, and otherwise ends with
+  // ERROR, COMMAND_ERROR and data 0.
   begin_section("srst_capture_read_short");
-  u_ring.capture_read_longest = 9;
-  for (int step = 0; step < 32; step++) begin
+  origin_ns = $realtime;
+  for (int step = 0; step < SHORT_STEPS; step++) begin
+    short_walks[step] = new_walk(1'b0);
+  end
+  tally = new_tally();
+  walking = 1'b1;
+  while (walking) begin
+    walking = 1'b0;
+    begin_replay_pass(origin_ns, slots_ns);
+    for (int step = 0; step < SHORT_STEPS; step++) begin
+      real    edge_ns = slots_ns + step * SHORT_SLOT_NS;
+      real    fall_ns = edge_ns + 40.0 + 382.0 + 40.0 * (step / 8) + 4.0 * (step % 8);
+      real    rise_ns = fall_ns + 8.0;
+      longint fall_cycle;
+      longint rise_cycle;
+      bit     flag;
+      int     edge_number;
+      string  label = $sformatf("step %0d", step);
+
+      wait_until(edge_ns + 1.0, label);
+      fork
+        begin
+          #(fall_ns - $realtime);
+          srst_assert();
+          fall_cycle = u_ring.cycle;
+          #(rise_ns - $realtime);
+          srst_n = 1'b1;
+          rise_cycle = u_ring.cycle;
+        end
+        if (!short_walks[step].done) begin
+          probe_flag(short_walks[step], fall_ns, rise_ns, flag, edge_number, label);
+        end
+      join
+      if (!short_walks[step].done) begin
+        short_walks[step].pulse_edges = int'(rise_cycle - fall_cycle);
+        short_walks[step] = advance_walk(short_walks[step], flag, edge_number, label);
+        if (short_walks[step].done) begin
+          tally = judge_walk(tally, short_walks[step], label);
+        end
+        walking |= !short_walks[step].done;
+      end
+    end
+  end
+  report_tally(tally, "srst_capture_read_short");
+
+  for (int step = 0; step < SHORT_STEPS; step++) begin
+    longint fall_cycle;
+    longint check_cycle;
+    longint flag_cycle;
+    string  label = $sformatf("capture read met by a short srst_n pulse, step %0d", step);
     fork
-      u_ring.access(OP_READ, capture_address(0, 0, 0), 32'h0, data, error, $sformatf("capture read met by a short srst_n pulse, step %0d", step));
+      u_ring.access(OP_READ, capture_address(0, 0, 0), 32'h0, data, error, label);
       begin
         @(negedge rclk);
-        #(300.0 + 82.0 + 40.0 * (step / 8) + 4.0 * (step % 8));
+        #(382.0 + 40.0 * (step / 8) + 4.0 * (step % 8));
         srst_assert();
+        fall_cycle = u_ring.cycle;
         #(8.0);
         srst_n = 1'b1;
       end
     join
-    if (error) begin
-      fail($sformatf("capture read met by a short srst_n pulse, step %0d: ERROR in the response", step));
-    end else if (data != capture_a[0][31:0]) begin
-      fail($sformatf("capture read met by a short srst_n pulse, step %0d: %08x, expected %08x", step, data, capture_a[0][31:0]));
-    end
-    late_reads += (u_ring.response_start - u_ring.last_byte_cycle > 7);
-  end
-  u_ring.capture_read_longest = 7;
-  expect_status(32'h0, 32'h0000_0802, "no SCLK_RESET or COMMAND_ERROR after the short pulses");
-  $display("NOTE %0d of 32 capture reads met by a short srst_n pulse answered in 8 or 9 rclk cycles", late_reads);
-
-  // The first snapshot after srst_n rises carries the cleared counts. It is in by the fourth rclk
-  // edge after a pulse of four rclk cycles or more, and by the seventh after a shorter one.
-  begin_section("srst_first_snapshot");
-  for (int step = 0; step < 16; step++) begin
-    real    release_ns;
-    real    pulse_ns = SNAP_PULSE_NS[step % 4];
-    bit     long_pulse = pulse_ns >= 4 * RCLK_PERIOD_NS;
-    int     target = long_pulse ? 3 + (step / 4) % 2 : 7;
-    int     edge_number;
-    string  label = $sformatf("COUNT_POS after a %0.0f ns srst_n pulse, step %0d", pulse_ns, step);
-    sclk_cycles(16);
-    servo_on = 1'b1;
-    send_wedge(3);
-    drain();
-    rclk_cycles(12);
-    u_ring.read_expect(ADDR_COUNT_POS, 32'(u_board.valid_count), 32'h0000_FFFF, {label, ", before the pulse"});
-    @(negedge rclk);
-    release_ns = $realtime + 400.0 + 1.5 + (7 * step) % 36;
-    fork
-      begin
-        #(release_ns - pulse_ns - $realtime);
-        srst_assert();
-        #(pulse_ns);
-        srst_n = 1'b1;
+    check_cycle = u_ring.last_byte_cycle + 1;
+    flag_cycle = fall_cycle + short_walks[step].rise_edge;
+    if (short_walks[step].rise_edge == EDGE_NONE) begin
+      fail($sformatf("%s: no edge at which SCLK_RESET rises to judge it by", label));
+    end else if (!error) begin
+      normal_reads++;
+      if (data != capture_a[0][31:0]) begin
+        fail($sformatf("%s: %08x, expected %08x", label, data, capture_a[0][31:0]));
       end
-      access_after_event(OP_READ, ADDR_COUNT_POS, 32'h0, release_ns, target, data, edge_number, label);
-    join
-    if (edge_number >= (long_pulse ? 4 : 7)) begin
-      snap_seen[long_pulse] = 1'b1;
-      if (data[15:0] != 16'd0) begin
-        fail($sformatf("%s: %0d with the check byte at rclk edge %0d after the release, expected the cleared 0", label,
-                       data[15:0], edge_number));
+      if (u_ring.response_start > flag_cycle) begin
+        fail($sformatf("%s: response without ERROR from rclk edge %0d after the check byte, after SCLK_RESET rose at edge %0d",
+                       label, u_ring.response_start - check_cycle, flag_cycle - check_cycle));
       end
+    end else if (data != 32'h0) begin
+      fail($sformatf("%s: %08x with ERROR, expected 0", label, data));
     end
-    wait_status(SCLK_RESET, 1'b0, "SCLK_RESET after the pulse");
+    expect_status(error ? 32'h0000_0800 : 32'h0, 32'h0000_0802,
+                  $sformatf("%s: COMMAND_ERROR as the response's ERROR, SCLK_RESET fallen", label));
     clear_sticky();
   end
-  if (!snap_seen[0] || !snap_seen[1]) begin
-    fail("srst_n pulses: no COUNT_POS read at the bound for a short or a long pulse");
+  if (normal_reads == 0 || normal_reads == SHORT_STEPS) begin
+    fail($sformatf("%0d of %0d capture reads met by a short srst_n pulse returned the stored word, so one outcome went untested",
+                   normal_reads, SHORT_STEPS));
   end
+  $display("NOTE %0d of %0d capture reads met by a short srst_n pulse returned the stored word, the others ended with COMMAND_ERROR",
+           normal_reads, SHORT_STEPS);
+
+  // The first snapshot with the cleared counts is in by the fourth rclk edge after SCLK_RESET
+  // falls. Every pass repeats one wedge and one srst_n pulse per slot and walks STATUS over the
+  // pulse. The last pass reads COUNT_POS with its check byte at that fourth edge.
+  begin_section("srst_first_snapshot");
+  origin_ns = $realtime;
+  for (int step = 0; step < SNAP_STEPS; step++) begin
+    snap_walks[step] = new_walk(1'b0);
+  end
+  tally = new_tally();
+  last_pass = 1'b0;
+  for (int pass = 0; !last_pass; pass++) begin
+    last_pass = 1'b1;
+    for (int step = 0; step < SNAP_STEPS; step++) begin
+      last_pass &= snap_walks[step].done;
+    end
+    begin_replay_pass(origin_ns, slots_ns);
+    for (int step = 0; step < SNAP_STEPS; step++) begin
+      real    pulse_ns = SNAP_PULSE_NS[step % 4];
+      real    fall_ns;
+      real    rise_ns;
+      int     target = snap_walks[step].fall_edge + 4;
+      bit     judged = last_pass && snap_walks[step].fall_edge != EDGE_NONE;
+      longint fall_cycle;
+      longint rise_cycle;
+      bit     flag;
+      int     edge_number;
+      string  label = $sformatf("COUNT_POS after a %0.0f ns srst_n pulse, step %0d", pulse_ns, step);
+      string  walk_label = $sformatf("%0.0f ns srst_n pulse, step %0d", pulse_ns, step);
+
+      wait_until(slots_ns + step * SNAP_SLOT_NS + 1.0, label);
+      sclk_cycles(16);
+      servo_on = 1'b1;
+      send_wedge(3);
+      drain();
+      rclk_cycles(12);
+      u_ring.read_expect(ADDR_COUNT_POS, 32'(u_board.valid_count), 32'h0000_FFFF, {label, ", before the pulse"});
+      @(negedge rclk);
+      rise_ns = $realtime + 600.0 + 1.5 + (7 * step) % 36;
+      fall_ns = rise_ns - pulse_ns;
+      fork
+        begin
+          #(fall_ns - $realtime);
+          srst_assert();
+          fall_cycle = u_ring.cycle;
+          #(rise_ns - $realtime);
+          srst_n = 1'b1;
+          rise_cycle = u_ring.cycle;
+        end
+        if (judged) begin
+          access_after_event(OP_READ, ADDR_COUNT_POS, 32'h0, rise_ns, target, data, edge_number, label);
+        end else if (!snap_walks[step].done) begin
+          probe_flag(snap_walks[step], fall_ns, rise_ns, flag, edge_number, walk_label);
+        end
+      join
+      if (judged) begin
+        if (edge_number != target) begin
+          fail($sformatf("%s: read at rclk edge %0d after srst_n rose, meant for edge %0d", label, edge_number, target));
+        end else if (data[15:0] != 16'd0) begin
+          fail($sformatf("%s: %0d with the check byte at rclk edge %0d after srst_n rose, the fourth after SCLK_RESET fell, expected the cleared 0",
+                         label, data[15:0], edge_number));
+        end
+      end else if (!snap_walks[step].done) begin
+        snap_walks[step].pulse_edges = int'(rise_cycle - fall_cycle);
+        snap_walks[step] = advance_walk(snap_walks[step], flag, edge_number, walk_label);
+        if (snap_walks[step].done) begin
+          tally = judge_walk(tally, snap_walks[step], walk_label);
+        end
+      end
+      wait_status(SCLK_RESET, 1'b0, "SCLK_RESET after the pulse");
+      clear_sticky();
+    end
+  end
+  report_tally(tally, "srst_first_snapshot");
 
   // The sclk side leaves reset at the second edge after srst_n rises (at once with scan_mode
   // set), the synchronized enable is high two edges later in cycle k, and a rise at k + 4 is
