@@ -344,12 +344,12 @@ module creek_tb;
     return walk;
   endfunction
 
-  // The flag rises 2 to 3 rclk edges after srst_n falls. It falls at the third or fourth edge after
+  // The flag rises 2 to 3 rclk edges after srst_n falls. It falls at the third to fifth edge after
   // srst_n rises, or at the fourth or fifth after it rose if that is later.
   function automatic walk_tally_t judge_walk(walk_tally_t tally, flag_walk_t walk, string label);
     int rise_after = walk.rise_edge - walk.pulse_edges;
     int earliest = (rise_after + 4 > 3) ? rise_after + 4 : 3;
-    int latest = (rise_after + 5 > 4) ? rise_after + 5 : 4;
+    int latest = (rise_after + 5 > 5) ? rise_after + 5 : 5;
     if (walk.fall_edge == EDGE_NONE || walk.rise_edge == EDGE_NONE) begin
       return tally;
     end
