@@ -250,7 +250,8 @@ run                           sections
 ``test=fraction``             ``dr5_fraction``
 ``test=gating +gate_bins``    ``gating_gap_sweep``, ``dr4_valid_pulse``,
                               ``gating_short_wake``, ``gating_capture_reads``,
-                              ``gating_state_hold``
+                              ``gating_state_hold``,
+                              ``gating_capture_read_wake``
 ``test=resets``               ``resets_setup``, ``srst_wedge_open``,
                               ``srst_first_cycle``, ``srst_ring_busy``,
                               ``rrst_wedge_open``, ``rrst_first_cycle``,
@@ -261,15 +262,21 @@ run                           sections
                               ``ring_overrun``, ``ring_sticky_clear``
 ``test=capture``              ``capture_words``, ``dr2_capture_wake``,
                               ``dr2_capture_read_sweep``, ``capture_full``,
-                              ``capture_rearm``
+                              ``capture_rearm``, ``capture_busy_done_pairs``
 ``test=review``               ``dr3_zone_change_alternate``, ``dr8_short_gate``,
                               ``r2_4_commands_idle``, ``dr7_quick_reenable``,
                               ``commands_in_wedge``, ``r2_2_rrst_during_copy``,
                               ``scan_gates_open``
+``test=handshakes``           ``srst_arm_acts_once``, ``srst_clear_acts_once``,
+                              ``srst_refused_arm_no_effect``,
+                              ``srst_one_edge_arm_error_or_once``,
+                              ``srst_command_not_left_pending``,
+                              ``srst_counter_window``,
+                              ``rrst_capture_read_address``
 ============================  ==================================================
 
-All nine runs pass at ``CORDIC_ITERATIONS`` = 10, and the largest latency
-measured is E + 21 (run 003, CI). In ``dr6_srst_sweep`` 74 of the 100 capture reads end with
+All ten runs pass at ``CORDIC_ITERATIONS`` = 10, and the largest latency
+measured is E + 21 (run 003, CI). In ``dr6_srst_sweep`` 77 of the 100 capture reads end with
 ``COMMAND_ERROR`` and the rest return the stored word. In
 ``r2_2_rrst_during_copy`` 4 of the 24 wedges started around the ring reset
 return a position, and each of them matches the model. The case sets for N = 11 to 14
