@@ -49,6 +49,7 @@ is the placed standard-cell area without the macros.
    "031 (trial, empty folder, releases 1.2 and 1.2.1)", "GDS of both, whole sign-off (SIGNOFF FAIL for both on one SRAM input slew)", "+0.294 / +0.983 extracted (ECO +0.297)", "0 / 0", "+0.020 fast", "0 (global route)", "0 (router and sign-off)", "525,305"
    "031e (run 031 from the electrical round)", "GDS, sign-off groups electrical, slack, clocks, routing, antenna, placement pass", "+0.293 extracted", "0", "+0.020 fast", "not rerun", "0 (router and sign-off)", "525,400 (report: 5.2536e5)"
    "033 (trial, run 031 from the place stage)", "GDS of release 1.2, sign-off groups electrical, slack, clocks, routing, antenna, placement pass", "+0.276 extracted", "0", "+0.071", "0 (global route)", "0 (router and sign-off)", "526,700 (report: 5.2671e5)"
+   "034 (repaired RTL, empty folder on c825cce, signed off on 2c72fba)", "GDS of the base and ECO databases, SIGNOFF PASS for both", "+0.064 / +1.374 extracted (base)", "0 / 0", "+0.073 fast", "0 (global route)", "0 (router and sign-off)", "523,754"
    "032a (capture channel and ring node buffers, 4 threads)", "last ECO round", "+0.280 / +1.132 (flow's extraction); +0.144 at global route, +0.284 after detailed route", "0 / 0", "+0.057 fast", "0 (global route)", "0 (router)", "519,301"
    "032b (channel nets and ring node buffers, 4 threads)", "last ECO round, electrical check of sign-off", "+0.295 / +1.142 (flow's extraction); +0.212 at global route, +0.270 after detailed route", "0 / 0", "+0.052 fast", "0 (global route)", "0 (router)", "520,994"
 
@@ -58,8 +59,9 @@ routing, run 005 in Routable floorplan, runs 007 to 009 in First routed
 layout, runs 010 to 012 in Closure fixes, runs 013 to 015 in Closure runs, runs 016 to 019 in Closing run, trials 020a to 020d and run 021 in Closing run, second part, runs 022, 026 and 027 in ECO trial for release 1.1, run 023 in Rebuild of
 release 1.0, runs 024 to 025 in Repeatable closing run, and trial 028 and run 029 in
 Closing run of releases 1.0.1 and 1.1, trial 030, run 031, run 031e and trial
-033 in Trials of releases 1.2 and 1.2.1, and trials 032a and 032b in Channel nets
-and ring node buffers, all in this folder. From run 007 on, timing at global route is with
+033 in Trials of releases 1.2 and 1.2.1, trials 032a and 032b in Channel nets
+and ring node buffers, and run 034 in Repair of the sclk reset handshakes and
+two crossings, all in this folder. From run 007 on, timing at global route is with
 the global routes' parasitics and a propagated tree, and timing after routing
 is extracted at the sign-off corners. The testbench's
 mutant and coverage runs are in Mutants and coverage.

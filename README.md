@@ -9,85 +9,91 @@ wedge with a consistency flag. It is built flat in IHP SG13G2 at 117.5 MHz
 (sclk, 8.51 ns) with seven SRAM macros, four gated regional branches of sclk
 and an asynchronous 25 MHz ring clock (rclk) for its control registers.
 
-![Routed layout of release 1.1, run 029](runs/029_release_1_1.png)
+![Routed layout of the repaired design, run 034](runs/034_repaired.png)
 
-The picture is release 1.1's final database of run 029 with its fill. Macros:
-two table pairs along the north edge, the alignment buffer in the south-west
-corner and the capture pair stacked on the south edge, both with their pins
-facing north. The ring node fills the north-east corner under the ring pins,
-and the empty south-east strip is the keep-out beyond the sclk trunk's reach,
-crossed only by the wires to the east pins.
+The picture is the base final database of run 034 with its fill, and the red
+squares are the 33 spare-cell clusters. Macros: two table pairs along the
+north edge, the alignment buffer in the south-west corner and the capture
+pair stacked on the south edge, both with their pins facing north. The ring
+node fills the north-east corner under the ring pins, and the empty
+south-east strip is the keep-out beyond the sclk trunk's reach, crossed only
+by the wires to the east pins.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit c6ea891. Later RTL changes need a reason from a
-report, a review or a failing test. At freeze the synthesized standard-cell
-area is 407,800 um2 (387,836 um2 without buffers), 425,139 um2 after scan
-replacement, and the seven macros take 885,228 um2. The outline that 52%
-utilization at 1.6:1 gives is a core of 2,015.04 x 1,262.52 um inside a die
-of 2,035.20 x 1,285.20 um (2,615,639 um2), derived in doc/plan.rst and fixed
-as numbers in the flow's settings.
+The RTL was frozen at commit c6ea891. Later RTL changes need a reason from a
+report, a review or a failing test. The one since is the repair of the sclk
+reset handshakes, the capture read address and the capture status pair at
+commit 9970887 (run record Repair of the sclk reset handshakes and two
+crossings). At freeze the synthesized standard-cell area was 407,800 um2
+(387,836 um2 without buffers), 425,139 um2 after scan replacement, and the
+seven macros take 885,228 um2. The outline that 52% utilization at 1.6:1
+gives is a core of 2,015.04 x 1,262.52 um inside a die of 2,035.20 x
+1,285.20 um (2,615,639 um2), derived in doc/plan.rst and fixed as numbers in
+the flow's settings.
 
-Size: the specification plans about 31,000 cells. Synthesis gives 31,690
-cells without buffers at freeze, and sign-off counts 31,688 cells, buffers and
-ties aside (run 021). The locked limits carry `cells = 62000`, a ceiling at
-twice the planned size, because synthesis settings alone move the count by up
-to half.
+Size: the specification plans about 31,000 cells. Sign-off counts 31,804
+cells, buffers and ties aside, for the repaired design (run 034; 31,688 at
+freeze, run 021). The locked limits carry `cells = 62000`, a ceiling at
+twice the planned size, because synthesis settings alone move the count by
+up to half.
 
 ## Targets and results
 
-The figures below come from run 029, one `make signoff THREADS=8` on commit
-6aff125 from a clean checkout and an empty build folder, with nothing else
-on the machine (run record Closing run of releases 1.0.1 and 1.1). It built
-the base flow to GDS, then release 1.1's functional ECO on the base's final
-database, and signed off both:
+The figures below come from run 034 (run record Repair of the sclk reset
+handshakes and two crossings). It started from a clean checkout of commit
+c825cce with an empty build folder and built the repaired RTL through the
+base flow to GDS, with the spare clusters. It was continued in the same
+folder on commit 2c72fba, which adds the antenna_fix stage, the metal-only
+patch's fixes and the testbench's alignment: every base stage up to the last
+ECO round was kept by content, antenna_fix passed the database through, and
+`make signoff THREADS=8` of 2c72fba made release 1.1's change on the base's
+final database by rewiring spares and signed off both. The base database
+has release 1.0.1's function and the ECO database release 1.1's, both with
+the repair:
 
-    run 029, base (release 1.0.1): SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    run 029, ECO (release 1.1):    SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    run 034, base: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    run 034, ECO:  SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-| target | limit | release 1.0.1 | release 1.1 | source |
+| target | limit | base database | ECO database | source |
 |---|---|---|---|---|
 | position latency, last burst sample to `sv_pos_valid` | 24 cycles | 21 cycles | 21 cycles | sign-off bench, workload run |
 | positions returned, back-to-back wedges | 100% | 100% | 100% | sign-off bench, workload run |
-| size | about 31,000 cells | 31,688 cells, buffers and ties aside | 31,876 (resynthesized patched RTL) | sign-off size |
-| setup, func, slow / typ / fast, extracted | 0 | +0.159 / +3.306 / +3.710 ns | +0.158 / +3.306 / +3.710 ns | sign-off slack |
-| setup, shift, slow / typ / fast | 0 | +0.688 / +3.869 / +5.572 ns | same | sign-off slack |
-| hold, func and shift, slow / typ / fast | 0 | +0.246 / +0.142 / +0.053 ns | same | sign-off slack |
+| size | about 31,000 cells | 31,804 cells, buffers and ties aside | 31,822 (resynthesized patched RTL) | sign-off size |
+| setup, func, slow / typ / fast, extracted | 0 | +0.064 / +3.195 / +3.665 ns | +0.060 / +3.196 / +3.665 ns | sign-off slack |
+| setup, shift, slow / typ / fast | 0 | +1.374 / +4.170 / +5.755 ns | +1.374 / +4.171 / +5.756 ns | sign-off slack |
+| hold, func and shift, slow / typ / fast | 0 | +0.221 / +0.128 / +0.073 ns | +0.220 / +0.128 / +0.073 ns | sign-off slack |
 | TNS, every mode and corner | 0 | 0 | 0 | sign-off slack |
-| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.018 to 2.430 / 0.897 to 1.056 ns | same | `clock_report.tcl`, extracted |
-| skew over all sclk sinks, slow / fast | 0.6 ns | 0.411 / 0.159 ns | same | `clock_report.tcl` |
-| gate arrival from the sclk pin, slow / fast | 1.0 ns | 0.150 / 0.066 ns | same | `clock_report.tcl` |
-| port registers about their mean, slow | 300 ps | -32 to +40 ps | same | `clock_report.tcl` |
-| clock-pin slew at typical | 150 ps | 94.17 ps | 94.17 ps | sign-off clocks |
-| slew, capacitance, fanout | Liberty | met; worst SRAM input slew 0.502 of 0.595 ns, worst load 295.9 of 300 fF | same | sign-off electrical |
-| idle-to-load cell power, slow / typ / fast | 15% | 14.0% / 14.0% / 14.0% (11.7% with the SRAMs) | same | `power_ratio.sh`, final netlist, extracted |
-| power, workload, typical | none | 36.57 mW | 36.58 mW | sign-off power |
-| static IR drop, VDD | 3% per rail | 0.359% | 0.359% | sign-off ir |
-| cell area | none | 526,080 um2 | 526,098 um2 | sign-off |
+| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.067 to 2.531 / 0.900 to 1.081 ns | 2.066 to 2.532 / 0.900 to 1.081 ns | `clock_report.tcl`, extracted |
+| skew over all sclk sinks, slow / fast | 0.6 ns | 0.464 / 0.180 ns | 0.465 / 0.180 ns | `clock_report.tcl` |
+| gate arrival from the sclk pin, slow / fast | 1.0 ns | 0.149 / 0.066 ns | 0.149 / 0.066 ns | `clock_report.tcl` |
+| clock-pin slew at typical | 150 ps | 102.68 ps | 102.69 ps | sign-off clocks |
+| slew, capacitance, fanout | Liberty | met; worst SRAM input slew 0.522 of 0.595 ns | met; same worst SRAM input slew | sign-off electrical |
+| idle-to-load cell power, slow / typ / fast | 15% | 13.9% / 13.9% / 13.9% (11.6% with the SRAMs), 13.9% without the spares | 13.9% / 13.9% / 13.9% (11.6% with the SRAMs) | `power_ratio.sh`, final netlist, extracted |
+| power, workload, typical | none | 36.51 mW | 36.51 mW | sign-off power |
+| static IR drop, VDD | 3% per rail | 0.362% | 0.362% | sign-off ir |
+| cell area | none | 523,754 um2 | 523,754 um2 (spares counted in both) | sign-off |
 | global-route overflow | 0 | 0 | no global route: the patch gives guides to its nets | flow |
 | router violations, antenna nets | 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
 | DRC and LVS | clean | clean | clean | sign-off drc, lvs |
-| ECO: cells added, removed, resized, moved; nets rerouted | at most 4 added, 0 moved, 50 nets | | 4, 2, 0, 0; 20 | sign-off frozen, goals |
-| frozen ports, pins, pin order, outline, placement, clock tree | no change | | no change | sign-off frozen |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 (default draw) | 29 of 30, 16 of 20 (patched RTL) | sign-off mutants |
-| RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | 100%, 100% | sign-off coverage |
+| ECO: cells added, moved; nets rerouted | 0 added, 0 moved, at most 50 nets | | 0 added, 0 removed, 0 resized, 0 moved; 37 nets | sign-off frozen, goals |
+| frozen ports, pins, pin order, outline, placement, base layers, clock tree | no change | | no change (7 of 7 kept) | sign-off frozen |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 (default draw) | 29 of 30, 17 of 20 (patched RTL) | sign-off mutants |
+| RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | not run (the base RTL's) | sign-off coverage |
 | sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
-Own checks of run 029 on both databases, all passing: four-state reset
-simulation, floorplan check, clock report on the routed trunk, scan shift
-through all nine chains of the final netlist, and the power ratio. The
-timing abstract agrees with flat timing within 0.002 ns on every port at
-slow, typical and fast for both releases (limit 50 ps).
+Own checks of run 034 on the base database, all passing: four-state reset
+simulation on the RTL and the synthesized netlist, the floorplan check on the
+placed and final databases (33 clusters of 627 spares, largest distance to a
+spare of each type 188 um against 253 um), the clock report on the routed
+trunk, the scan shift through all nine chains of the final netlist (2,575
+flops, both self-tests caught) and the power ratio. The same checks pass on the ECO database, where the floorplan check
+finds the 10 used spares equal to the change list and the unused spares
+within 261 um of every point (bound 318 um).
 
-Run 029's databases equal run 024's byte for byte at every stage from
-synthesis to the second ECO round, and run 025's at the last ECO round and
-the final stage, so the whole base flow, detailed routing and the ECO rounds
-included, repeats from an empty build folder at eight threads. The release
-1.1 stages equal trial 027's, the routed database as DEF (its file differs
-from run to run in the order of its wire tables, while its DEF, timing and
-reports are equal; plan, section Repeatability).
-
-The verdict lines of the earlier closing runs:
+Releases 1.0.1 and 1.1 were signed off by run 029 (commit 6aff125), whose
+figures are in the run record Closing run of releases 1.0.1 and 1.1. The
+verdict lines of the closing runs:
 
     run 016: SIGNOFF FAIL creek (not signed off): 25 passed; failed: rtl, slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
     run 017: SIGNOFF FAIL creek (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
@@ -97,6 +103,8 @@ The verdict lines of the earlier closing runs:
     run 024: SIGNOFF FAIL creek (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
     run 025: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     trial 027: SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    run 029, release 1.0.1: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    run 029, release 1.1:   SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Run 024 was the whole flow of commit 5e9503e from an empty build folder and
 missed one clock pin; run 025 restarted from its last ECO round with the fix
@@ -156,33 +164,44 @@ base database hold for it too, and besides them its routed database repeats
 in layout but not as a file, and no reachable input catches a clamp mutant
 that drops the sign bit.
 
+## Defects of releases 1.0.1 and 1.1
+
+Both releases carry four defects at the sclk/rclk crossings, repaired from
+commit 9970887 on and laid out in run 034:
+
+- A short `srst_n` pulse, one that no rclk edge sees included, could let a
+  command act twice, let a command that ended with `COMMAND_ERROR` act after
+  the reset, leave a command pending, or put the counter snapshot loop out of
+  phase so that a counter read showed a count one rclk edge after it was made.
+  The ring node learned of an sclk reset only from `srst_n` sampled at rclk
+  edges, and the sclk side's request synchronizers and acknowledges restarted
+  from reset while the ring node's acknowledge synchronizers did not.
+- The gate monitor, a simulation-only check, stopped the run on a gate rise
+  that starts no wedge while a capture read was pending.
+- A ring reset during a capture read moved the capture macros' address and
+  enables under the sclk side's synchronized request.
+- One STATUS read could show `CAPTURE_BUSY` and `CAPTURE_DONE` both 0 at the
+  end of a capture, or both 1 after an arm.
+
+The repaired design is not a release: no commit marks it, and releases 1.2
+and 1.2.1 below are the planned releases that would carry it.
+
 ## Releases 1.2 and 1.2.1
 
-Release 1.2 has release 1.0.1's function (ID 0x4352_4B01) on new base
-layers: 33 clusters of 19 spare gates each (627 cells, 5,508.5 um2, 0.22
-points of utilization), placed by a stage of their own after global
-placement (doc/plan.rst, section Spare cells), and the two thin margins of
-release 1.0.1 taken at their cause in the placement stages (section Channel
-nets). Release 1.2.1 makes release 1.1's change on release 1.2's final
-database by rewiring four spares, with no cell added, moved or removed and
-the base layers, placement and clock tree unchanged. Both come from one
-`make signoff`.
+Release 1.2 would have release 1.0.1's function (ID 0x4352_4B01) on new base
+layers: 33 clusters of 19 spare gates each (627 cells, 5,509 um2, 0.22
+points of utilization), placed by a stage of their own after global placement
+(doc/plan.rst, section Spare cells). Release 1.2.1 would make release 1.1's
+change on release 1.2's final database by rewiring spares, with no cell
+added, moved or removed and the base layers, placement and clock tree
+unchanged. Both come from one `make signoff`, and run 034 built both with the
+repaired RTL. Neither is released: the release procedure asks for its
+closing run at the start of a session on the commit that it marks. The
+trials before the repair are in the run records Trials of releases 1.2 and
+1.2.1 and Channel nets and ring node buffers.
 
-Neither is released yet. The trials are in the run records Trials of
-releases 1.2 and 1.2.1 and Channel nets and ring node buffers. Run 031, a
-`make signoff` of commit 684c92e from an empty build folder, passed every
-check but one on both databases; both failed on one SRAM input slew
-(`A_DIN[37]` of the upper capture macro, 0.601 of 0.595 ns at slow), which
-the electrical round now buffers (run 031e: electrical and slack pass). Run
-031's worst load on a 300 fF output was 274.7 fF, over the goal of 270 fF,
-so the channel rule of trial 032b (244.5 fF) replaced its capture-only rule.
-Trial 033 ran the two together from run 031's place stage to the final
-database (commit c540db9): electrical, slack, clocks, routing, antenna and
-placement pass in sign-off, setup +0.276 ns and hold +0.071 ns, the read
-select's path reads +1.669 ns at global route and +1.600 ns after detailed
-routing, and the worst load on a 300 fF output is 236.7 fF. The closing run of
-both releases is one `make signoff THREADS=8` of the closing commit on a
-clean checkout with an empty build folder.
+Every ECO script in `eco/` is used by `make signoff`. Release 1.1's own
+functional ECO, which added four cells, runs at commit 6aff125 (below).
 
 ## Rebuilding releases 1.0.1 and 1.1
 
@@ -199,6 +218,8 @@ commits build releases 1.2 and 1.2.1 in the same folders instead.
 
 ## Status
 
+The figures here come from run 034, commit 2c72fba.
+
 Closed:
 
 - Specification (doc/plan.rst), interface (doc/interface.rst), integration
@@ -206,49 +227,46 @@ Closed:
   findings (doc/design_review.rst).
 - Bit-accurate reference model and case generator (model/), with the case sets
   in tests/cases/.
-- RTL of every unit (rtl/), sized at CORDIC_ITERATIONS = 10, frozen.
-- Self-checking testbench (tb/): nine runs, passing on the RTL and on the
-  synthesized and final netlists.
+- RTL of every unit (rtl/), sized at CORDIC_ITERATIONS = 10, with the repair
+  of the sclk reset handshakes, the capture read address and the capture
+  status pair.
+- Self-checking testbench (tb/): ten runs, with a test of each of the four
+  defects that fails on the RTL before the repair (two through assertions that
+  the RTL now carries) and passes after it.
 - Constraints for both modes (constraints/) and the flow from synthesis to GDS
-  (Makefile, flow/), which repeats from its commit at eight threads at every
-  stage (run 029 against runs 024 and 025).
-- Sign-off: run 029, one `make signoff` of commit 6aff125 from an empty build
-  folder, gives SIGNOFF PASS for release 1.0.1 and for release 1.1, with the
-  own checks passing on both databases, the views read back and the abstract
-  compared at three corners for both.
-- Release 1.1 patches, case sets, testbench, mutant draws on the patched RTL
-  (29 of 30 and 16 of 20 by default) and the netlist ECO with its stages.
-
-- Release 1.2 flow: the spare step, the spare count in every later stage,
-  the floorplan check's spare rules (seen to fail on a cluster in a channel
-  and on an unlisted spare used), the channel nets' buffers and the ring
-  node's stranded buffers removed before repair, the SRAM input buffers of
-  the electrical round. Release 1.2.1: the metal-only patch and route stage
-  and its frozen table (base layers kept, 0 cells added or moved).
+  (Makefile, flow/), with the spare step and the antenna_fix stage.
+- Releases 1.0.1 and 1.1: run 029, one `make signoff` of commit 6aff125,
+  SIGNOFF PASS for both. Both carry the defects above.
+- Sign-off of the repaired design: run 034 gives SIGNOFF PASS for the base
+  database (release 1.0.1's function) with the own checks passing, and
+  SIGNOFF PASS for the ECO database (release 1.1's function by rewiring 6 spares and 4
+  ties: 0 cells added or moved, 37 nets rerouted, ports, pins, pin order,
+  outline, placement, base layers and clock tree unchanged).
 
 Open:
 
-- Releases 1.2 and 1.2.1 are not signed off: the closing run is still to be
-  made, and the channel rule and the SRAM input buffers have run together
-  only from run 031's place stage (trial 033), without the release 1.2.1
-  stages.
-- In releases 1.0.1 and 1.1, setup reads about 0.5 ns worse after detailed
-  routing than at global route on the capture read select (+0.238 ns at
-  global route, -0.325 ns after detailed routing in run 029), whose
-  `sg13g2_nor2_1` drives 197 fF round the upper capture macro, and the worst
-  load is 295.9 of 300 fF (`place40008`, a buffer of global placement left
-  far from the ring node's corner). Both causes are fixed from release 1.2
-  on: trial 032b reads +0.212 ns at global route and +0.270 ns after detailed
-  routing, and its worst load on a 300 fF output is 244.5 fF.
-- The worst SRAM input slew in trial 032b was 0.584 of 0.595 ns; the
-  electrical round now buffers any SRAM input over 0.5 ns.
+- The repaired design is not a release (see Releases 1.2 and 1.2.1).
+- After detailed routing setup fell to -0.472 ns at slow on
+  `u_position_calc.merged_q[6]` (+0.227 ns at global route), where
+  `sg13g2_nor2_1` stages of the merge path drive 64 to 106 fF at slews up to
+  1.2 ns. The ECO rounds take it back (+0.064 ns at sign-off), but it is a
+  thin margin.
+- Three futile antenna rounds ran in each ECO round of run 034 on one trunk
+  net whose diodes joined it through a Metal4 hop. The last ECO round cleared
+  it by chance, and the antenna_fix stage would have resized the gate
+  (tried on a copy). The rounds do not yet stop when a round changes nothing.
+- The new reset cases ran at `CORDIC_ITERATIONS` = 10 only. The STATUS_CLEAR
+  variant of the double-command case cannot fail at the ports.
 - Mutants: the `--seed 3` draw reaches the bar of 26 of 30 only when one
-  survivor is set aside, on the base and on the patched RTL. A mutant that
-  drops the sign bit from the release 1.1 clamp term would survive, because
-  no reachable merged value has the sign without the overflow bits.
+  survivor is set aside (releases 1.0.1 and 1.1; not redrawn on the repaired
+  RTL). A mutant that drops the sign bit from the release 1.1 clamp term would
+  survive, because no reachable merged value has the sign without the
+  overflow bits.
 - The ECO's routed database differs as a file from run to run while its DEF,
   timing and reports are equal, so the ECO repeats in layout only (run
   record Closing run of releases 1.0.1 and 1.1).
+- Tie nets of the spare clusters drive 16 to 18 inputs, over Liberty's fanout
+  of 8; sign-off passes them as constant nets.
 - The keep-out beyond 1,990 um of the mid-west sclk pin stays (plan, section
   Trunk budget).
 - The IR drop assumes feed points at both ends of every TopMetal1 stripe,
@@ -301,7 +319,7 @@ database at hand. `CONFIG=eco` points `views`, `abstract_compare`,
 `signoff_run`, `reset_sim`, `check`, `clock_route`, `scan_sim` and
 `power_ratio` at the ECO database. Other targets: the stages `make synth
 floorplan scan pdn global_place spares scan_stitch repair place cts global_route
-detail_route antenna eco eco_second eco_electrical final`, `make eco_patch
+detail_route antenna eco eco_second eco_electrical antenna_fix final`, `make eco_patch
 eco_route eco_final`, `make views`, `make timing`, `make check`, `make
 clock_cts`, `make clock_route`, `make scan_sim`, `make power_ratio`, `make
 power_sources`,
