@@ -401,6 +401,7 @@ module creek #(
     .capture_busy    (capture_busy),
     .capture_done    (capture_done),
     .sclk_up         (sclk_up),
+    .sclk_rst_n      (srst_sync_n),
     .reset_ack       (reset_ack),
     .snap_req        (snap_req),
     .snap_ack        (snap_ack),

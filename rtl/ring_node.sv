@@ -28,6 +28,7 @@ module ring_node (
   input  logic        capture_busy,
   input  logic        capture_done,
   input  logic        sclk_up,
+  input  logic        sclk_rst_n,
   output logic        reset_ack,
   output logic        snap_req,
   input  logic        snap_ack,
@@ -113,22 +114,40 @@ module ring_node (
   );
 
   // SCLK RESET HANDSHAKE
-  // An sclk reset lasts here until the sclk side has seen the acknowledge and this node has
-  // seen sclk_up again. The acknowledge rises only once every request is low, so the sclk side
-  // never takes a request from before its reset.
+  // An sclk reset lasts here until the sclk side has taken an acknowledge raised after that
+  // reset ended and this node has seen sclk_up again. The acknowledge is raised only while this
+  // node sees sclk_up low and every request is low, so the sclk side never takes a request from
+  // before its reset. ack_held is this node's copy, which keeps SCLK_RESET up until sclk_up has
+  // been seen high. reset_ack, the copy sent to the sclk side, is also cleared by the sclk side's
+  // own reset, so an acknowledge raised for an earlier reset never reaches it: after every sclk
+  // reset, however short, sclk_up stays low until this node has seen it low. reset_ack feeds
+  // only the sclk side's synchronizer, so its clear never reaches this node's logic.
   logic requests_low;
+  logic ack_next;
+  logic ack_held;
+  logic ack_rst_n;
 
   assign requests_low = !clear_req && !arm_req && !cap_req && !snap_req;
+  assign ack_next     = !sclk_up_sync && requests_low;
+  assign ack_rst_n    = rst_n && sclk_rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_ack <= 1'b0;
+      ack_held <= 1'b0;
     end else begin
-      reset_ack <= !sclk_up_sync && requests_low;
+      ack_held <= ack_next;
     end
   end
 
-  assign sclk_reset = !sclk_up_sync || reset_ack;
+  always_ff @(posedge clk or negedge ack_rst_n) begin
+    if (!ack_rst_n) begin
+      reset_ack <= 1'b0;
+    end else begin
+      reset_ack <= ack_next;
+    end
+  end
+
+  assign sclk_reset = !sclk_up_sync || ack_held;
 
   // CAPTURE PAIR
   // CAPTURE_BUSY and CAPTURE_DONE change together at the sclk side, and their two

@@ -131,9 +131,10 @@ module wedge_seq #(
   );
 
   // SCLK RESET HANDSHAKE
-  // Every sclk reset drops sclk_up until the ring node has acknowledged it. The ring drops its
-  // requests an rclk cycle before it raises the acknowledge, so no request from before the reset
-  // is taken here.
+  // Every sclk reset drops sclk_up until the ring node has acknowledged it. The ring node clears
+  // its acknowledge with this reset and raises it again only after it has seen sclk_up low, an
+  // rclk cycle after its requests are low, so the acknowledge taken here was given for this
+  // reset and no request from before the reset is taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sclk_up <= 1'b0;
