@@ -495,7 +495,7 @@ Each request from the ring to the sclk side is a level held until it is
 acknowledged (four-phase), with its data held in ring registers. Status flows
 back as synchronized levels, so ``SERVO_IDLE`` and the rise of
 ``SCLK_RESET`` lag the sclk side by 2 to 3 rclk edges. ``CAPTURE_BUSY`` and
-``CAPTURE_DONE`` lag it by 3 to 4, because the ring node takes them only as a
+``CAPTURE_DONE`` lag it by 4 to 5, because the ring node takes them only as a
 pair that both synchronizers have shown at two successive edges, so a read
 never shows a pair that the sclk side did not have.
 The servo enable reaches the sclk side 2 to 3 sclk cycles after the rclk edge
