@@ -660,8 +660,9 @@ counter snapshot                 both ways     four-phase, snapshot held and
                                                it at two successive edges
 sclk reset                       both ways     ``sclk_up`` held low from the
                                                reset until the ring node's
-                                               acknowledge, which gives the
-                                               ``SCLK_RESET`` flag
+                                               acknowledge, which the reset
+                                               also clears. The handshake
+                                               gives the ``SCLK_RESET`` flag
 ===============================  ============  ==============================
 
 Configuration copy. Let the synchronized enable be first high in cycle k with
@@ -708,6 +709,17 @@ high, and ``SCLK_RESET`` is 1 from the synchronized fall of ``sclk_up`` until
 then, so the refusal window and the restart of every handshake are defined by
 that flag. A command that the sclk side took just before the reset can end
 either way, and the reset clears what it did.
+
+The copy of the acknowledge that crosses to ``wedge_seq`` is also cleared by
+the sclk reset itself (``srst_sync_n`` on its clear pin), and the ring node
+keeps a second copy for the flag. A reset that falls in the rclk cycle in
+which the ring node has seen ``sclk_up`` high but still holds the
+acknowledge therefore cannot be acknowledged by the earlier reset. After
+every reset ``sclk_up`` stays low until an rclk edge after the reset's end
+has raised the acknowledge again, which happens only while the ring node
+sees ``sclk_up`` low, so every ``srst_n`` pulse reaches the ring node. The
+cleared copy feeds only the sclk side's synchronizer, so its asynchronous
+clear never reaches the ring node's own logic.
 
 Capture pair. ``CAPTURE_BUSY`` and ``CAPTURE_DONE`` change at one sclk edge at
 the 256th capture write and at every arm, and their synchronizers can resolve

@@ -76,12 +76,18 @@ reason = "scan_mode bypasses both reset_sync instances to give the tester the re
 scheme = "reset"
 from = ["srst_n", "rrst_n"]
 modes = ["func"]
-reason = "Both resets assert asynchronously and are released through the two flops of u_srst_sync (sclk) and u_rrst_sync (rclk). The rclk side learns of an sclk reset only through the sclk_up handshake of the next two entries."
+reason = "Both resets assert asynchronously and are released through the two flops of u_srst_sync (sclk) and u_rrst_sync (rclk). The rclk side learns of an sclk reset through the sclk_up handshake of the synchroniser entries below. The one rclk register that the synchronized sclk reset clears is the copy of reset_ack sent to the sclk side (next entry)."
+
+[[crossing]]
+scheme = "other"
+from = ["u_srst_sync.stage2_q"]
+to = ["u_ring_node.reset_ack"]
+reason = "The sclk reset clears the copy of the reset acknowledge that crosses to the sclk side, so that the sclk side can take only an acknowledge raised at an rclk edge after its own reset ended. The register's only load is the first flop of u_wedge_seq.u_reset_ack_sync, which the same reset holds while the clear is active and which synchronizes the register after the release, a recovery miss against rclk included. The ring node's own logic reads its other copy (ack_held), so the clear never reaches it. The handshakes run of the bench places short srst_n pulses in the rclk cycles around the handshake."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.servo_enable", "u_ring_node.clear_req", "u_ring_node.arm_req", "u_ring_node.cap_req", "u_ring_node.snap_req", "u_ring_node.reset_ack"]
-reason = "Ring levels into sclk (SERVO_EN, the status-clear, capture-arm, capture-read and snapshot requests, and the acknowledge of an sclk reset). Each is a register output into its own sync_bit pair in wedge_seq. The requests are four-phase handshakes with the acknowledges of the next entry. wedge_seq acts on a request only while sclk_up is high, and the ring raises reset_ack only an rclk cycle after every request is low, so no request from before an sclk reset is taken."
+reason = "Ring levels into sclk (SERVO_EN, the status-clear, capture-arm, capture-read and snapshot requests, and the acknowledge of an sclk reset). Each is a register output into its own sync_bit pair in wedge_seq. The requests are four-phase handshakes with the acknowledges of the next entry. wedge_seq acts on a request only while sclk_up is high, and the ring raises reset_ack only an rclk cycle after every request is low and only after the sclk reset has ended, so no request from before an sclk reset is taken."
 
 [[crossing]]
 scheme = "synchroniser"
