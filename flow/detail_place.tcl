@@ -167,6 +167,14 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/$net.unconnected.rpt
 }
 
+# Spares are fixed from here on. Legalization in the later stages lifts the pin channels' partial
+# blockages, and would otherwise push a spare into a channel or its exit.
+dict for {cluster insts} [spare_instances $block] {
+  foreach inst $insts {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 report_design_area
 spare_check place
 write_db $out/creek.odb

@@ -319,11 +319,20 @@ set ring_x [expr {$north_x + $table_width + $macro_halo}]
 # crossing a macro. With only its top 200 um, global route overflowed over the north pair.
 set ring_y [expr {$lower_y - $macro_halo}]
 set step [expr {4 * $row_height}]
+# A band that straddles the corner's lower edge is split there, because its part below the corner
+# needs the keep-out up to the east edge.
 for {set y 0.0} {$y < $core_height} {set y [expr {$y + $step}]} {
   set top [expr {min($y + $step, $core_height)}]
   set offset [expr {max(abs($y - $middle), abs($top - $middle))}]
-  set east_end [expr {$top > $ring_y ? $ring_x : $core_width}]
-  block_box [expr {$sclk_reach - $offset}] $y $east_end $top
+  set west_end [expr {$sclk_reach - $offset}]
+  if {$top <= $ring_y} {
+    block_box $west_end $y $core_width $top
+  } elseif {$y >= $ring_y} {
+    block_box $west_end $y $ring_x $top
+  } else {
+    block_box $west_end $y $core_width $ring_y
+    block_box $west_end $ring_y $ring_x $top
+  }
 }
 
 # RING NODE
