@@ -1597,6 +1597,11 @@ localparam real ONE_EDGE_RISE_NS [6] = '{78.0, 47.6, 45.0, 65.0, 73.0, 42.0};
 localparam real PENDING_FALL_NS [3] = '{3.0, 12.0, 24.0};                    // after the request rises
 localparam int  READ_ISSUE_EDGE [6] = '{3, 3, 3, 4, 4, 4};          // sclk edges after the one that samples the request
 localparam real READ_ISSUE_NS [6] = '{-1.0, 0.5, 2.0, -1.0, 0.5, 2.0};  // from that edge
+localparam real SECOND_PULSE_NS [6] = '{0.2, 0.6, 1.5, 3.0, 4.5, 6.0};
+localparam int  SECOND_PULSE_EDGES = 5;          // rclk edges after the long pulse rises
+localparam real SECOND_PULSE_DELAY_NS = 1.0;     // after its rclk edge
+localparam real LONG_PULSE_FALL_NS = 31.9;       // after the anchor edge
+localparam real LONG_PULSE_RISE_NS = 351.9;
 localparam int  STREAM_WEDGES = 12;
 localparam int  SNAPSHOT_LOOP_CYCLES = 6;
 
@@ -1718,6 +1723,17 @@ task automatic test_handshakes();
     clear_sticky();
   end
 
+  // A short srst_n pulse soon after a long one still shows as SCLK_RESET, and an arm taken just
+  // after it ends with COMMAND_ERROR and starts no capture.
+  begin_section("srst_second_pulse_arm_refused");
+  foreach (SECOND_PULSE_NS[index]) begin
+    for (int edge_number = 1; edge_number <= SECOND_PULSE_EDGES; edge_number++) begin
+      label = $sformatf("%0.1f ns srst_n pulse after rclk edge %0d of a long one", SECOND_PULSE_NS[index], edge_number);
+      second_pulse_pass(edge_number, SECOND_PULSE_NS[index], 1'b1, {label, ", CAPTURE_ARM"});
+      second_pulse_pass(edge_number, SECOND_PULSE_NS[index], 1'b0, {label, ", STATUS read"});
+    end
+  end
+
   // STATUS_CLEAR waits for the open wedge, and srst_n pulses after its request has risen.
   begin_section("srst_command_not_left_pending");
   enable_servo();
@@ -1750,6 +1766,59 @@ task automatic test_handshakes();
 
   begin_section("rrst_capture_read_address");
   rrst_capture_read_trials();
+endtask
+
+// A 320 ns srst_n pulse that rises 8.1 ns before an rclk edge, then a short one that starts 1 ns
+// after the given rclk edge after that rise. The arm or the STATUS read has its check byte at the
+// second rclk edge after the short pulse began, where SCLK_RESET reads 1, so the arm ends at once
+// with ERROR and COMMAND_ERROR.
+task automatic second_pulse_pass(int edge_number, real width_ns, bit arm, string label);
+  real         anchor_ns;
+  real         pulse_ns;
+  real         lead_ns;
+  int          check_edge;
+  logic [31:0] data;
+
+  srst_long_pulse();
+
+  // The sclk side leaves reset soonest when srst_n rises just before an sclk edge. The pass
+  // starts at the rclk edge that puts an sclk edge 0.2 to 1.2 ns after the end of the short pulse.
+  for (int attempt = 0; attempt < 16; attempt++) begin
+    @(posedge rclk);
+    anchor_ns = $realtime;
+    pulse_ns = anchor_ns + (8 + edge_number) * RCLK_PERIOD_NS + SECOND_PULSE_DELAY_NS;
+    @(posedge sclk);
+    lead_ns = $realtime - pulse_ns - width_ns;
+    lead_ns -= sclk_period_ns * $floor(lead_ns / sclk_period_ns);
+    if (lead_ns >= 0.2 && lead_ns <= 1.2) begin
+      break;
+    end
+  end
+
+  fork
+    begin
+      wait_until(anchor_ns + LONG_PULSE_FALL_NS, label);
+      srst_assert();
+      wait_until(anchor_ns + LONG_PULSE_RISE_NS, label);
+      srst_n = 1'b1;
+      wait_until(pulse_ns, label);
+      srst_pulse(width_ns);
+    end
+    access_after_event(arm ? OP_WRITE : OP_READ, arm ? ADDR_CONTROL : ADDR_STATUS, 32'h0000_0002, pulse_ns, 2, data,
+                       check_edge, label, arm);
+  join
+
+  if (check_edge != 2) begin
+    fail($sformatf("%s: check byte at rclk edge %0d after the pulse began, meant for edge 2", label, check_edge));
+  end
+  if (!arm && !data[SCLK_RESET]) begin
+    fail($sformatf("%s: STATUS %08x at the second rclk edge after the pulse began, SCLK_RESET 0", label, data));
+  end
+  wait_status(SCLK_RESET, 1'b0, label);
+  if (arm) begin
+    wait_command_done(CAPTURE_ARM, label);
+    expect_status(32'h0000_0801, 32'h0000_3F0F, {label, ", COMMAND_ERROR and no capture"});
+  end
 endtask
 
 // Wedges 1 to 5 at the minimum gap, each inconsistent at CONS_LIMIT 0
