@@ -270,6 +270,7 @@ run                           sections
 ``test=handshakes``           ``srst_arm_acts_once``, ``srst_clear_acts_once``,
                               ``srst_refused_arm_no_effect``,
                               ``srst_one_edge_arm_error_or_once``,
+                              ``srst_second_pulse_arm_refused``,
                               ``srst_command_not_left_pending``,
                               ``srst_counter_window``,
                               ``rrst_capture_read_address``
