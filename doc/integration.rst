@@ -212,7 +212,7 @@ and resets).
        rises. The east outputs stay at 0 until the first position. With
        ``SERVO_EN`` already 1, the first gate rise that can start a wedge comes
        about seven sclk cycles later, and earlier rises are ignored and not
-       counted. ``SCLK_RESET`` falls at the third, fourth or fifth rclk edge
+       counted. ``SCLK_RESET`` falls at the fourth or fifth rclk edge
        after ``srst_n`` rises, or at the fourth or fifth after it rose if that
        is later.
 

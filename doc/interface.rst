@@ -515,7 +515,10 @@ sclk reset alone
 - The ring keeps running. Until the ``SCLK_RESET`` flag rises, 2 to 3 rclk
   edges later, frames are executed as before, and commands and capture reads
   become requests. The flag rises for every pulse, however short, including
-  one that lies between two rclk edges.
+  one that lies between two rclk edges. A pulse that starts while the flag of
+  an earlier pulse is still 1 holds it at 1, or raises it again 2 to 3 rclk
+  edges after the pulse began when the earlier pulse's flag falls in
+  between.
 - When the flag rises, the ring node drops every request. A command or capture
   read still outstanding then ends with ``COMMAND_ERROR``. Its ``CONTROL`` bit
   reads 0 again, and a capture read responds with ``ERROR`` and data 0. The
@@ -538,10 +541,12 @@ sclk reset alone
   it meets an unconfirmed configuration copy and is ignored and not counted.
   The first wedge can start about seven cycles after the sclk side leaves
   reset (see the ``SERVO_EN`` written 1 case in `Requests that meet`_).
-- The flag falls at the third, fourth or fifth rclk edge after ``srst_n``
-  rises, or at the fourth or fifth after the flag rose if that is later. The
-  fifth comes when ``srst_n`` rises just before an rclk edge, so that the
-  sclk side raises ``sclk_up`` just after the following one. Until it does,
+- The flag falls at the fourth or fifth rclk edge after ``srst_n`` rises, or
+  at the fourth or fifth after the flag rose if that is later. The ring node
+  answers the reset at the first rclk edge after the sclk side has left it,
+  and the fifth comes when ``srst_n`` rises so close before an rclk edge that
+  the sclk side leaves reset after that edge. Every pulse restarts the
+  handshake, so this holds for each pulse of a series. Until the flag falls,
   capture reads and commands still end with ``COMMAND_ERROR`` and writes with
   ``SERVO_EN`` = 0 are still accepted. Such a write never meets a
   configuration copy or a lookup, because ``SERVO_EN`` is 0 and the sclk side
