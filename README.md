@@ -9,9 +9,9 @@ wedge with a consistency flag. It is built flat in IHP SG13G2 at 117.5 MHz
 (sclk, 8.51 ns) with seven SRAM macros, four gated regional branches of sclk
 and an asynchronous 25 MHz ring clock (rclk) for its control registers.
 
-![Routed layout of the repaired design, run 034](runs/034_repaired.png)
+![Routed layout of the repaired design, run 035](runs/035_stale_ack.png)
 
-The picture is the base final database of run 034 with its fill, and the red
+The picture is the base final database of run 035 with its fill, and the red
 squares are the 33 spare-cell clusters. Macros: two table pairs along the
 north edge, the alignment buffer in the south-west corner and the capture
 pair stacked on the south edge, both with their pins facing north. The ring
@@ -25,71 +25,83 @@ The RTL was frozen at commit c6ea891. Later RTL changes need a reason from a
 report, a review or a failing test. The one since is the repair of the sclk
 reset handshakes, the capture read address and the capture status pair at
 commit 9970887 (run record Repair of the sclk reset handshakes and two
-crossings). At freeze the synthesized standard-cell area was 407,800 um2
+crossings), and the clearing of the reset acknowledge's sent copy by the
+sclk reset at commit 4215e4a (run record Repair of the stale sclk reset
+acknowledge). At freeze the synthesized standard-cell area was 407,800 um2
 (387,836 um2 without buffers), 425,139 um2 after scan replacement, and the
 seven macros take 885,228 um2. The outline that 52% utilization at 1.6:1
 gives is a core of 2,015.04 x 1,262.52 um inside a die of 2,035.20 x
 1,285.20 um (2,615,639 um2), derived in doc/plan.rst and fixed as numbers in
 the flow's settings.
 
-Size: the specification plans about 31,000 cells. Sign-off counts 31,804
-cells, buffers and ties aside, for the repaired design (run 034; 31,688 at
+Size: the specification plans about 31,000 cells. Sign-off counts 31,877
+cells, buffers and ties aside, for the repaired design (run 035; 31,688 at
 freeze, run 021). The locked limits carry `cells = 62000`, a ceiling at
 twice the planned size, because synthesis settings alone move the count by
 up to half.
 
 ## Targets and results
 
-The figures below come from run 034 (run record Repair of the sclk reset
-handshakes and two crossings). It started from a clean checkout of commit
-c825cce with an empty build folder and built the repaired RTL through the
-base flow to GDS, with the spare clusters. It was continued in the same
-folder on commit 2c72fba, which adds the antenna_fix stage, the metal-only
-patch's fixes and the testbench's alignment: every base stage up to the last
-ECO round was kept by content, antenna_fix passed the database through, and
-`make signoff THREADS=8` of 2c72fba made release 1.1's change on the base's
-final database by rewiring spares and signed off both. The base database
-has release 1.0.1's function and the ECO database release 1.1's, both with
-the repair:
+The figures below come from run 035 (run record Repair of the stale sclk
+reset acknowledge): `make signoff THREADS=8` from a clean checkout of commit
+4215e4a with an empty build folder, with the crossing entries of commit
+4fd2286 pulled in before the sign-off steps. The base database has release
+1.0.1's function with every repair of the crossings, and it is signed off.
+Release 1.1's change by spares did not run, because the metal-only patch no
+longer finds the ID read mux in the new netlist (see Status), so run 035 has
+no ECO database:
 
-    run 034, base: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    run 034, ECO:  SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    run 035, base: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    run 035, ECO:  SIGNOFF FAIL creek_eco (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals; not applicable: rebuilt, levels, faults, record
 
-| target | limit | base database | ECO database | source |
-|---|---|---|---|---|
-| position latency, last burst sample to `sv_pos_valid` | 24 cycles | 21 cycles | 21 cycles | sign-off bench, workload run |
-| positions returned, back-to-back wedges | 100% | 100% | 100% | sign-off bench, workload run |
-| size | about 31,000 cells | 31,804 cells, buffers and ties aside | 31,822 (resynthesized patched RTL) | sign-off size |
-| setup, func, slow / typ / fast, extracted | 0 | +0.064 / +3.195 / +3.665 ns | +0.060 / +3.196 / +3.665 ns | sign-off slack |
-| setup, shift, slow / typ / fast | 0 | +1.374 / +4.170 / +5.755 ns | +1.374 / +4.171 / +5.756 ns | sign-off slack |
-| hold, func and shift, slow / typ / fast | 0 | +0.221 / +0.128 / +0.073 ns | +0.220 / +0.128 / +0.073 ns | sign-off slack |
-| TNS, every mode and corner | 0 | 0 | 0 | sign-off slack |
-| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.067 to 2.531 / 0.900 to 1.081 ns | 2.066 to 2.532 / 0.900 to 1.081 ns | `clock_report.tcl`, extracted |
-| skew over all sclk sinks, slow / fast | 0.6 ns | 0.464 / 0.180 ns | 0.465 / 0.180 ns | `clock_report.tcl` |
-| gate arrival from the sclk pin, slow / fast | 1.0 ns | 0.149 / 0.066 ns | 0.149 / 0.066 ns | `clock_report.tcl` |
-| clock-pin slew at typical | 150 ps | 102.68 ps | 102.69 ps | sign-off clocks |
-| slew, capacitance, fanout | Liberty | met; worst SRAM input slew 0.522 of 0.595 ns | met; same worst SRAM input slew | sign-off electrical |
-| idle-to-load cell power, slow / typ / fast | 15% | 13.9% / 13.9% / 13.9% (11.6% with the SRAMs), 13.9% without the spares | 13.9% / 13.9% / 13.9% (11.6% with the SRAMs) | `power_ratio.sh`, final netlist, extracted |
-| power, workload, typical | none | 36.51 mW | 36.51 mW | sign-off power |
-| static IR drop, VDD | 3% per rail | 0.362% | 0.362% | sign-off ir |
-| cell area | none | 523,754 um2 | 523,754 um2 (spares counted in both) | sign-off |
-| global-route overflow | 0 | 0 | no global route: the patch gives guides to its nets | flow |
-| router violations, antenna nets | 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
-| DRC and LVS | clean | clean | clean | sign-off drc, lvs |
-| ECO: cells added, moved; nets rerouted | 0 added, 0 moved, at most 50 nets | | 0 added, 0 removed, 0 resized, 0 moved; 37 nets | sign-off frozen, goals |
-| frozen ports, pins, pin order, outline, placement, base layers, clock tree | no change | | no change (7 of 7 kept) | sign-off frozen |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 (default draw) | 29 of 30, 17 of 20 (patched RTL) | sign-off mutants |
-| RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | not run (the base RTL's) | sign-off coverage |
-| sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+Commit d6a6137 then changed the floorplan's sclk reach keep-out and fixed
+the spares after placement, to clear the two misses of the floorplan check
+below. The layout of that commit has been run through global route only
+(setup +0.207 ns at slow, no overflow). It has not been routed or signed off,
+so no figure here is of it.
 
-Own checks of run 034 on the base database, all passing: four-state reset
-simulation on the RTL and the synthesized netlist, the floorplan check on the
-placed and final databases (33 clusters of 627 spares, largest distance to a
-spare of each type 188 um against 253 um), the clock report on the routed
-trunk, the scan shift through all nine chains of the final netlist (2,575
-flops, both self-tests caught) and the power ratio. The same checks pass on the ECO database, where the floorplan check
-finds the 10 used spares equal to the change list and the unused spares
-within 261 um of every point (bound 318 um).
+| target | limit | run 035, base database | source |
+|---|---|---|---|
+| position latency, last burst sample to `sv_pos_valid` | 24 cycles | 21 cycles | sign-off bench, workload run |
+| positions returned, back-to-back wedges | 100% | 100% | sign-off bench, workload run |
+| size | about 31,000 cells | 31,877 cells, buffers and ties aside | sign-off size |
+| setup, func, slow / typ / fast, extracted | 0 | +0.243 / +3.367 / +3.755 ns | sign-off slack |
+| setup, shift, slow / typ / fast | 0 | +0.397 / +3.595 / +5.415 ns | sign-off slack |
+| hold, func and shift, slow / typ / fast | 0 | +0.187 / +0.120 / +0.066 ns | sign-off slack |
+| TNS, every mode and corner | 0 | 0 | sign-off slack |
+| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.037 to 2.449 / 0.898 to 1.056 ns | `clock_report.tcl`, extracted |
+| skew over all sclk sinks, slow / fast | 0.6 ns | 0.412 / 0.158 ns | `clock_report.tcl` |
+| gate arrival from the sclk pin, slow / fast | 1.0 ns | 0.149 / 0.066 ns | `clock_report.tcl` |
+| clock-pin slew at typical | 150 ps | 104.75 ps | sign-off clocks |
+| slew, capacitance, fanout | Liberty | met; worst SRAM input slew 0.484 of 0.595 ns | sign-off electrical |
+| idle-to-load cell power, slow / typ / fast | 15% | 13.9% / 13.9% / 13.9% (11.6% with the SRAMs), 13.9% without the spares | `power_ratio.sh`, final netlist, extracted |
+| power, workload, typical | none | 36.37 mW | sign-off power |
+| static IR drop, VDD | 3% per rail | 0.370% | sign-off ir |
+| cell area | none | 524,507 um2 | sign-off |
+| global-route overflow | 0 | 0 | flow |
+| router violations, antenna nets | 0 | 0, 0 | sign-off routing, antenna |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 (default draw) | sign-off mutants |
+| RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | sign-off coverage |
+| sclk sinks within the planned reach | 2,000 um | missed: one flop at 2,020 um | floorplan check |
+| sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+
+Own checks of run 035 on the base database: the four-state reset simulation
+on the RTL and the synthesized netlist, the clock report on the routed trunk
+(every limit met), the scan shift through all nine chains of the final
+netlist (2,576 flops, both self-tests caught) and the power ratio pass. The
+floorplan check fails on the placed and on the final database. On both,
+`u_position_calc.value_q[33]` lies 2,020 um from the sclk pin, because the
+keep-out band that straddles the ring node corner's lower edge left a strip
+open east of the reach. On the final database one cell of spare cluster 7_3
+also lies in a pin channel's exit, where the clock tree stage's legalization
+had moved it. Both causes are fixed at commit d6a6137, whose placement
+passes the check (farthest sclk sink 1,985 um), but that layout is not yet
+routed.
+
+The last signed-off ECO database is run 034's (commit 2c72fba, before this
+repair): release 1.1's function by rewiring 6 spares and 4 ties, 0 cells
+added or moved, 37 nets rerouted, SIGNOFF PASS creek_eco with 30 passed.
 
 Releases 1.0.1 and 1.1 were signed off by run 029 (commit 6aff125), whose
 figures are in the run record Closing run of releases 1.0.1 and 1.1. The
@@ -183,6 +195,13 @@ commit 9970887 on and laid out in run 034:
 - One STATUS read could show `CAPTURE_BUSY` and `CAPTURE_DONE` both 0 at the
   end of a capture, or both 1 after an arm.
 
+The design of commit 9970887 still let one `srst_n` pulse pass without
+`SCLK_RESET`: a short pulse in the rclk cycle in which the ring node had seen
+`sclk_up` high but still held its acknowledge, with the sclk side's restart
+between two rclk edges, was acknowledged by the earlier reset, and a command
+taken just after it acted. The acknowledge that crosses to the sclk side is
+cleared by the sclk reset from commit 4215e4a on, laid out in run 035.
+
 The repaired design is not a release: no commit marks it, and releases 1.2
 and 1.2.1 below are the planned releases that would carry it.
 
@@ -194,8 +213,9 @@ points of utilization), placed by a stage of their own after global placement
 (doc/plan.rst, section Spare cells). Release 1.2.1 would make release 1.1's
 change on release 1.2's final database by rewiring spares, with no cell
 added, moved or removed and the base layers, placement and clock tree
-unchanged. Both come from one `make signoff`, and run 034 built both with the
-repaired RTL. Neither is released: the release procedure asks for its
+unchanged. Both come from one `make signoff`. Run 034 built both with the
+RTL of commit 9970887. Run 035 built release 1.2's database with the RTL of
+commit 4215e4a, and release 1.2.1's patch stopped on it. Neither is released: the release procedure asks for its
 closing run at the start of a session on the commit that it marks. The
 trials before the repair are in the run records Trials of releases 1.2 and
 1.2.1 and Channel nets and ring node buffers.
@@ -218,7 +238,10 @@ commits build releases 1.2 and 1.2.1 in the same folders instead.
 
 ## Status
 
-The figures here come from run 034, commit 2c72fba.
+The figures here come from run 035, commit 4215e4a (sign-off configuration
+of commit 4fd2286). The layout of the current commit, which changes the
+floorplan keep-out and fixes the spares after placement (d6a6137), has not
+been routed or signed off.
 
 Closed:
 
@@ -228,35 +251,42 @@ Closed:
 - Bit-accurate reference model and case generator (model/), with the case sets
   in tests/cases/.
 - RTL of every unit (rtl/), sized at CORDIC_ITERATIONS = 10, with the repair
-  of the sclk reset handshakes, the capture read address and the capture
-  status pair.
-- Self-checking testbench (tb/): ten runs, with a test of each of the four
-  defects that fails on the RTL before the repair (two through assertions that
+  of the sclk reset handshakes, including the acknowledge that the sclk reset
+  clears, the capture read address and the capture status pair.
+- Self-checking testbench (tb/): ten runs, with a test of each of the five
+  defects that fails on the RTL before its repair (two through assertions that
   the RTL now carries) and passes after it.
 - Constraints for both modes (constraints/) and the flow from synthesis to GDS
   (Makefile, flow/), with the spare step and the antenna_fix stage.
 - Releases 1.0.1 and 1.1: run 029, one `make signoff` of commit 6aff125,
   SIGNOFF PASS for both. Both carry the defects above.
-- Sign-off of the repaired design: run 034 gives SIGNOFF PASS for the base
-  database (release 1.0.1's function) with the own checks passing, and
-  SIGNOFF PASS for the ECO database (release 1.1's function by rewiring 6 spares and 4
-  ties: 0 cells added or moved, 37 nets rerouted, ports, pins, pin order,
-  outline, placement, base layers and clock tree unchanged).
+- Sign-off of the repaired design's base database: run 035, SIGNOFF PASS
+  (release 1.0.1's function).
 
 Open:
 
+- The floorplan check failed on run 035's placed and final databases (one
+  sclk flop 2,020 um from the sclk pin, one spare in a pin channel's exit).
+  The fixes of commit d6a6137 pass the check through placement and reach
+  global route with no overflow, but the layout that they give is not routed
+  or signed off, so the current commit's layout is not signed off.
+- Release 1.1's change by spares stops in the metal-only patch on the new
+  netlist: the ID's bit-1 read select reaches its mux through an inverter
+  into an `o21ai` that also feeds the table write data, and the patch finds no
+  single pin beside the select. A trial that took the pin in the `o21ai`'s OR
+  group failed equivalence on `u_ring_node.tab_wdata[9]` and was dropped. No
+  ECO database of the repaired RTL of commit 4215e4a is signed off; the last
+  one is run 034's, of commit 2c72fba.
 - The repaired design is not a release (see Releases 1.2 and 1.2.1).
-- After detailed routing setup fell to -0.472 ns at slow on
-  `u_position_calc.merged_q[6]` (+0.227 ns at global route), where
-  `sg13g2_nor2_1` stages of the merge path drive 64 to 106 fF at slews up to
-  1.2 ns. The ECO rounds take it back (+0.064 ns at sign-off), but it is a
-  thin margin.
-- Three futile antenna rounds ran in each ECO round of run 034 on one trunk
-  net whose diodes joined it through a Metal4 hop. The last ECO round cleared
-  it by chance, and the antenna_fix stage would have resized the gate
-  (tried on a copy). The rounds do not yet stop when a round changes nothing.
-- The new reset cases ran at `CORDIC_ITERATIONS` = 10 only. The STATUS_CLEAR
-  variant of the double-command case cannot fail at the ports.
+- Detailed routing of run 035 fell to -0.411 ns at slow (+0.154 ns at global
+  route). The ECO rounds take it back to +0.243 ns. Shift-mode setup at slow
+  fell from +1.374 ns (run 034) to +0.397 ns, met but not looked into.
+- The antenna rounds do not stop when a round changes nothing (run 034 ran
+  three futile rounds on one trunk net; run 035 needed none).
+- The reset cases ran at `CORDIC_ITERATIONS` = 10 only. The STATUS_CLEAR
+  variant of the double-command case cannot fail at the ports. The resets
+  run's checks of the `SCLK_RESET` fall still accept the third rclk edge
+  after `srst_n` rises, one edge looser than the interface.
 - Mutants: the `--seed 3` draw reaches the bar of 26 of 30 only when one
   survivor is set aside (releases 1.0.1 and 1.1; not redrawn on the repaired
   RTL). A mutant that drops the sign bit from the release 1.1 clamp term would
