@@ -37,8 +37,12 @@ reset at 1. No other place was found.
 
 The third rclk edge after ``srst_n`` rises is no longer a possible fall of
 ``SCLK_RESET``. A measurement on the repaired RTL with 320 long pulses whose
-rise swept one rclk cycle gave the fourth edge 254 times and the fifth 66
-times. The interface and the integration notes give the fourth or fifth.
+rise swept one rclk cycle in 0.5 ns steps at four sclk phases gave the
+fourth edge 222 times and the fifth 98 times. Every pulse that rose 8.75 ns
+or less before an rclk edge gave the fifth, and every one that rose up to
+25 ns after an edge the fourth. The measurement read the ring node's flag in
+a copy of the bench that is not kept, since the bench does not reach inside
+the design. The interface and the integration notes give the fourth or fifth.
 
 Test
 ====
