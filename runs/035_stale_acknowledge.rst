@@ -150,11 +150,15 @@ bit-1 mux through an inverter into an ``o21ai``:
 
     Error: patch.tcl, 664 patch: bit-1 read select gate u_ring_node.cell_808 (sg13g2_inv_1) has no single pin beside A
 
-A trial that followed the inverter and took the value beside the inverted
-select in the ``o21ai``'s OR group routed, but equivalence with the patched
-RTL failed on ``u_ring_node.tab_wdata[9]``, because that gate also feeds the
-table write data. The trial was dropped, and the ECO database was not signed
-off:
+A trial that followed the inverter and ORed the decode into the pin beside
+the inverted select in the ``o21ai``'s OR group routed, but equivalence with
+the patched RTL failed on ``u_ring_node.tab_wdata[9]``, the register that
+takes bit 1 of the read data. That OR group is the select's term in
+active-low form, so the pin carries the value inverted and needs the
+inverted decode as a mask instead. A second trial with that mask (13 cell
+changes, 19 nets) was still in detailed routing with 986 violations when it
+was stopped, so it was not checked. Both trials were dropped from the tree,
+and the ECO database was not signed off:
 
     SIGNOFF FAIL creek_eco (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals; not applicable: rebuilt, levels, faults, record
 

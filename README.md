@@ -272,9 +272,11 @@ Open:
   or signed off, so the current commit's layout is not signed off.
 - Release 1.1's change by spares stops in the metal-only patch on the new
   netlist: the ID's bit-1 read select reaches its mux through an inverter
-  into an `o21ai` that also feeds the table write data, and the patch finds no
-  single pin beside the select. A trial that took the pin in the `o21ai`'s OR
-  group failed equivalence on `u_ring_node.tab_wdata[9]` and was dropped. No
+  into an `o21ai`, and the patch finds no single pin beside the select. A
+  trial that ORed the decode into the pin beside the inverted select failed
+  equivalence on `u_ring_node.tab_wdata[9]` (that pin carries the value
+  inverted), and a second one with the inverted decode as a mask did not
+  finish routing in time. Both were dropped. No
   ECO database of the repaired RTL of commit 4215e4a is signed off; the last
   one is run 034's, of commit 2c72fba.
 - The repaired design is not a release (see Releases 1.2 and 1.2.1).
