@@ -101,6 +101,48 @@ proc evaluate {net given} {
   return [expr $expression]
 }
 
+# Value of a net, 0, 1 or x, for the values given to some root nets, where a net that nothing given
+# fixes is x. A gate's output is fixed when every value of its x inputs gives the same result. The
+# caller clears the memo, level_memo, before each new set of given values.
+proc evaluate3 {net given} {
+  global functions level_memo
+  set net [root $net]
+  set name [$net getName]
+  if {[dict exists $given $name]} {
+    return [dict get $given $name]
+  }
+  if {[info exists level_memo($name)]} {
+    return $level_memo($name)
+  }
+  set inst [driver_inst $net]
+  if {$inst eq "" || ![combinational $inst]} {
+    return x
+  }
+  lassign [dict get $functions [[$inst getMaster] getName]] output expression
+  set known {}
+  set free {}
+  foreach iterm [input_iterms $inst] {
+    set pin [[$iterm getMTerm] getName]
+    set level [evaluate3 [$iterm getNet] $given]
+    if {$level eq "x"} {
+      lappend free $pin
+    } else {
+      dict set known $pin $level
+    }
+  }
+  set seen {}
+  foreach chosen [assignments $free] {
+    array unset value
+    array set value [dict merge $known $chosen]
+    set result [expr $expression]
+    if {$result ni $seen} {
+      lappend seen $result
+    }
+  }
+  set level_memo($name) [expr {[llength $seen] == 1 ? [lindex $seen 0] : "x"}]
+  return $level_memo($name)
+}
+
 # Combinational fan-in of a net up to a depth of gates, buffers not counted: a dict of root net
 # name to the gate that drives it.
 proc cone {net depth} {
@@ -645,32 +687,82 @@ set select [root [[$qualifier findITerm [lindex $partners 0]] getNet]]
 puts "patch: address-0 decode [$decode getName], term [$term getName] pin $term_pin, read select [$select getName] at [$qualifier getName] [lindex $partners 0]"
 
 # Bit 1: the gate of its mux on the same read select, whose value beside the select takes the decode.
-set qualifiers1 {}
-foreach iterm [concat {*}[lmap copy [copies $select] {$copy getITerms}]] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![combinational $inst] || [is_buffer $inst]} continue
-  set output [[output_net $inst] getName]
-  if {[dict exists $cone1 $output] && ![dict exists $cone0 $output]} {
-    lappend qualifiers1 [list $inst [[$iterm getMTerm] getName]]
+# Synthesis may build the bit-1 mux on the select inverted: on the netlist of the stale acknowledge
+# repair an inverter's buffered output is an OR-group pin of an o21ai. The value pin's level at
+# address 0, where every register term of bit 1 is 0, gives its polarity: at 0 the pin carries the
+# value and takes the decode by an OR, at 1 it carries it inverted and a multiplexer that the decode
+# selects puts the low tie of its own cluster in its place.
+proc select_loads {net} {
+  global cone0 cone1
+  set found {}
+  foreach iterm [concat {*}[lmap copy [copies $net] {$copy getITerms}]] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![combinational $inst] || [is_buffer $inst]} continue
+    set output [[output_net $inst] getName]
+    if {[dict exists $cone1 $output] && ![dict exists $cone0 $output]} {
+      lappend found [list $inst [[$iterm getMTerm] getName]]
+    }
   }
+  return $found
 }
+set qualifiers1 [select_loads $select]
 if {[llength $qualifiers1] != 1} {
   error "patch: [llength $qualifiers1] read-select gates in the bit-1 read mux"
 }
 lassign [lindex $qualifiers1 0] qualifier1 select_pin1
-set partners1 [and_partners [[$qualifier1 getMaster] getName] $select_pin1]
+set select_inverted 0
+if {[string match sg13g2_inv_* [[$qualifier1 getMaster] getName]]} {
+  set select_inverted 1
+  set qualifiers1 [select_loads [output_net $qualifier1]]
+  if {[llength $qualifiers1] != 1} {
+    error "patch: [llength $qualifiers1] gates of the inverted read select [[output_net $qualifier1] getName] in the bit-1 read mux"
+  }
+  lassign [lindex $qualifiers1 0] qualifier1 select_pin1
+  # The OR groups in which a 0 at the inverted select lets the partner through, inverted.
+  set master1 [[$qualifier1 getMaster] getName]
+  if {[regexp {^sg13g2_o21ai_} $master1] && $select_pin1 in {A1 A2}} {
+    set partners1 [expr {$select_pin1 eq "A1" ? {A2} : {A1}}]
+  } else {
+    error "patch: inverted bit-1 read select at [$qualifier1 getName] ($master1) pin $select_pin1, which is in no OR group of two"
+  }
+} else {
+  set partners1 [and_partners [[$qualifier1 getMaster] getName] $select_pin1]
+}
 if {[llength $partners1] != 1} {
   error "patch: bit-1 read select gate [$qualifier1 getName] ([[$qualifier1 getMaster] getName]) has no single pin beside $select_pin1"
 }
 set value_pin1 [$qualifier1 findITerm [lindex $partners1 0]]
 set value1 [$value_pin1 getNet]
-lassign [pin_xy $value_pin1] x y
-set or1 [take_spare sg13g2_or2_1 $x $y "[$qualifier1 getName] [lindex $partners1 0]" "bit-1 read value takes the address-0 decode"]
-lassign [centre $or1] x y
-set new_value1 [odb::dbNet_create $block u_ring_node.eco_id_bit1]
-$value_pin1 disconnect
-rewire $or1 [list A $value1 B [nearest_copy $decode $x $y] X $new_value1]
-$value_pin1 connect $new_value1
+set at_zero {}
+foreach net $address {
+  dict set at_zero [[root $net] getName] 0
+}
+array unset level_memo
+set level1 [evaluate3 $value1 $at_zero]
+if {$level1 eq "x"} {
+  error "patch: the bit-1 read value [$value1 getName] at [$qualifier1 getName] [lindex $partners1 0] is not fixed at address 0"
+}
+puts "patch: bit-1 read select at [$qualifier1 getName] $select_pin1[expr {$select_inverted ? ", inverted" : ""}], value at [lindex $partners1 0], $level1 at address 0"
+if {$level1 == 0} {
+  lassign [pin_xy $value_pin1] x y
+  set or1 [take_spare sg13g2_or2_1 $x $y "[$qualifier1 getName] [lindex $partners1 0]" "bit-1 read value takes the address-0 decode"]
+  lassign [centre $or1] x y
+  set new_value1 [odb::dbNet_create $block u_ring_node.eco_id_bit1]
+  $value_pin1 disconnect
+  rewire $or1 [list A $value1 B [nearest_copy $decode $x $y] X $new_value1]
+  $value_pin1 connect $new_value1
+} else {
+  lassign [pin_xy $value_pin1] x y
+  set mux1 [take_spare sg13g2_mux2_1 $x $y "[$qualifier1 getName] [lindex $partners1 0]" \
+    "inverted bit-1 read value is low at address 0"]
+  lassign [centre $mux1] x y
+  set cluster1 [lindex [lsearch -inline -index 0 $spares $mux1] 1]
+  set low1 [$block findNet [spare_tie_net_name {*}$cluster1 lo]]
+  set new_value1 [odb::dbNet_create $block u_ring_node.eco_id_bit1]
+  $value_pin1 disconnect
+  rewire $mux1 [list A0 $value1 A1 $low1 S [nearest_copy $decode $x $y] X $new_value1]
+  $value_pin1 connect $new_value1
+}
 
 # Bit 0: the value that the address-0 term forces to 1 is masked by the decode.
 set value_pin0 [$qualifier findITerm $qualifier_pin]
