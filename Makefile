@@ -196,6 +196,7 @@ gap_report: $(OUT)/global_route/creek.odb
 # SPARE CLUSTERS
 # The clusters of the final database by place and use, as a table for the integration notes.
 spare_table: $(OUT)/final/creek.gds
+	@mkdir -p $(OUT)/report
 	env INPUT=$(OUT)/final/creek.odb $(if $(CHECK_CHANGES),CHANGES=$(CHECK_CHANGES)) OUTPUT=$(OUT)/report/spares.rst \
 	  $(OPENROAD) scripts/spare_table.tcl
 

@@ -41,9 +41,10 @@ settings alone move the count by up to half.
 The figures below come from run 036 (run record Layout of the repaired
 design, base and ECO databases): `make signoff THREADS=8` from a clean
 checkout of commit 69a761a with an empty build folder, whose ECO lane ran the
-metal-only patch of commit 08108c4. No file that the run read differs between
-commit 08108c4 and the commits after it, which change the README and the run
-records only. The run built and signed off both databases of the repaired
+metal-only patch of commit 08108c4. The commits after 08108c4 change
+documents, run records and the `spare_table` target of the Makefile (which
+now makes its report folder), none of them a file that a stage, a view or a
+sign-off configuration reads. The run built and signed off both databases of the repaired
 design: the base database (release 1.0.1's function) and the ECO database
 made from it by spares (release 1.1's function).
 
@@ -197,8 +198,8 @@ the ECO database in `build/creek_eco/`, each with its `final/` and `views/`.
 ## Status
 
 The figures in this README come from run 036 (commit 69a761a with the
-metal-only patch of commit 08108c4); the commits after 08108c4 change the
-README and the run records only.
+metal-only patch of commit 08108c4); the commits after 08108c4 change
+documents, run records and the Makefile's `spare_table` target only.
 
 Closed:
 
