@@ -42,7 +42,7 @@ RTL_INC := $(shell jq -r '(.inc // [])[]' $(DESIGN_JSON))
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn global_place spares scan_stitch repair place timing check check_final image scan_sim scan_sim_place power_ratio power_sources gap_report spare_table image_final ci clean FORCE
+.PHONY: all synth floorplan scan pdn global_place spares scan_stitch repair place timing check check_final image scan_sim scan_sim_place antenna_gds power_ratio power_sources gap_report spare_table image_final ci clean FORCE
 all: timing
 
 synth: $(OUT)/synth/creek.v
@@ -182,6 +182,12 @@ scan_sim_place: $(OUT)/place/creek.odb $(CHAINS)
 # Cell power with servo gate low against back-to-back wedges, on the final netlist at three corners.
 power_ratio: $(OUT)/final/creek.gds
 	DESIGN_JSON=$(DESIGN_JSON) scripts/power_ratio.sh $(OUT)/final/creek.odb $(OUT)/final/creek.v --out $(OUT)/power
+
+# ANTENNAS ON THE GDS
+# The final GDS, SRAM contents included, against the Ant.b limit with a diode or driver counted only
+# from the metal that joins it (scripts/antenna_gds.sh). Half an hour or more.
+antenna_gds: $(OUT)/final/creek.gds
+	scripts/antenna_gds.sh $(OUT)/final/creek.gds creek $(OUT)/antenna_gds
 
 # The feed points of the static drop, written into the sign-off configuration from the final grid.
 power_sources: $(OUT)/final/creek.gds

@@ -599,7 +599,8 @@ balance_taps 4
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach name $trunk_names {
-  foreach iterm [loads [$block findNet $name]] {
+  set net [$block findNet $name]
+  foreach iterm [loads $net] {
     set inst [$iterm getInst]
     set diode [odb::dbInst_create $block $diode_master "trunk_diode_$diodes"]
     lassign [$inst getLocation] x y

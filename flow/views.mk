@@ -121,7 +121,10 @@ SIGNOFF_ECO_STEPS = \
   "$(MAKE) --no-print-directory CONFIG=eco final" \
   "$(MAKE) --no-print-directory CONFIG=eco views abstract_compare" \
   "$(MAKE) --no-print-directory CONFIG=eco signoff_run" \
-  $(foreach target,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory CONFIG=eco $(target)")
+  $(foreach target,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory CONFIG=eco $(target)") \
+  "$(MAKE) --no-print-directory CONFIG=eco THREADS=$(SIDE_THREADS) antenna_gds"
+# The base GDS's antenna check takes half an hour or more, so it has a lane of its own.
+SIGNOFF_GDS_STEPS = "$(MAKE) --no-print-directory THREADS=$(SIDE_THREADS) antenna_gds"
 
 # lane NAME STEP...: runs the steps in order and ends on the line 'NAME: P passed, F failed'.
 LANE = lane() { \
@@ -144,13 +147,14 @@ signoff:
 	echo "== base and release 1.2.1 lanes in parallel, logs in $(BUILD)/signoff_base.log and $(BUILD)/signoff_eco.log"; \
 	lane base $(SIGNOFF_BASE_STEPS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
 	lane eco $(SIGNOFF_ECO_STEPS) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	cat $(BUILD)/signoff_base.log $(BUILD)/signoff_eco.log; \
+	lane gds $(SIGNOFF_GDS_STEPS) > $(BUILD)/signoff_gds.log 2>&1 & gds=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$gds || status=1; \
+	cat $(BUILD)/signoff_base.log $(BUILD)/signoff_gds.log $(BUILD)/signoff_eco.log; \
 	$(MAKE) --no-print-directory stage_hashes || status=1; \
 	counts() { sed -n 's/^[a-z]*: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' "$$@" | \
 	  awk '{p += $$1; f += $$2; n++} END {if (n == 0) print "no step count"; else printf "%d passed, %d failed\n", p, f}'; }; \
 	verdict() { if [ -s $$1 ]; then tail -n 1 $$1; else echo "no sign-off output $$1"; fi; }; \
-	echo "base (release 1.2): $$(counts $(BUILD)/signoff_first.log $(BUILD)/signoff_base.log)"; \
+	echo "base (release 1.2): $$(counts $(BUILD)/signoff_first.log $(BUILD)/signoff_base.log $(BUILD)/signoff_gds.log)"; \
 	echo "eco (release 1.2.1): $$(counts $(BUILD)/signoff_eco.log)"; \
 	echo "base verdict: $$(verdict $(SIGNOFF_OUT_base).txt)"; \
 	echo "eco verdict: $$(verdict $(SIGNOFF_OUT_eco).txt)"; \
