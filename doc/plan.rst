@@ -962,7 +962,25 @@ cells, which break the kit's Metal1 spacing rule).
 
 Every load on a trunk or rib net has an antenna diode beside it from the tree
 on, because those nets run hundreds of microns at double width into one
-buffer input. Other antenna violations are repaired after detailed routing, in
+buffer input. The SRAMs' nets get diodes after the last repair at global
+route (``flow/global_route.tcl``): ``check_antennas`` sees an SRAM input's
+gate area but not the macro's own wire on it, which takes up to 41% of the
+limit (the pins' ``ANTENNAMAXAREACAR``), and in the GDS a diode or driver
+protects a layer only where the metal up to that layer joins it. Every SRAM
+input that a logic cell drives gets a diode in the free window of sites
+nearest its pin, within 40 um, or within 120 um where the rows along the pin
+edge are full (up to 96% within 40 um of the capture SRAMs' pins), and every
+gate that an SRAM output drives gets one within 40 um, since a diode farther
+off adds to the output's load limit. The diodes are put straight into free
+sites from a map of the rows, cells and hard blockages, so legalization moves
+none; a pin without a window within reach goes without, and the stage lists
+both kinds in ``global_route/sram_diodes.txt``. Inputs held by a tie cell get
+none, since the tie's diffusion joins them on the lowest layers. The final
+GDS of each database is then checked by ``scripts/antenna_gds.sh``
+(``make antenna_gds``, run by ``make signoff``): the kit's antenna deck,
+edited at run time so that a diode or driver counts only from the metal that
+joins it and every layer is held to the limit without diode relief, over the
+whole GDS with the SRAMs' own metal and gates. Other antenna violations are repaired after detailed routing, in
 a stage of its own (``flow/antenna.tcl``): diodes go in with a ratio margin of
 30, and the changed nets are routed again, in rounds until none is left, three
 at most, each round in a session of its own. On a routed database the router

@@ -41,39 +41,4 @@ if ! klayout -b -r "$out/strict.drc" -rd input="$(realpath "$gds")" -rd topcell=
   exit 1
 fi
 echo "antenna_gds: deck ran in $(( $(date +%s) - start )) s"
-python3 - "$out/antenna.lyrdb" "$out/antenna.txt" <<'PY'
-import sys
-import xml.etree.ElementTree as ET
-path, text = sys.argv[1], sys.argv[2]
-try:
-    root = ET.parse(path).getroot()
-except Exception as error:
-    print(f"antenna_gds: FAILED: cannot read {path}: {error}")
-    sys.exit(1)
-categories = root.find("categories")
-items = root.find("items")
-if categories is None or items is None:
-    print(f"antenna_gds: FAILED: {path} has no categories or items section")
-    sys.exit(1)
-names = [c.findtext("name") for c in categories.iter("category")]
-if not any(n and n.startswith("Ant.b_") for n in names):
-    print(f"antenna_gds: FAILED: {path} lists no Ant.b category, so the deck did not run its checks")
-    sys.exit(1)
-lines = []
-for item in items.iter("item"):
-    category = (item.findtext("category") or "").strip("'")
-    values = [v.text for v in item.iter("value") if v.text]
-    lines.append(f"{category}: {' | '.join(values)}")
-with open(text, "w") as handle:
-    handle.write(f"categories checked: {len([n for n in names if n])}\n")
-    handle.write(f"markers: {len(lines)}\n")
-    for line in lines:
-        handle.write(line + "\n")
-print(f"antenna_gds: {len(lines)} markers in {len([n for n in names if n])} categories, list in {text}")
-for line in lines[:20]:
-    print("  " + line[:300])
-if lines:
-    print("antenna_gds: FAILED")
-    sys.exit(1)
-print("antenna_gds: PASSED")
-PY
+python3 "$(dirname "$0")/antenna_gds_report.py" "$out/antenna.lyrdb" "$out/antenna.txt"
