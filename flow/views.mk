@@ -121,10 +121,16 @@ SIGNOFF_ECO_STEPS = \
   "$(MAKE) --no-print-directory CONFIG=eco final" \
   "$(MAKE) --no-print-directory CONFIG=eco views abstract_compare" \
   "$(MAKE) --no-print-directory CONFIG=eco signoff_run" \
-  $(foreach target,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory CONFIG=eco $(target)") \
-  "$(MAKE) --no-print-directory CONFIG=eco THREADS=$(SIDE_THREADS) antenna_gds"
-# The base GDS's antenna check takes half an hour or more, so it has a lane of its own.
-SIGNOFF_GDS_STEPS = "$(MAKE) --no-print-directory THREADS=$(SIDE_THREADS) antenna_gds"
+  $(foreach target,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory CONFIG=eco $(target)")
+# The antenna check of a GDS takes half an hour, so both run in a lane of their own: the base's at
+# once, the ECO's as soon as the ECO lane has gone past its final stage (its next step has begun, or
+# the lane has ended), three hours at most. A failed ECO final stage is not rebuilt there (RUN_ID).
+ECO_FINAL_DONE = grep -q -e '^== $(MAKE) --no-print-directory CONFIG=eco views' -e '^eco: ' $(BUILD)/signoff_eco.log
+SIGNOFF_GDS_STEPS = \
+  "$(MAKE) --no-print-directory THREADS=$(SIDE_THREADS) antenna_gds" \
+  "for i in \$$(seq 1080); do $(ECO_FINAL_DONE) && break; sleep 10; done; \
+   $(ECO_FINAL_DONE) || { echo 'antenna_gds: FAILED: the ECO lane did not pass its final stage in three hours'; exit 1; }; \
+   $(MAKE) --no-print-directory CONFIG=eco THREADS=$(SIDE_THREADS) antenna_gds"
 
 # lane NAME STEP...: runs the steps in order and ends on the line 'NAME: P passed, F failed'.
 LANE = lane() { \
@@ -154,7 +160,8 @@ signoff:
 	counts() { sed -n 's/^[a-z]*: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' "$$@" | \
 	  awk '{p += $$1; f += $$2; n++} END {if (n == 0) print "no step count"; else printf "%d passed, %d failed\n", p, f}'; }; \
 	verdict() { if [ -s $$1 ]; then tail -n 1 $$1; else echo "no sign-off output $$1"; fi; }; \
-	echo "base (release 1.2): $$(counts $(BUILD)/signoff_first.log $(BUILD)/signoff_base.log $(BUILD)/signoff_gds.log)"; \
+	echo "base (release 1.2): $$(counts $(BUILD)/signoff_first.log $(BUILD)/signoff_base.log)"; \
+	echo "antenna checks of both GDS: $$(counts $(BUILD)/signoff_gds.log)"; \
 	echo "eco (release 1.2.1): $$(counts $(BUILD)/signoff_eco.log)"; \
 	echo "base verdict: $$(verdict $(SIGNOFF_OUT_base).txt)"; \
 	echo "eco verdict: $$(verdict $(SIGNOFF_OUT_eco).txt)"; \
