@@ -185,8 +185,10 @@ power_ratio: $(OUT)/final/creek.gds
 
 # ANTENNAS ON THE GDS
 # The final GDS, SRAM contents included, against the Ant.b limit with a diode or driver counted only
-# from the metal that joins it (scripts/antenna_gds.sh). Half an hour or more.
-antenna_gds: $(OUT)/final/creek.gds
+# from the metal that joins it (scripts/antenna_gds.sh). Half an hour or more. It reads the GDS as it
+# stands and builds nothing, since make signoff runs it beside the lanes that make their stages'
+# stamps in the same folder (the script fails on a missing GDS).
+antenna_gds:
 	scripts/antenna_gds.sh $(OUT)/final/creek.gds creek $(OUT)/antenna_gds
 
 # The feed points of the static drop, written into the sign-off configuration from the final grid.
