@@ -52,6 +52,8 @@ is the placed standard-cell area without the macros.
    "034 (repaired RTL, empty folder on c825cce, signed off on 2c72fba)", "GDS of the base and ECO databases, SIGNOFF PASS for both", "+0.064 / +1.374 extracted (base)", "0 / 0", "+0.073 fast", "0 (global route)", "0 (router and sign-off)", "523,754"
    "035 (acknowledge cleared by the sclk reset, empty folder on 4215e4a)", "GDS of the base database, SIGNOFF PASS; floorplan check failed (sclk reach, one spare in a channel exit); release 1.1's patch stopped", "+0.243 / +0.397 extracted (base)", "0 / 0", "+0.066 fast", "0 (global route)", "0 (router and sign-off)", "524,507"
    "036 (floorplan fixes and the patch for the inverted select, empty folder on 69a761a, ECO patch of 08108c4)", "GDS of the base and ECO databases, SIGNOFF PASS for both, own checks passing on both", "+0.273 / +0.128 extracted (base)", "0 / 0", "+0.059 fast", "0 (global route)", "0 (router and sign-off)", "525,267"
+   "037 (the layout of run 036 rebuilt on e4da407, empty folder)", "GDS of the base database; antenna check of the GDS FAILED (250.1 and 200.5 at Metal4); lanes stopped", "+0.273 (flow's extraction, eco_electrical)", "", "", "", "", ""
+   "038 (SRAM antenna diodes and trunk diodes on their nets, empty folder, global route on from 4535eb3)", "GDS of the base and ECO databases, SIGNOFF PASS for both, own checks and the antenna check of both GDS passing", "+0.119 / +0.345 extracted (base)", "0 / 0", "+0.045 fast", "0 (global route)", "0 (router and sign-off)", "528,598"
    "032a (capture channel and ring node buffers, 4 threads)", "last ECO round", "+0.280 / +1.132 (flow's extraction); +0.144 at global route, +0.284 after detailed route", "0 / 0", "+0.057 fast", "0 (global route)", "0 (router)", "519,301"
    "032b (channel nets and ring node buffers, 4 threads)", "last ECO round, electrical check of sign-off", "+0.295 / +1.142 (flow's extraction); +0.212 at global route, +0.270 after detailed route", "0 / 0", "+0.052 fast", "0 (global route)", "0 (router)", "520,994"
 
@@ -63,8 +65,9 @@ release 1.0, runs 024 to 025 in Repeatable closing run, and trial 028 and run 02
 Closing run of releases 1.0.1 and 1.1, trial 030, run 031, run 031e and trial
 033 in Trials of releases 1.2 and 1.2.1, trials 032a and 032b in Channel nets
 and ring node buffers, run 034 in Repair of the sclk reset handshakes and
-two crossings, run 035 in Repair of the stale sclk reset acknowledge, and run 036 in Layout of the
-repaired design, base and ECO databases, all in this folder. From run 007 on, timing at global route is with
+two crossings, run 035 in Repair of the stale sclk reset acknowledge, run 036 in Layout of the
+repaired design, base and ECO databases, run 037 in Antenna ratios on the GDS of the layout without SRAM
+diodes, and run 038 in SRAM antenna diodes, base and ECO databases to GDS, all in this folder. From run 007 on, timing at global route is with
 the global routes' parasitics and a propagated tree, and timing after routing
 is extracted at the sign-off corners. The testbench's
 mutant and coverage runs are in Mutants and coverage.

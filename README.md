@@ -9,9 +9,9 @@ wedge with a consistency flag. It is built flat in IHP SG13G2 at 117.5 MHz
 (sclk, 8.51 ns) with seven SRAM macros, four gated regional branches of sclk
 and an asynchronous 25 MHz ring clock (rclk) for its control registers.
 
-![Routed layout of the repaired design, run 036](runs/036_layout_signed_off.png)
+![Routed layout of the repaired design, run 038](runs/038_sram_diodes.png)
 
-The picture is the base final database of run 036 with its fill, and the red
+The picture is the base final database of run 038 with its fill, and the red
 squares are the 33 spare-cell clusters. Macros: two table pairs along the
 north edge, the alignment buffer in the south-west corner and the capture
 pair stacked on the south edge, both with their pins facing north. The ring
@@ -32,70 +32,76 @@ of 2,035.20 x 1,285.20 um (2,615,639 um2), derived in doc/plan.rst and fixed
 as numbers in the flow's settings.
 
 Size: the specification plans about 31,000 cells. Sign-off counts 31,877
-cells, buffers and ties aside (run 036). The locked limits carry
+cells, buffers and ties aside (run 038). The locked limits carry
 `cells = 62000`, a ceiling at twice the planned size, because synthesis
 settings alone move the count by up to half.
 
 ## Targets and results
 
-The figures below come from run 036 (run record Layout of the repaired
-design, base and ECO databases): `make signoff THREADS=8` from a clean
-checkout of commit 69a761a with an empty build folder, whose ECO lane ran the
-metal-only patch of commit 08108c4. The commits after 08108c4 change
-documents, run records and the `spare_table` target of the Makefile (which
-now makes its report folder), none of them a file that a stage, a view or a
-sign-off configuration reads. The run built and signed off both databases of the repaired
+The figures below come from run 038 (run record SRAM antenna diodes, base
+and ECO databases to GDS): `make signoff THREADS=8` from a clean checkout
+with an empty build folder, its stages from global route on run on commit
+4535eb3 (synthesis to the tree stage on commit 624b3d1, whose files for those
+stages are the same), with the report reader of the antenna check of commit
+ae4b38b. The commits after 4535eb3 change that reader, `flow/views.mk` and the
+`antenna_gds` target of the Makefile (files that no stage reads), documents
+and run records. The run built and signed off both databases of the repaired
 design: the base database (release 1.0.1's function) and the ECO database
 made from it by spares (release 1.1's function).
 
-    run 036, base: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    run 036, ECO:  SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    run 038, base: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    run 038, ECO:  SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Every target of the specification is met on both databases:
 
-| target | limit | run 036, base database | run 036, ECO database | source |
+| target | limit | run 038, base database | run 038, ECO database | source |
 |---|---|---|---|---|
 | position latency, last burst sample to `sv_pos_valid` | 24 cycles | 21 cycles | 21 cycles | sign-off bench, workload run |
 | positions returned, back-to-back wedges | 100% | 100% | 100% | sign-off bench, workload run |
 | every region clocked after a servo gate rise | 4 cycles | met in every bench run (first gated edge at cycle 3) | met | gate monitor in the sign-off bench |
 | size | about 31,000 cells | 31,877 cells, buffers and ties aside | 31,898 cells | sign-off size |
-| setup, func, slow / typ / fast, extracted | 0 | +0.273 / +3.389 / +3.757 ns | +0.250 / +3.389 / +3.757 ns | sign-off slack |
-| setup and recovery, shift, slow / typ / fast | 0 | +0.128 / +3.491 / +5.389 ns | +0.129 / +3.491 / +5.389 ns | sign-off slack |
-| hold, func and shift, slow / typ / fast | 0 | +0.165 / +0.108 / +0.059 ns | +0.165 / +0.108 / +0.057 ns | sign-off slack |
+| setup, func, slow / typ / fast, extracted | 0 | +0.119 / +3.411 / +3.868 ns | +0.119 / +3.411 / +3.868 ns | sign-off slack |
+| setup and recovery, shift, slow / typ / fast | 0 | +0.345 / +3.624 / +5.461 ns | +0.345 / +3.624 / +5.462 ns | sign-off slack |
+| hold, func and shift, slow / typ / fast | 0 | +0.187 / +0.101 / +0.045 ns | +0.186 / +0.100 / +0.044 ns | sign-off slack |
 | TNS, every mode and corner | 0 | 0 | 0 | sign-off slack |
-| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.088 to 2.485 / 0.904 to 1.054 ns | 2.088 to 2.485 / 0.904 to 1.054 ns | `clock_report.tcl`, extracted |
-| skew over all sclk sinks, slow / fast | 0.6 ns | 0.396 / 0.150 ns | 0.396 / 0.151 ns | `clock_report.tcl` |
-| gate arrival from the sclk pin, slow / fast | 1.0 ns | 0.149 / 0.066 ns | 0.149 / 0.066 ns | `clock_report.tcl` |
-| clock-pin slew at typical | 150 ps | 77.08 ps | 77.08 ps | sign-off clocks |
-| slew, capacitance, fanout | Liberty | met; worst SRAM input slew 0.498 of 0.595 ns | met | sign-off electrical |
+| sclk insertion, routed trunk, slow / fast | 2.7 ns | 2.057 to 2.626 / 0.909 to 1.148 ns | 2.054 to 2.626 / 0.909 to 1.148 ns | `clock_report.tcl`, extracted |
+| skew over all sclk sinks, slow / fast | 0.6 ns | 0.569 / 0.239 ns | 0.572 / 0.239 ns | `clock_report.tcl` |
+| gate arrival from the sclk pin, slow / fast | 1.0 ns | 0.157 / 0.069 ns | 0.157 / 0.069 ns | `clock_report.tcl` |
+| clock-pin slew at typical | 150 ps | 87.24 ps | 87.24 ps | sign-off clocks |
+| slew, capacitance, fanout | Liberty | met; worst SRAM input slew 0.464 of 0.595 ns, worst SRAM output load 53.33 of 64 fF | met, the same | sign-off electrical |
 | idle-to-load cell power, slow / typ / fast | 15% | 13.8% / 13.8% / 13.8% (11.5 to 11.6% with the SRAMs) | 13.8% at every corner | `power_ratio.sh`, final netlist, extracted |
-| power, workload, typical | none | 36.28 mW | 36.28 mW | sign-off power |
-| static IR drop, VDD | 3% per rail | 0.359% | 0.359% | sign-off ir |
-| outline and starting utilization | about 1.6:1, 52% | 1.60:1, 52.6% without buffers (55.4% placed, final) | the base's | floorplan check |
+| power, workload, typical | none | 36.21 mW | 36.21 mW | sign-off power |
+| static IR drop, VDD | 3% per rail | 0.362% | 0.362% | sign-off ir |
+| outline and starting utilization | about 1.6:1, 52% | 1.60:1, 52.6% without buffers (55.6% placed, final) | the base's | floorplan check |
 | sclk sinks within the planned reach | 2,000 um | 1,985 um, placed and final | 1,985 um | floorplan check |
 | signal layers | Metal1 to Metal5 | signal wire on Metal2 to Metal5 only, none on TopMetal1 or TopMetal2 | the same | sign-off wire lengths by layer, floorplan check |
-| cell area | none | 525,267 um2 | 525,267 um2 | sign-off |
+| cell area | none | 528,598 um2 | 528,598 um2 | sign-off |
 | global-route overflow | 0 | 0 | incremental route of the 16 patched nets | flow |
+| antenna ratio on the GDS, SRAM contents included, a diode or driver counted from the metal that joins it | 200 (kit rule Ant.b) | 0 gates over | 0 gates over | `antenna_gds.sh` |
 | router violations, antenna nets | 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
 | DRC and LVS | clean | clean | clean | sign-off drc, lvs |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 (default draw) | 28 of 30, 17 of 20 | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 100%, 100% (two reasoned exclusions) | 100%, 100% | sign-off coverage |
 | sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
-The worst shift-mode figure at slow is the recovery of `srst_n` at a clear
-pin through the scan reset bypass.
+The sclk skew at slow is 0.569 ns of 0.6 (0.396 ns in run 036), and the
+latest sink 2.626 ns of 2.7, in region fe_a: the trunk loads now carry their
+antenna diodes (the tree script had connected all of them to one stale net).
+Both are met; the cause inside fe_a has not been looked into.
 
-Own checks of run 036 pass on both databases: the four-state reset
+Own checks of run 038 pass on both databases: the four-state reset
 simulation on the RTL and the synthesized netlist, the floorplan check (on
 the base's placed and final databases, and on the ECO's final database with
-its change list), the clock report on the routed trunk (every limit met), the
-scan shift through all nine chains of the final netlist (2,576 flops, both
-self-tests caught) and the power ratio.
+its change list, 10 spares used and 10 listed), the clock report on the
+routed trunk (every limit met), the scan shift through all nine chains of the
+final netlist (2,576 flops, both self-tests caught), the power ratio, and the
+antenna check of the GDS (0 gates over the limit on either GDS, each run once
+beside the lanes; see the run record for how the lanes ran it).
 
 The ECO database makes release 1.1's change by rewiring 6 spare cells and 4
 tie cells of two clusters, with no cell added, removed, resized or moved and
 pins, pin order, outline, placement, base layers and clock tree unchanged
-(sign-off frozen: 0 changes); 26 nets are rerouted. Its netlist is proved
+(sign-off frozen: 0 changes); 37 nets are rerouted. Its netlist is proved
 equivalent to the synthesized patched RTL.
 
 ## Release 1.0
@@ -167,7 +173,7 @@ a pair that both synchronizers have shown at two successive rclk edges. The
 bench has a test of each defect, and of the acknowledge cleared by the sclk
 reset, that fails on the RTL before its repair and passes after it (run
 records Repair of the sclk reset handshakes and two crossings, and Repair of
-the stale sclk reset acknowledge). Run 036 lays the repaired design out and
+the stale sclk reset acknowledge). Run 038 lays the repaired design out and
 signs it off (Targets and results).
 
 ## Releases 1.2 and 1.2.1
@@ -179,14 +185,14 @@ on new base layers with 33 clusters of 19 spare gates each (627 cells,
 global placement (doc/plan.rst, section Spare cells). Release 1.2.1 makes
 release 1.1's change on release 1.2's final database by rewiring spares, with
 no cell added, moved or removed and the base layers, placement and clock tree
-unchanged. Both come from one `make signoff`, and run 036 built and signed
+unchanged. Both come from one `make signoff`, and run 038 built and signed
 off both from an empty build folder. No commit marks either as a release yet.
 
 ## Rebuilding
 
 Releases 1.0.1 and 1.1 are commit 6aff125, which builds and signs off both
-in one run (run 029). The repaired design of run 036 is built the same way
-from commit 08108c4 or any later one:
+in one run (run 029). The repaired design of run 038 is built the same way
+from commit f075c00 or any later one:
 
     git clone <repository> creek && cd creek
     git checkout 6aff125        # releases 1.0.1 and 1.1; omit for the repaired design
@@ -197,9 +203,10 @@ the ECO database in `build/creek_eco/`, each with its `final/` and `views/`.
 
 ## Status
 
-The figures in this README come from run 036 (commit 69a761a with the
-metal-only patch of commit 08108c4); the commits after 08108c4 change
-documents, run records and the Makefile's `spare_table` target only.
+The figures in this README come from run 038 (stages from global route on
+run on commit 4535eb3); the commits after 4535eb3 change the antenna check's
+report reader, `flow/views.mk`, the Makefile's `antenna_gds` target,
+documents and run records, none of them a file that a stage reads.
 
 Closed:
 
@@ -217,20 +224,38 @@ Closed:
   (Makefile, flow/), with the spare step and the antenna_fix stage.
 - Releases 1.0.1 and 1.1: run 029, one `make signoff` of commit 6aff125,
   SIGNOFF PASS for both. Both carry the defects above.
-- The repaired design, base and ECO databases: run 036, one `make signoff`
+- The repaired design, base and ECO databases: run 038, one `make signoff`
   from an empty build folder, SIGNOFF PASS for both and every own check
   passing on both, the floorplan check on the placed and final databases
-  included.
+  and the antenna check of both GDS files included.
+- Antennas at the SRAMs: diodes at the SRAM inputs that logic drives and at
+  the gates that SRAM outputs drive (766 in run 038), the trunk diodes on
+  their own nets, and the antenna check of the GDS, which failed on the
+  layout before them (run 037: 250.1 at Metal4 behind capture_b's
+  `A_ADDR[7]`, and 200.5 in `u_correlator_b.cell_4486`) and passes on both
+  GDS files of run 038.
 
 Open:
 
 - The repaired design is not a release (see Releases 1.2 and 1.2.1).
-- Shift-mode recovery of `srst_n` at slow, through the scan reset bypass, is
-  +0.128 ns, the smallest margin of run 036 (the worst shift figure at slow
-  was +1.374 ns in run 034). It is met; the cause of the fall has not been
-  looked into.
-- Detailed routing takes setup at slow from +0.207 ns (global route) to
-  -0.148 ns, and the ECO rounds take it back to +0.273 ns.
+- 31 pins have no antenna diode, since no free window of sites lay within
+  reach (9 inputs of the capture_a SRAM within 120 um, 22 gates behind SRAM
+  outputs within 40 um; list in `build/creek/global_route/sram_diodes.txt`),
+  and 53 SRAM inputs have theirs 40 to 120 um away. The GDS check passes on
+  run 038's routes; another route may differ. Inputs held by tie cells have
+  no diode.
+- Func setup at slow is +0.119 ns in run 038 (+0.273 ns in run 036). Detailed
+  routing takes setup at slow from +0.211 ns (global route) to -0.348 ns,
+  and the ECO rounds take it back to +0.119 ns. Detailed routing took 1,837 s
+  (1,100 s for the layout without SRAM diodes on the same machine); the cause
+  was not looked into.
+- The sclk skew at slow is 0.569 ns of 0.6 and the latest sink 2.626 ns of
+  2.7 (region fe_a), up from 0.396 and 2.485 ns since the trunk diodes load
+  the trunk nets; not looked into.
+- In run 038 the sign-off lanes were those read when the run began: the GDS
+  lane's `make antenna_gds` stopped at once on a stamp file that the base
+  lane's make removed (mended since, not yet seen in a whole run), and both
+  GDS files were checked by the same script beside the lanes.
 - The antenna rounds do not stop when a round changes nothing. In run 036 one
   antenna net stayed through seven rounds of three nets each, in the antenna,
   eco and eco_second stages, and the eco_electrical stage's second round
@@ -291,18 +316,24 @@ signoff/creek.toml --record` and the own checks on the base database run
 beside them at `SIDE_THREADS` (default 4). The own checks are the reset
 simulation, the floorplan check, the clock report on the routed trunk, the
 scan shift through every chain and the power ratio; the base lane also runs
-the floorplan check on its final database (`make check_final`). A step whose input failed
+the floorplan check on its final database (`make check_final`). A third lane
+runs the antenna check of the GDS (`make antenna_gds`, about half an hour
+each) on the base GDS at once and on the ECO GDS once the ECO lane is past
+its final stage: the kit's antenna deck, edited at run time so that a diode
+or driver counts only from the metal that joins it and every layer is held to
+the limit of 200, over the whole GDS with the SRAMs' own metal and gates,
+which the flow's `check_antennas` does not see. A step whose input failed
 in the same run reports that and is not run again. The last lines count each
 configuration's steps and give both verdict lines; `build/stage_hashes.txt`
 lists every stage's database and netlist by content (`make stage_hashes`).
 `make signoff_base` and `make signoff_eco` run one lane alone on a final base
 database at hand. `CONFIG=eco` points `views`, `abstract_compare`,
-`signoff_run`, `reset_sim`, `check`, `clock_route`, `scan_sim` and
-`power_ratio` at the ECO database. Other targets: the stages `make synth
+`signoff_run`, `reset_sim`, `check`, `clock_route`, `scan_sim`,
+`power_ratio` and `antenna_gds` at the ECO database. Other targets: the stages `make synth
 floorplan scan pdn global_place spares scan_stitch repair place cts global_route
 detail_route antenna eco eco_second eco_electrical antenna_fix final`, `make eco_patch
 eco_route eco_final`, `make views`, `make timing`, `make check`, `make
-clock_cts`, `make clock_route`, `make scan_sim`, `make power_ratio`, `make
+clock_cts`, `make clock_route`, `make scan_sim`, `make antenna_gds`, `make power_ratio`, `make
 power_sources`,
 `make gap_report`, `make reset_sim`, `make spare_table` (the spare clusters
 of a final database as a table), `make image` and `make image_final` (spare
