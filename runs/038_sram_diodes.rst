@@ -24,7 +24,18 @@ the base GDS's antenna check in a lane of its own and the ECO GDS's at the end
 of the ECO lane. The GDS lane stopped at once (make checked the final stage's
 stamps while the base lane wrote them: ``synth/inputs.sha.new`` removed),
 which commit f075c00 mends, and the base GDS was checked with the same script
-beside the lanes; so was the ECO GDS, as soon as it was written.
+beside the lanes; so was the ECO GDS, as soon as it was written, and the ECO
+lane's own step checked it again at its end. ``make signoff`` therefore ended
+with status 1, its last lines reading::
+
+    base (release 1.2): 9 passed, 1 failed
+    eco (release 1.2.1): 10 passed, 0 failed
+    base verdict: SIGNOFF PASS creek: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    eco verdict: SIGNOFF PASS creek_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: 13837 s
+
+The one failed step is the GDS lane's ``make antenna_gds`` that stopped at
+once; the base GDS's check itself ran beside the lanes and passed.
 Detailed routing took 1,837 s (1,100 s in run 037 on the same machine),
 while CI ran beside it for part of that time; the base flow to its final
 database took 7,565 s.
@@ -134,7 +145,9 @@ ratio (13.8% at every corner, 11.5 to 11.6% with the SRAMs).
 Antenna check of the ECO GDS (the same script on ``build/creek_eco/final/creek.gds``,
 4 threads, started beside the lanes as soon as the file was written): the
 deck ran in 1,362 s; 31 rules checked, 0 gates over the Ant.b limit, 0 other
-markers, PASSED.
+markers, PASSED. The ECO lane's own ``make CONFIG=eco antenna_gds`` at its end
+on the same file: 1,353 s, 0 gates over the limit, 0 other markers, PASSED
+(lane: 10 passed, 0 failed).
 
 Report lines are in ``runs/038_excerpts.txt`` and the picture of the base
 final database in ``runs/038_sram_diodes.png``. Sign-off figures of both

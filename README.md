@@ -95,8 +95,9 @@ the base's placed and final databases, and on the ECO's final database with
 its change list, 10 spares used and 10 listed), the clock report on the
 routed trunk (every limit met), the scan shift through all nine chains of the
 final netlist (2,576 flops, both self-tests caught), the power ratio, and the
-antenna check of the GDS (0 gates over the limit on either GDS, each run once
-beside the lanes; see the run record for how the lanes ran it).
+antenna check of the GDS (0 gates over the limit on either GDS). The run's
+GDS lane failed at once on a stamp file and the base GDS was checked beside
+the lanes (Status, and the run record).
 
 The ECO database makes release 1.1's change by rewiring 6 spare cells and 4
 tie cells of two clusters, with no cell added, removed, resized or moved and
@@ -252,10 +253,12 @@ Open:
 - The sclk skew at slow is 0.569 ns of 0.6 and the latest sink 2.626 ns of
   2.7 (region fe_a), up from 0.396 and 2.485 ns since the trunk diodes load
   the trunk nets; not looked into.
-- In run 038 the sign-off lanes were those read when the run began: the GDS
-  lane's `make antenna_gds` stopped at once on a stamp file that the base
-  lane's make removed (mended since, not yet seen in a whole run), and both
-  GDS files were checked by the same script beside the lanes.
+- Run 038's `make signoff` ended with status 1 (base 9 passed, 1 failed; ECO
+  10 passed): its GDS lane's `make antenna_gds` stopped at once on a stamp
+  file that the base lane's make removed. The target no longer builds
+  anything (commit f075c00), not yet seen in a whole run. The base GDS was
+  checked by the same script beside the lanes, and the ECO GDS beside them
+  and by the ECO lane's own step; all passed.
 - The antenna rounds do not stop when a round changes nothing. In run 036 one
   antenna net stayed through seven rounds of three nets each, in the antenna,
   eco and eco_second stages, and the eco_electrical stage's second round
